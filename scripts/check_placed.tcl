@@ -117,6 +117,18 @@ if {[info exists ::env(PLACED_FAULT)]} {
     supply {
       [[dict get $macros tag_w1] findITerm VDD] disconnect
     }
+    slvt {
+      set db [ord::get_db]
+      foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {[regsub {_ASAP7_75t_(L|R)$} $name {_ASAP7_75t_SL} twin]} {
+          set master [$db findMaster $twin]
+          if {$master ne "NULL"} {
+            $inst swapMaster $master
+          }
+        }
+      }
+    }
     default {
       puts "FAIL inputs: unknown PLACED_FAULT $::env(PLACED_FAULT)"
       exit 1
@@ -362,6 +374,35 @@ foreach layer [concat [dict get $settings IO_PLACER_H] [dict get $settings IO_PL
 set top [$block getMaxRoutingLayer]
 if {$top > 0 && [[$tech findRoutingLayer $top] getName] ni $allowed} {
   fail layers "the database routes signals up to [[$tech findRoutingLayer $top] getName]"
+}
+
+# ----------------------------------------------------------------------------
+# Threshold mix
+# ----------------------------------------------------------------------------
+
+set logic_cells 0
+set slvt_cells  0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  if {[regexp {^(TAPCELL|FILLER|DECAP|FILLERxp)} [$master getName]]} {
+    continue
+  }
+  incr logic_cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+if {!$logic_cells} {
+  fail vt "no standard cells found"
+} else {
+  set slvt_share [expr {100.0 * $slvt_cells / $logic_cells}]
+  puts [format "SLVT cells: %d of %d (%.1f%%)" $slvt_cells $logic_cells $slvt_share]
+  if {$slvt_share > 35.0} {
+    fail vt [format "SLVT share %.1f%% of cells, at most 35%%" $slvt_share]
+  }
 }
 
 # ----------------------------------------------------------------------------
