@@ -96,8 +96,52 @@ eco:
 # One session a corner. With both loaded, the fast view takes the slow
 # clock-to-output.
 views:
-	$(ORFS) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow run
-	$(ORFS) CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast run
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow run
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast run
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The whole build from a clean checkout: flow to GDS, the routed ECO, the
+# timing views, the sign-off command in every mode and the project's own
+# checks of the final layout. Every check runs even when an earlier one fails.
+FINAL         = $(ECO_RESULTS)/6_final.odb
+FINAL_NETLIST = $(FLOW_WORK)/final.v
+CHAINS        = $(RESULTS)/scan_chains.tsv
+
+.PHONY: signoff signoff-run signoff-checks check-final check-scan-final check-shift-final check-reset-final bump-sources
+
+signoff:
+	$(ORFS) finish
+	$(MAKE) --no-print-directory eco views
+	$(MAKE) --no-print-directory -k signoff-checks
+
+signoff-checks: signoff-run check-final check-faults check-constraints check-scan-final check-shift-final check-reset-final rtl-mutants
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/ive
+
+check-final:
+	PLACED_ODB=$(FINAL) SYNTH_ODB=$(RESULTS)/1_synth.odb \
+	  openroad -no_splash -exit scripts/check_placed.tcl
+
+check-scan-final:
+	scripts/run_listed check_scan scripts/check_scan $(FINAL) $(CHAINS)
+
+$(FINAL_NETLIST): $(FINAL)
+	PLACED_ODB=$(FINAL) NETLIST=$@ openroad -no_splash -exit scripts/write_netlist.tcl
+
+check-shift-final: $(FINAL_NETLIST)
+	scripts/scan_shift_sim $(FINAL_NETLIST) $(CHAINS)
+
+check-reset-final: $(FINAL_NETLIST)
+	scripts/reset_x_sim --netlist $(FINAL_NETLIST)
+
+# Feed points of the [power] table in signoff/ive.toml, from the grid of the
+# floorplan.
+bump-sources:
+	LAYOUT_ODB=$(RESULTS)/2_floorplan.odb openroad -no_splash -exit scripts/bump_sources.tcl
 
 # ----------------------------------------------------------------------------
 # Checks on the placed design
