@@ -25,3 +25,16 @@ source constraints/common.sdc
 # so that repair does not spend effort on them.
 set_max_delay -ignore_clock_latency $register_period -from [get_ports test_mode]
 set_false_path -hold -from [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Scan enable into the register-port and TAP domains
+# ----------------------------------------------------------------------------
+
+# scan_en is referenced to clk, so the one-period bound of the clk crossings
+# above would time it to the reg_clk and tck registers with the tree latency
+# of clk at launch and none at capture. scan_en reaches those registers only
+# as a shift enable, and the shift mode times it against its own 10 ns shift
+# clock. Here it keeps the shift bound of the shift mode's budget (40% of the
+# period), which the flow repairs to.
+set_max_delay -ignore_clock_latency 4000 -from [get_ports scan_en] \
+  -to [get_clocks {reg_clk tck}]

@@ -78,7 +78,10 @@ export IO_PLACER_V          = M5 M7
 # 1,251 west pins share the edge below the macro row, so every track is a slot.
 export PLACE_PINS_ARGS      = -min_distance 1 -min_distance_in_tracks
 
-export PLACE_DENSITY_LB_ADDON = 0.2
+# A lower target density spreads the cells over the whole free area. The
+# global router's estimate in place of RUDY (-routability_use_grt) stopped
+# the placer with a floating-point exception (run flow-4).
+export PLACE_DENSITY_LB_ADDON = 0.1
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/detail_place.tcl
 
 # Chains are ordered on the global placement, before timing repair moves cells.
@@ -94,6 +97,11 @@ export IVE_SDC_FILE           = $(SDC_FILE)
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
+# The stock arguments, with the levels of gated branches balanced against the
+# free ones: in run flow-3 registers behind clock gates were clocked up to
+# 100 ps after their neighbours, and hold repair stalled on them.
+export CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets \
+                   -buf_list $(CTS_BUF_LIST) -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # ----------------------------------------------------------------------------

@@ -21,12 +21,16 @@ proc port_names {patterns} {
 set row_y   [$die yMax]
 set tag_x0  [$die xMax]
 set tag_x1  [$die xMin]
+set data_width 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
   set row_y [expr {min($row_y, [$box yMin])}]
+  if {[regexp {u_data_w[01]_[0-3]\M} [$inst getName]]} {
+    set data_width [expr {max($data_width, [$box xMax] - [$box xMin])}]
+  }
   if {[regexp {u_tag_w[01]\M} [$inst getName]]} {
     set tag_x0 [expr {min($tag_x0, [$box xMin])}]
     set tag_x1 [expr {max($tag_x1, [$box xMax])}]
@@ -40,8 +44,12 @@ foreach blockage [$block getBlockages] {
   set keepout_y [expr {max($keepout_y, [[$blockage getBBox] yMax])}]
 }
 set band_bottom [format %.3f [expr {double($keepout_y + $micron) / $micron}]]
-set north_left  [format %.3f [expr {double($tag_x0) / $micron}]]
-set north_right [format %.3f [expr {double($tag_x1) / $micron}]]
+# The north span reaches over the data macro on each side of the tag pair.
+# The pins are on M5 and M7, which cross the macros, whose obstructions end
+# at M4. In run flow-3 the pins over the tag pair alone left the area north
+# of the tags overflowed in every pass of global routing.
+set north_left  [format %.3f [expr {double($tag_x0 - $data_width) / $micron}]]
+set north_right [format %.3f [expr {double($tag_x1 + $data_width) / $micron}]]
 
 # ----------------------------------------------------------------------------
 # Edges
@@ -60,7 +68,7 @@ set_io_pin_constraint -region right:$band_bottom-$side_top \
 set_io_pin_constraint -region right:0-$band_bottom \
   -pin_names [port_names {poison_* commit_*}]
 
-# North pins sit over the tag pair, where the register port, TAP and MBIST
-# controller are placed.
+# North pins sit over the tag pair and its neighbours, where the register
+# port, TAP and MBIST controller are placed.
 set_io_pin_constraint -region top:$north_left-$north_right \
   -pin_names [port_names {inv_* reg_* test_mode scan_* tck tms tdi tdo trst_n clk rst_n}]

@@ -13,6 +13,10 @@ namespace eval scan_stitch {
   set chain_count 16
   # Megatile edge of the spanning-tree walk, in um (four subcells of 3 um)
   set tile        6.0
+  # Cost in um of a step between flops on different clock branches. A branch
+  # behind a clock gate is clocked later than its neighbours, so each step
+  # onto it is a hold path that needs a delay buffer.
+  set branch_step 6.0
 
   # --------------------------------------------------------------------------
   # Netlist helpers
@@ -149,6 +153,7 @@ namespace eval scan_stitch {
     set px($name) $legal_x($name)
     set py($name) $legal_y($name)
     set domain($name) $clock
+    set branch($name) [[[$inst findITerm CLK] getNet] getName]
     lappend flops $name
   }
   if {[llength $flops] < $chain_count} {
@@ -182,6 +187,8 @@ namespace eval scan_stitch {
   proc tree_walk {names start_x start_y} {
     variable px
     variable py
+    variable branch
+    variable branch_step
     variable tile
     set half [expr {$tile / 2.0}]
     array set subcell {}
@@ -319,6 +326,7 @@ namespace eval scan_stitch {
     set order {}
     set last_x $start_x
     set last_y $start_y
+    set last_branch ""
     foreach key [concat [lrange $main $p end] [lrange $main 0 [expr {$p - 1}]]] {
       set left $subcell($key)
       while {[llength $left]} {
@@ -327,6 +335,9 @@ namespace eval scan_stitch {
         set k 0
         foreach name $left {
           set d [expr {abs($px($name) - $last_x) + abs($py($name) - $last_y)}]
+          if {$last_branch ne "" && $branch($name) ne $last_branch} {
+            set d [expr {$d + $branch_step}]
+          }
           if {$nearest eq "" || $d < $nearest} {
             set nearest $d
             set pick $k
@@ -338,6 +349,7 @@ namespace eval scan_stitch {
         lappend order $name
         set last_x $px($name)
         set last_y $py($name)
+        set last_branch $branch($name)
       }
     }
     return $order
@@ -475,8 +487,11 @@ namespace eval scan_stitch {
   # Hops beyond 10 um cost six times their excess, so that a gap in the flops
   # is walked round rather than jumped.
   proc cost {a b} {
+    variable branch
+    variable branch_step
     set hop [distance $a $b]
-    return [expr {$hop + 5.0 * max(0.0, $hop - 10.0)}]
+    set step [expr {$branch($a) eq $branch($b) ? 0.0 : $branch_step}]
+    return [expr {$hop + 5.0 * max(0.0, $hop - 10.0) + $step}]
   }
 
   # Gain of reversing the run from low + 1 to high, if it stays in one block
@@ -500,7 +515,7 @@ namespace eval scan_stitch {
     set long {}
     for {set k 0} {$k < $count - 1} {incr k} {
       set hop [distance $at($k) $at([expr {$k + 1}])]
-      if {$hop > 6.0} {
+      if {$hop > 6.0 || $branch($at($k)) ne $branch($at([expr {$k + 1}]))} {
         lappend long [list $hop $at($k)]
       }
     }
@@ -508,7 +523,7 @@ namespace eval scan_stitch {
     foreach item [lsort -real -decreasing -index 0 $long] {
       lassign $item hop name
       set k $where($name)
-      set reach [expr {$hop > 16.0 ? 10 : 4}]
+      set reach [expr {$hop > 16.0 ? 10 : ($hop > 6.0 ? 4 : 1)}]
       if {$k == $count - 1} {
         continue
       }
@@ -755,5 +770,14 @@ namespace eval scan_stitch {
   puts "Scan first stages kept from chain ends: [dict size $first_stage], chain ends moved $ends_moved"
   puts "Scan enable pins reconnected: $enable_fixed"
   puts [format "Scan hops: 2-opt moves %d, longest %.2f um" $moves $longest]
+  set changes 0
+  foreach chain $chains {
+    for {set k 1} {$k < [llength $chain]} {incr k} {
+      if {$branch([lindex $chain $k]) ne $branch([lindex $chain [expr {$k - 1}]])} {
+        incr changes
+      }
+    }
+  }
+  puts "Scan clock branch changes within chains: $changes"
   puts "Scan description: $path"
 }
