@@ -26,17 +26,22 @@ REPORTS = $(FLOW_WORK)/reports/asap7/ive/base
 
 SIGNOFF_CONFIG = signoff/ive.toml
 
-.PHONY: ci function rtl-mutants early model check-scan check-scan-listed check-shift check-reset check-reset-rtl
+.PHONY: ci function rtl-mutants bench-cases early model check-scan check-scan-listed check-shift check-reset check-reset-rtl
 
-ci: function rtl-mutants check-reset-rtl ci-place early check-shift
+ci: function rtl-mutants bench-cases check-reset-rtl ci-place early check-shift
 
-# signoff's own mutants check cannot build its mutant bench on this design (see
-# signoff/pending), so CI runs the project's stand-in and make signoff runs both.
+# The sign-off command's mutants check runs on the RTL with the bench, and the
+# project's hand-chosen mutants of scripts/rtl_mutants run beside it.
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 rtl-mutants:
 	scripts/run_listed rtl_mutants scripts/rtl_mutants
+
+# Bench runs that the RTL fails, kept out of design.json so that the sign-off
+# runs and mutants stay meaningful
+bench-cases:
+	scripts/run_listed fill_burst scripts/bench_case +test=fill_burst +seed=11
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) --out build/signoff/early
@@ -117,7 +122,7 @@ signoff:
 	$(MAKE) --no-print-directory eco views
 	$(MAKE) --no-print-directory -k signoff-checks
 
-signoff-checks: signoff-run check-final check-faults check-constraints check-scan-final check-shift-final check-reset-final rtl-mutants
+signoff-checks: signoff-run check-final check-faults check-constraints check-scan-final check-shift-final check-reset-final rtl-mutants bench-cases
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/ive

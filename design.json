@@ -45,8 +45,8 @@
       "+test=commit +seed=4",
       "+test=invalidate +seed=5",
       "+test=regs +seed=6",
-      "+test=mbist +seed=7 +sram_stuck=u_data_w1_2:c3:77:1",
-      "+test=tap +seed=8 +sram_stuck=u_tag_w0:5e:21:0",
+      "+test=mbist +seed=7 +sram_stuck=u_data_w1_2:c3:77:1 +sram_couple=u_data_w0_1:35:9a:100:0:1",
+      "+test=tap +seed=8 +sram_stuck=u_tag_w0:5e:21:0 +sram_couple=u_tag_w1:12:e7:9:0:1",
       "+test=resets +seed=9",
       "+test=storm +seed=10"
     ]

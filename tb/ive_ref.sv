@@ -645,11 +645,89 @@ package ive_ref_pkg;
     return 1'b0;
   endfunction
 
-  // MBIST_STATUS after a March C- run with one stuck bit in the matching macros
-  function automatic bit [91:0] mbist_expected(bit [1:0] groups, string stuck_name, bit [7:0] stuck_addr);
+  // One cell fault of the macro models in tb/models, in the macros whose
+  // instance path holds the name: a stuck bit (+sram_stuck), or an idempotent
+  // coupling fault (+sram_couple) in which a write that takes the bit of the
+  // aggressor word from !rise to rise sets the same bit of the victim word to
+  // value.
+  typedef struct {
+    string name;
+    bit    coupling;
+    int    addr;
+    int    victim;
+    bit    rise;
+    bit    value;
+  } sram_fault_t;
+
+  // March C- on the faulty bit of one macro, as the IVE interface
+  // specification (section 8.2) gives it: up(w0), up(r0,w1), up(r1,w0),
+  // down(r0,w1), down(r1,w0), down(r0). Returns the number of the first read
+  // that returns a wrong value, -1 if none, with its address. The words
+  // start at the given values of the aggressor and the victim; the others do
+  // not matter, since element 0 writes each word before it is read.
+  function automatic int march_one(sram_fault_t fault, bit aggressor_start, bit victim_start, output int address);
+    bit cells [256];
+    bit expect_value;
+    bit read_value;
+    int reads;
+    int a;
+
+    foreach (cells[i])
+      cells[i] = 1'b0;
+    if (fault.coupling) begin
+      cells[fault.addr]   = aggressor_start;
+      cells[fault.victim] = victim_start;
+    end
+    address = 0;
+    reads   = 0;
+    for (int element = 0; element < 6; element++) begin
+      for (int step = 0; step < 256; step++) begin
+        a = (element >= 3) ? 255 - step : step;
+        // Every element but the first reads the background of the last one
+        if (element > 0) begin
+          expect_value = (element == 2 || element == 4);
+          read_value   = (!fault.coupling && a == fault.addr) ? fault.value : cells[a];
+          if (read_value != expect_value) begin
+            address = a;
+            return reads;
+          end
+          reads++;
+        end
+        // Elements 0 to 4 then write: 0, 1, 0, 1, 0
+        if (element < 5) begin
+          if (fault.coupling && a == fault.addr && a != fault.victim
+              && cells[a] != fault.rise && (element % 2 == 1) == fault.rise)
+            cells[fault.victim] = fault.value;
+          cells[a] = (element % 2 == 1);
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  // The same for every start of the two words: -2 when the result depends on it
+  function automatic int march_first_fail(sram_fault_t fault, output int address);
+    int first;
+    int other;
+    int other_address;
+
+    first = march_one(fault, 1'b0, 1'b0, address);
+    for (int start = 1; start < 4; start++) begin
+      other = march_one(fault, start[1], start[0], other_address);
+      if (other != first || (first >= 0 && other_address != address))
+        return -2;
+    end
+    return first;
+  endfunction
+
+  // MBIST_STATUS after a March C- run with the given faults in the macro
+  // models: a selected macro fails at the address of its first wrong read
+  function automatic bit [91:0] mbist_expected(bit [1:0] groups, sram_fault_t faults [$]);
     bit [91:0] status;
     bit        selected;
-    bit        failed;
+    int        first;
+    int        reads;
+    int        address;
 
     if (groups == 2'b00)
       groups = 2'b11;
@@ -658,11 +736,17 @@ package ive_ref_pkg;
     status[1] = 1'b1;
     for (int m = 0; m < 10; m++) begin
       selected = (m < 8) ? groups[0] : groups[1];
-      failed   = selected && name_matches(macro_name(m), stuck_name);
-      if (failed) begin
-        status[1]            = 1'b0;
-        status[2 + m]        = 1'b1;
-        status[12 + 8*m +: 8] = stuck_addr;
+      first    = -1;
+      foreach (faults[f]) begin
+        if (!selected || !name_matches(macro_name(m), faults[f].name))
+          continue;
+        reads = march_first_fail(faults[f], address);
+        if (reads >= 0 && (first < 0 || reads < first)) begin
+          first                 = reads;
+          status[1]             = 1'b0;
+          status[2 + m]         = 1'b1;
+          status[12 + 8*m +: 8] = 8'(address);
+        end
       end
     end
     return status;

@@ -16,9 +16,10 @@ module ive_tb;
   int    seed       = 1;
   bit    trace;
   string test_name  = "workload";
-  string stuck_spec = "";
-  string stuck_name = "";
-  int    stuck_addr = 0;
+  string fault_spec = "";
+
+  // Faults that the macro models inject (+sram_stuck, +sram_couple)
+  sram_fault_t sram_faults [$];
 
   logic clk     = 1'b0;
   logic reg_clk = 1'b0;
@@ -47,19 +48,28 @@ module ive_tb;
     end
   end
 
-  function automatic void parse_stuck();
-    int pos;
-    int start;
-    int field;
-    pos = 0;
-    while (pos < stuck_spec.len() && stuck_spec.getc(pos) != ":")
-      pos++;
-    stuck_name = stuck_spec.substr(0, pos - 1);
-    start      = pos + 1;
-    pos        = start;
-    while (pos < stuck_spec.len() && stuck_spec.getc(pos) != ":")
-      pos++;
-    stuck_addr = stuck_spec.substr(start, pos - 1).atohex();
+  // Fields of a macro fault option: NAME, then numbers, hexadecimal for addresses
+  function automatic void parse_fault(string spec, bit coupling);
+    string       fields [$];
+    int          start;
+    sram_fault_t fault;
+    start = 0;
+    for (int pos = 0; pos <= spec.len(); pos++)
+      if (pos == spec.len() || spec.getc(pos) == ":") begin
+        fields.push_back(spec.substr(start, pos - 1));
+        start = pos + 1;
+      end
+    if (fields.size() != (coupling ? 6 : 4)) begin
+      fail($sformatf("cannot read the macro fault option %s", spec));
+      return;
+    end
+    fault.name     = fields[0];
+    fault.coupling = coupling;
+    fault.addr     = fields[1].atohex();
+    fault.victim   = coupling ? fields[2].atohex() : 0;
+    fault.rise     = coupling ? fields[4].atoi() != 0 : 1'b0;
+    fault.value    = fields[coupling ? 5 : 3].atoi() != 0;
+    sram_faults.push_back(fault);
   endfunction
 
   // ==========================================================================
@@ -1460,7 +1470,7 @@ module ive_tb;
       mbist_status(status);
       polls++;
     end while (!status[0] && polls < 20);
-    expected = mbist_expected(groups, stuck_name, 8'(stuck_addr));
+    expected = mbist_expected(groups, sram_faults);
     if (status != expected)
       fail($sformatf("MBIST %s groups %02b: status %023x, expected %023x", label, groups, status, expected));
     $display("MBIST %s groups %02b: DONE %0d PASS %0d FAIL %010b", label, groups, status[0], status[1],
@@ -2533,6 +2543,41 @@ module ive_tb;
       fail($sformatf("CONFIG reads %0d after rst_n in an access (%0d cycles in)", after, delay));
   endtask
 
+  // rst_n asserted in one of the first clk cycles after a register write has
+  // completed, that is after reg_ack fell. No access is in flight then, so
+  // the register holds its reset value after the release and the engine
+  // makes no access on its own (IVE interface specification, sections 7.1,
+  // 7.2 and 9). The host keeps the fields of the write on the port.
+  task automatic core_reset_after_access(int delay);
+    bit [31:0] unused;
+    bit [31:0] after;
+    bit        ok;
+    bit        written;
+    reg_write(REG_CONFIG, 32'd3);
+    written = 1'b0;
+    fork
+      begin
+        reg_access(1'b1, REG_CONFIG, 32'd5, unused, ok);
+        written = ok;
+      end
+      begin
+        @(posedge reg_ack);
+        @(negedge reg_ack);
+        repeat (delay) @(posedge clk);
+        core_reset(8);
+      end
+    join
+    if (!written)
+      fail($sformatf("register write before rst_n (%0d cycles after its acknowledge fell) did not complete",
+                     delay));
+    reg_access(1'b0, REG_CONFIG, '0, after, ok);
+    if (!ok)
+      fail("register read after rst_n did not complete");
+    else if (after != reg_reset_value(REG_CONFIG))
+      fail($sformatf("CONFIG reads %08x after rst_n asserted %0d cycles after the acknowledge of a completed write fell, expected its reset value %08x",
+                     after, delay, reg_reset_value(REG_CONFIG)));
+  endtask
+
   // reg_rst_n asserted some clk cycles into a register access
   task automatic reg_reset_during_access(bit write, int delay);
     bit [31:0] value;
@@ -2712,6 +2757,10 @@ module ive_tb;
       reg_reset_during_access(delay % 2 == 0, delay);
     end
 
+    // rst_n just after a write has completed
+    for (int delay = 0; delay < 4; delay++)
+      core_reset_after_access(delay);
+
     // trst_n in every cycle of the MBIST start
     for (int delay = 0; delay <= 24; delay += 2)
       trst_during_start(delay);
@@ -2724,6 +2773,92 @@ module ive_tb;
   // --------------------------------------------------------------------------
   // Fault storm and rst_n with requests outstanding
   // --------------------------------------------------------------------------
+
+  // MAC lines returned close together while nothing else uses the lookup
+  // port, the response of line i in cycle offsets[i] of the burst. A MAC line
+  // is written into the cache after it arrives (IVE interface specification,
+  // section 3.4; design specification, section 3.2), the response stage holds
+  // the last two lines, and fills go before every lookup (design
+  // specification, sections 2.1 and 3.2). So each line of the burst is
+  // written, and a later read of its group makes no request. The groups have
+  // sets of their own, so no fill evicts another.
+  task automatic fill_burst(addr_t first, int offsets [$]);
+    addr_t  macs [$];
+    int     slots [$];
+    int     count;
+    int     passes;
+    int     requests_before;
+    int     waited;
+    int     busy;
+    longint start;
+
+    count = offsets.size();
+    for (int i = 0; i < count; i++)
+      macs.push_back(memory.mac_line(first + 8 * i));
+
+    // Every group read until a read of all of them makes no request, so that
+    // their level-0 lines are cached; then only the MAC lines are dropped
+    passes = 0;
+    do begin
+      requests_before = requests_total;
+      for (int i = 0; i < count; i++)
+        push_line(first + 8 * i + passes % 8);
+      wait_quiet();
+      passes++;
+    end while (requests_total != requests_before && passes < 6);
+    if (requests_total != requests_before) begin
+      fail($sformatf("fill burst: reads of %0d groups from %010x still fetch after %0d passes", count, first,
+                     passes));
+      return;
+    end
+    foreach (macs[i])
+      inv_queue.push_back(macs[i]);
+    wait_quiet();
+
+    // One read of each group, with the responses held back until every MAC
+    // line has been requested and the lookups are over
+    latency_min = 100000;
+    latency_max = 100000;
+    for (int i = 0; i < count; i++)
+      push_line(first + 8 * i + 3);
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      busy = 0;
+      foreach (slot_busy[s])
+        busy += slot_busy[s];
+    end while (busy < count && waited < 400);
+    wait_clk(24);
+    slots.delete();
+    foreach (slot_busy[s])
+      if (slot_busy[s]) begin
+        if (!(slot_addr[s] inside {macs}))
+          fail($sformatf("fill burst: request for %010x, though only MAC lines were invalidated", slot_addr[s]));
+        slots.push_back(s);
+      end
+    if (slots.size() != count)
+      fail($sformatf("fill burst: %0d requests outstanding for %0d MAC line misses", slots.size(), count));
+
+    // The responses at their offsets
+    start = cycle + 2;
+    foreach (slots[i])
+      slot_due[slots[i]] = start + offsets[i];
+    latency_min = 20;
+    latency_max = 20;
+    wait_quiet();
+
+    // A second read of each group finds its MAC line in the cache
+    foreach (macs[i])
+      request_cycle_of.delete(macs[i]);
+    for (int i = 0; i < count; i++)
+      push_line(first + 8 * i + 5);
+    wait_quiet();
+    foreach (macs[i])
+      if (request_cycle_of.exists(macs[i]))
+        fail($sformatf("MAC line %010x, returned in cycle %0d of a burst of %0d with the lookup port idle, was not written into the cache (fetched again in cycle %0d)",
+                       macs[i], offsets[i], count, request_cycle_of[macs[i]]));
+  endtask
 
   task automatic test_storm();
     addr_t  first;
@@ -2800,17 +2935,38 @@ module ive_tb;
       wait_quiet();
     end
     check_counters();
+
+    // MAC lines returned together are all written into the cache: two in
+    // consecutive cycles and a third after a gap of one cycle, twice
+    fill_burst(38'h7a00, '{0, 1, 3, 10, 11, 13});
+    check_counters();
+  endtask
+
+  // Eight MAC lines returned in consecutive cycles. Not in the bench's runs:
+  // the response stage writes only four of them (scripts/bench_case runs it
+  // as a listed check).
+  task automatic test_fill_burst();
+    reset_all();
+    configure(4);
+    fill_burst(38'h7c00, '{0, 1, 2, 3, 4, 5, 6, 7});
+    check_counters();
   endtask
 
   initial begin
+    int fault_address;
     void'($value$plusargs("period_ns=%f", clk_period));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test_name));
     trace = $test$plusargs("trace");
-    void'($urandom(seed));
-    if ($value$plusargs("sram_stuck=%s", stuck_spec))
-      parse_stuck();
     init_state();
+    if ($value$plusargs("sram_stuck=%s", fault_spec))
+      parse_fault(fault_spec, 1'b0);
+    if ($value$plusargs("sram_couple=%s", fault_spec))
+      parse_fault(fault_spec, 1'b1);
+    foreach (sram_faults[f])
+      if (march_first_fail(sram_faults[f], fault_address) == -2)
+        fail($sformatf("the March C- result of the macro fault in %s depends on the contents before the test",
+                       sram_faults[f].name));
     time_limit_ns = 400000.0;
     memory    = new(seed);
     predictor = new(memory);
@@ -2846,6 +3002,10 @@ module ive_tb;
     tms                  = 1'b1;
     tdi                  = 1'b0;
     #(0.01);
+    // Seeded after time 0, so that the fills of the macro models at time 0
+    // never draw from the bench's sequence, in whatever order the simulator
+    // runs the initial blocks
+    void'($urandom(seed));
     $display("IVE bench: test %s, seed %0d, clk %0.3f ns", test_name, seed, clk_period);
     case (test_name)
       "workload":   test_workload();
@@ -2858,6 +3018,7 @@ module ive_tb;
       "tap":        test_tap();
       "resets":     test_resets();
       "storm":      test_storm();
+      "fill_burst": test_fill_burst();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
