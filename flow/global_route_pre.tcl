@@ -18,6 +18,24 @@ set_global_routing_layer_adjustment M6 0.20
 set_global_routing_layer_adjustment M7 0.20
 
 # ----------------------------------------------------------------------------
+# Clock nets
+# ----------------------------------------------------------------------------
+
+# The tree builder gives its upper nets a non-default rule of double spacing.
+# With it, run flow-4 overflowed by 91,250 after five passes, most of it
+# in the keep-out, which the router used as the cheapest place to overflow
+# once the band north of it was full. Without it, a trial route of the same
+# database overflowed by 7,769 after five passes.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "Non-default rules taken off $cleared clock nets"
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
