@@ -110,6 +110,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
 
+# The router stops after 20 passes, with what is left listed in its report,
+# rather than the stock 64, so that a first pass of the block ends in hours.
+export DETAILED_ROUTE_END_ITERATION = 20
+
 # ----------------------------------------------------------------------------
 # Final report
 # ----------------------------------------------------------------------------

@@ -8,13 +8,15 @@
 
 # M2 holds most pin access, so it keeps a larger reserve than the stock 0.25,
 # which eases detailed routing. M4 to M7 lose tracks to the grid's straps
-# already, and give up less. The first global route of the block used at
-# most 52% of any layer.
+# already, and give up less. M6 is the only horizontal layer over the macro
+# row, where run flow-4 overflowed most, and no pin needs room on it, so it
+# keeps the smallest reserve. (A region adjustment over the row lowered its
+# capacity further rather than raising it.)
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5 0.20
-set_global_routing_layer_adjustment M6 0.20
+set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.20
 
 # ----------------------------------------------------------------------------
