@@ -531,8 +531,11 @@ package ive_ref_pkg;
                          life.out_cycle);
       life.resolve_cycle = cycle;
       life.fault         = fault;
+      // An early release frees the ID at the end of the cycle after its
+      // pulse (IVE interface specification, section 3.2), so it is free from
+      // the second cycle after the pulse
       if (life.early)
-        life.free_cycle = cycle + 1;
+        life.free_cycle = cycle + 2;
       return "";
     endfunction
 
@@ -542,8 +545,9 @@ package ive_ref_pkg;
       life = latest(pid);
       if (life == null || (life.free_cycle >= 0 && life.free_cycle <= cycle))
         return 2;
+      // A second release of an ID whose early release is pending is stray
       if (life.early)
-        return 1;
+        return 2;
       life.release_cycle = cycle;
       if (life.resolve_cycle >= 0 && life.resolve_cycle < cycle) begin
         life.free_cycle = cycle + 1;
@@ -558,21 +562,15 @@ package ive_ref_pkg;
       ive_life life;
       bit      want_done;
       bit      want_fault;
-      bit      other_ok;
 
       want_done  = 1'b1;
       want_fault = 1'b1;
-      other_ok   = 1'b0;
       for (int i = lives[pid].size() - 1; i >= 0; i--) begin
         life = lives[pid][i];
         if (life.accept_cycle > cycle)
           continue;
-        if (life.free_cycle >= 0 && cycle >= life.free_cycle) begin
-          // The early release frees the ID in the cycle after its resolution
-          if (life.early && cycle == life.free_cycle && done && fault == life.fault)
-            other_ok = 1'b1;
+        if (life.free_cycle >= 0 && cycle >= life.free_cycle)
           break;
-        end
         if (life.resolve_cycle >= 0 && life.resolve_cycle <= cycle) begin
           want_done  = 1'b1;
           want_fault = life.fault;
@@ -582,7 +580,7 @@ package ive_ref_pkg;
         end
         break;
       end
-      if ((done == want_done && fault == want_fault) || other_ok)
+      if (done == want_done && fault == want_fault)
         return "";
       return $sformatf("commit query on ID %0d in cycle %0d answered done %0d fault %0d, expected %0d %0d",
                        pid, cycle, done, fault, want_done, want_fault);

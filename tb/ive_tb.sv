@@ -269,6 +269,9 @@ module ive_tb;
   bit           release_skip [64];
   int           forced_release_pid = -1;
   int           forced_query_pid = -1;
+  int           repeat_release_pid = -1;
+  bit           hold_releases;
+  int           held_pids [$];
   bit [3:0]     query_prev_valid;
   bit [23:0]    query_prev_pid;
   bit           query_prev_checked;
@@ -290,6 +293,7 @@ module ive_tb;
   // Write path
   addr_t        inv_queue [$];
   int           inv_wait;
+  bit           inv_at_pulse;
 
   // MBIST ownership as seen from the TAP
   bit           mbist_started;
@@ -336,6 +340,9 @@ module ive_tb;
     release_delay_max     = 6;
     forced_release_pid    = -1;
     forced_query_pid      = -1;
+    repeat_release_pid    = -1;
+    hold_releases         = 1'b0;
+    held_pids.delete();
     query_prev_valid      = '0;
     query_prev_pid        = '0;
     query_prev_checked    = 1'b0;
@@ -343,6 +350,7 @@ module ive_tb;
     record_out_cycles     = 1'b0;
     scramble              = 1'b0;
     inv_wait              = 0;
+    inv_at_pulse          = 1'b0;
     mbist_started         = 1'b0;
     mbist_hold            = 1'b0;
     mbist_fill_settle     = 0;
@@ -421,6 +429,8 @@ module ive_tb;
     recent_pids.delete();
     query_log.delete();
     forced_release_pid = -1;
+    repeat_release_pid = -1;
+    held_pids.delete();
     inject_stray_response = 1'b0;
   endfunction
 
@@ -613,7 +623,9 @@ module ive_tb;
       if (residence > residence_max)
         residence_max = residence;
     end
-    if (!release_planned[pid] && !release_skip[pid]) begin
+    if (!release_planned[pid] && !release_skip[pid] && hold_releases) begin
+      held_pids.push_back(pid);
+    end else if (!release_planned[pid] && !release_skip[pid]) begin
       release_planned[pid] = 1'b1;
       release_due[pid]     = cycle + $urandom_range(release_delay_max, release_delay_min);
     end
@@ -735,6 +747,18 @@ module ive_tb;
       end
       if (line_in_valid && line_in_ready && !pulse_now && release_pending)
         fail("line accepted before the engine left reset");
+      if (inv_valid && inv_ready && !pulse_now && release_pending)
+        fail("invalidate accepted before the engine left reset");
+      // rst_n clears the engine, an invalidate in progress included, so an
+      // invalidate offered across the release is taken in the first cycle
+      // after the reset ends, that of the pulse (IVE interface specification,
+      // section 9; design specification, section 4.3)
+      if (pulse_now && inv_at_pulse) begin
+        if (!(inv_valid && inv_ready))
+          fail($sformatf("invalidate offered across the release of rst_n not taken in the first cycle after the reset ended (inv_valid %b, inv_ready %b in the cycle of the all-ones poison_fault pulse)",
+                         inv_valid, inv_ready));
+        inv_at_pulse = 1'b0;
+      end
     end
 
     // DRAM scheduler
@@ -864,6 +888,8 @@ module ive_tb;
     if (forced_release_pid >= 0) begin
       pid                = forced_release_pid;
       forced_release_pid = -1;
+    end else if (repeat_release_pid >= 0) begin
+      pid = repeat_release_pid;
     end else if (rst_n && !release_pending) begin
       best = cycle + 2;
       for (int p = 0; p < 64; p++)
@@ -2030,9 +2056,70 @@ module ive_tb;
     release_skip[pid] = 1'b0;
   endtask
 
+  // An early release, and the same ID released again in every cycle from
+  // then until after its line has resolved. A second release of an ID whose
+  // early release is pending is stray and ignored, and the early release
+  // frees the ID at the end of the cycle after its pulse (IVE interface
+  // specification, section 3.2). So a release in the cycle of the pulse
+  // frees nothing, and a query in the cycle after it still answers done with
+  // the line's outcome.
+  task automatic early_release_repeated(addr_t a, output int pid);
+    ready_pct = 0;
+    wait_clk(2);
+    push_line(a);
+    pid = -1;
+    while (pid < 0) begin
+      @(posedge clk);
+      if (line_out_valid && forward_queue.size() > 0)
+        pid = forward_queue[0].pid;
+    end
+    release_skip[pid]  = 1'b1;
+    repeat_release_pid = pid;
+    forced_query_pid   = pid;
+    wait_clk(3);
+    ready_pct = 100;
+    wait_quiet();
+    repeat_release_pid = -1;
+    wait_clk(2);
+    forced_query_pid  = -1;
+    release_skip[pid] = 1'b0;
+  endtask
+
+  // The same for every ID. Lines whose IDs are held back take IDs first,
+  // k of them before the line released early, so that the sweep reaches
+  // each ID of the table when free IDs are taken in order (any order is
+  // allowed, so the count of IDs reached is printed, not checked).
+  task automatic early_release_every_id(addr_t first);
+    bit reached [64];
+    int pid;
+    int count;
+    foreach (reached[p])
+      reached[p] = 1'b0;
+    for (int k = 0; k < 64; k++) begin
+      wait_released();
+      hold_releases = 1'b1;
+      stream(first, k);
+      wait_quiet();
+      early_release_repeated(first + 38'(k % 8), pid);
+      reached[pid] = 1'b1;
+      hold_releases = 1'b0;
+      foreach (held_pids[i]) begin
+        release_planned[held_pids[i]] = 1'b1;
+        release_due[held_pids[i]]     = cycle + 1 + i;
+      end
+      held_pids.delete();
+    end
+    wait_released();
+    count = 0;
+    foreach (reached[p])
+      count += reached[p];
+    $display("early release repeated around the pulse on %0d of the 64 IDs", count);
+  endtask
+
   task automatic test_commit();
     addr_t     first;
     bit [31:0] status;
+    int        pid;
 
     reset_all();
     configure(3);
@@ -2081,6 +2168,17 @@ module ive_tb;
     wait_released();
     reg_check(REG_STATUS);
 
+    // Releases of an early-released ID in every cycle around its pulse, on
+    // a hit for every ID and on a miss
+    early_release_every_id(first);
+    latency_min = 40;
+    latency_max = 40;
+    early_release_repeated(38'ha00, pid);
+    latency_min = 20;
+    latency_max = 20;
+    wait_released();
+    reg_check(REG_STATUS);
+
     // Stray release of a free ID and a stray response
     forced_release_pid = 17;
     wait_clk(8);
@@ -2120,6 +2218,56 @@ module ive_tb;
     push_line(a);
     push_line(a ^ 38'h1);
     wait_quiet();
+  endtask
+
+  // One line of each of 256 groups, whose MAC and level-0 lines share the
+  // group's set, so reads of the groups fill every set in both ways. A write
+  // of one line of each group invalidates both lines of every group, and the
+  // next read of each group must fetch both afresh, whichever way held them
+  // (IVE interface specification, sections 5 and 6).
+  task automatic invalidate_every_set();
+    addr_t lines [$];
+    addr_t a;
+    int    passes;
+    int    requests_before;
+
+    latency_min = 20;
+    latency_max = 20;
+    for (int g = 0; g < 256; g++)
+      lines.push_back(addr_t'(8 * g + g % 8));
+
+    // A counter line is cached only if it is still held when its chain
+    // passes, so the groups are read until a pass fetches nothing; the few
+    // sets that also hold level-1 and level-2 lines keep fetching, and stop
+    // the passes at four
+    passes = 0;
+    do begin
+      requests_before = requests_total;
+      for (int g = 0; g < 256; g++)
+        push_line(addr_t'(8 * g + (g + passes) % 8));
+      wait_quiet();
+      $display("every set: read pass %0d of 256 groups made %0d metadata requests", passes,
+               requests_total - requests_before);
+      passes++;
+    end while (requests_total != requests_before && passes < 4);
+    write_lines(lines);
+    foreach (lines[i]) begin
+      request_cycle_of.delete(memory.mac_line(lines[i]));
+      request_cycle_of.delete(memory.counter_line(0, lines[i]));
+    end
+    foreach (lines[i])
+      push_line(lines[i], 1'b0, OUT_CLEAR);
+    wait_directed("reads of 256 groups after their MAC and level-0 lines were invalidated", 20000);
+    directed_clear();
+    wait_quiet();
+    foreach (lines[i]) begin
+      a = lines[i];
+      if (!request_cycle_of.exists(memory.mac_line(a)) || !request_cycle_of.exists(memory.counter_line(0, a)))
+        fail($sformatf("read of %010x after the invalidates of its MAC line %010x and level-0 line %010x (set %02x) fetched %s again",
+                       a, memory.mac_line(a), memory.counter_line(0, a), memory.mac_line(a) & 38'hff,
+                       request_cycle_of.exists(memory.mac_line(a)) ? "only the MAC line" :
+                       request_cycle_of.exists(memory.counter_line(0, a)) ? "only the level-0 line" : "neither"));
+    end
   endtask
 
   task automatic test_invalidate();
@@ -2180,6 +2328,9 @@ module ive_tb;
       inv_queue.push_back(memory.counter_line(i % 3, 38'h1000 + 64 * i));
     stream(38'h1000, 64);
     wait_quiet();
+
+    // Every set in both ways
+    invalidate_every_set();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2408,6 +2559,17 @@ module ive_tb;
     check_refetch(first, 256);
     mbist_run(2'b11, "after abort");
     check_refetch(first, 256);
+
+    // START while a full-rate stream of hits keeps the lookup pipeline busy.
+    // The engine stops starting lookups and grants the macros once none is
+    // in flight (design specification, section 3.6), so the test runs to
+    // DONE and the stream goes on after it.
+    stream(first, 256);
+    wait_quiet();
+    for (int pass = 0; pass < 8; pass++)
+      stream(first, 256);
+    mbist_run(2'b11, "in mid-stream");
+    wait_quiet();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2641,6 +2803,99 @@ module ive_tb;
                      delay));
   endtask
 
+  // rst_n asserted some cycles after an invalidate was taken, with a second
+  // invalidate offered across the reset and its release. rst_n clears the
+  // engine, the invalidate in progress included (IVE interface
+  // specification, section 9), and a transfer offered in the first cycle
+  // after a reset ends is taken as usual; nothing is unresolved and MBIST is
+  // idle, so the second invalidate is taken in the cycle of the all-ones
+  // poison_fault pulse (checked in monitor_clk).
+  task automatic core_reset_after_invalidate(int delay);
+    addr_t x;
+    addr_t y;
+    wait_quiet();
+    x = memory.mac_line(38'h200 + 38'h8 * delay);
+    y = memory.counter_line(0, 38'h200 + 38'h8 * delay);
+    inv_queue.push_back(x);
+    inv_queue.push_back(y);
+    do
+      @(negedge clk);
+    while (!(inv_valid && inv_ready && inv_addr == x));
+    @(posedge clk);
+    repeat (delay) @(posedge clk);
+    inv_at_pulse = 1'b1;
+    core_reset(8);
+    if (inv_at_pulse) begin
+      fail($sformatf("no all-ones poison_fault pulse after rst_n asserted %0d cycles after an invalidate", delay));
+      inv_at_pulse = 1'b0;
+    end
+    wait_quiet();
+  endtask
+
+  // A read raised in the reg_clk cycle in which reg_ack of the read before
+  // it fell, just after rst_n asserts. The four-phase handshake sets no gap
+  // between transfers (section 7.1), and a register access in flight under
+  // rst_n completes after the release, on the reset register file (section
+  // 9). So CONFIG reads its reset value, not the data of the read before.
+  task automatic back_to_back_read_across_reset(int hold);
+    bit [31:0] first_value;
+    bit [31:0] second_value;
+    int        waited;
+    bit        acked;
+
+    reg_write(REG_MAC_BASE, 32'h0000_0aaa);
+    while (reg_busy)
+      @(posedge reg_clk);
+    reg_busy = 1'b1;
+    @(posedge reg_clk);
+    #(1.0);
+    reg_we    = 1'b0;
+    reg_addr  = REG_MAC_BASE;
+    reg_wdata = '0;
+    reg_req   = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (!reg_ack && waited < 400);
+    first_value = reg_rdata;
+    #(1.0);
+    reg_req = 1'b0;
+    if (reg_ack)
+      @(negedge reg_ack);
+    acked = 1'b0;
+    fork
+      core_reset(hold);
+      begin
+        #(1.0);
+        reg_addr = REG_CONFIG;
+        reg_req  = 1'b1;
+        waited = 0;
+        do begin
+          @(posedge reg_clk);
+          waited++;
+        end while (!reg_ack && waited < 400);
+        acked        = reg_ack;
+        second_value = reg_rdata;
+        #(1.0);
+        reg_req = 1'b0;
+        waited = 0;
+        do begin
+          @(posedge reg_clk);
+          waited++;
+        end while (reg_ack && waited < 400);
+      end
+    join
+    reg_busy = 1'b0;
+    if (first_value != 32'h0000_0aaa)
+      fail($sformatf("MAC_BASE reads %08x, expected 00000aaa", first_value));
+    if (!acked)
+      fail("register read raised as reg_ack of the read before fell, under rst_n, not acknowledged");
+    else if (second_value != reg_reset_value(REG_CONFIG))
+      fail($sformatf("CONFIG, read from the reg_clk cycle in which reg_ack of a read of MAC_BASE fell, with rst_n asserted just before, reads %08x, expected its reset value %08x",
+                     second_value, reg_reset_value(REG_CONFIG)));
+  endtask
+
   task automatic test_resets();
     bit [127:0] scan_out_bits;
     int length;
@@ -2765,6 +3020,18 @@ module ive_tb;
     for (int delay = 0; delay <= 24; delay += 2)
       trst_during_start(delay);
 
+    // A read right behind another, with rst_n asserted between them
+    configure(3);
+    back_to_back_read_across_reset(24);
+
+    // rst_n in the first cycles after an invalidate was taken
+    for (int delay = 0; delay < 4; delay++) begin
+      configure(3);
+      stream(38'h200, 64);
+      wait_quiet();
+      core_reset_after_invalidate(delay);
+    end
+
     // Traffic after all of it
     configure(3);
     stream(38'h200, 256);
@@ -2860,6 +3127,149 @@ module ive_tb;
                        macs[i], offsets[i], count, request_cycle_of[macs[i]]));
   endtask
 
+  // Groups first + 8i read until a read of all of them makes no request, so
+  // that every line of their walks is cached; then one metadata line of each
+  // group invalidated, and a read of each group with the responses held back
+  // until every request has been made. Returns the slot of each group's
+  // request. Used by the fill checks below.
+  task automatic burst_setup(addr_t first, addr_t lines [$], output int slot_of [$]);
+    int count;
+    int passes;
+    int requests_before;
+    int waited;
+    int busy;
+    int found;
+
+    count = lines.size();
+    slot_of.delete();
+    passes = 0;
+    do begin
+      requests_before = requests_total;
+      for (int i = 0; i < count; i++)
+        push_line(first + 8 * i + passes % 8);
+      wait_quiet();
+      passes++;
+    end while (requests_total != requests_before && passes < 6);
+    if (requests_total != requests_before)
+      fail($sformatf("fill check: reads of %0d groups from %010x still fetch after %0d passes", count, first, passes));
+    foreach (lines[i])
+      inv_queue.push_back(lines[i]);
+    wait_quiet();
+
+    latency_min = 100000;
+    latency_max = 100000;
+    for (int i = 0; i < count; i++)
+      push_line(first + 8 * i + 3);
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      busy = 0;
+      foreach (slot_busy[s])
+        busy += slot_busy[s];
+    end while (busy < count && waited < 400);
+    wait_clk(24);
+    latency_min = 20;
+    latency_max = 20;
+    foreach (lines[i]) begin
+      found = -1;
+      foreach (slot_busy[s])
+        if (slot_busy[s] && slot_addr[s] == lines[i])
+          found = s;
+      if (found < 0)
+        fail($sformatf("fill check: no request for the invalidated line %010x", lines[i]));
+      slot_of.push_back(found);
+    end
+    busy = 0;
+    foreach (slot_busy[s])
+      busy += slot_busy[s];
+    if (busy != count)
+      fail($sformatf("fill check: %0d requests outstanding for %0d invalidated lines", busy, count));
+  endtask
+
+  // A second read of each group: a MAC line (level0[i] = 0) must have been
+  // written into the cache and is not fetched again. A level-0 line may have
+  // been dropped (design specification, section 3.2).
+  task automatic burst_check(addr_t first, addr_t lines [$], bit level0 [$], int offsets [$], string label);
+    foreach (lines[i])
+      request_cycle_of.delete(lines[i]);
+    foreach (lines[i])
+      push_line(first + 8 * i + 5);
+    wait_quiet();
+    foreach (lines[i])
+      if (!level0[i] && request_cycle_of.exists(lines[i]))
+        fail($sformatf("MAC line %010x, returned in cycle %0d of %s, was not written into the cache (fetched again in cycle %0d)",
+                       lines[i], offsets[i], label, request_cycle_of[lines[i]]));
+  endtask
+
+  // MAC and level-0 lines returned close together with the lookup port
+  // idle, the response of group i in cycle offsets[i]. Group i has its MAC
+  // line invalidated, or its level-0 line when level0[i] is set, whose walk
+  // then ends at the cached level-1 line. A held level-0 line that a newer
+  // response displaces is dropped, but every MAC line is written into the
+  // cache on arrival (design specification, sections 2.1 and 3.2).
+  task automatic fill_mixed(addr_t first, int offsets [$], bit level0 [$]);
+    addr_t lines [$];
+    int    slot_of [$];
+    longint start;
+    for (int i = 0; i < offsets.size(); i++)
+      lines.push_back(level0[i] ? memory.counter_line(0, first + 8 * i) : memory.mac_line(first + 8 * i));
+    burst_setup(first, lines, slot_of);
+    start = cycle + 2;
+    foreach (slot_of[i])
+      if (slot_of[i] >= 0)
+        slot_due[slot_of[i]] = start + offsets[i];
+    wait_quiet();
+    burst_check(first, lines, level0, offsets, $sformatf("a burst of %0d MAC and level-0 lines", offsets.size()));
+  endtask
+
+  // MAC lines returned while a stream of hits, each line in a group of its
+  // own in sets away from theirs, makes a macro lookup in every cycle. Fills
+  // go before new lines (design specification, section 3.2), so each MAC
+  // line is written into the cache, and the stream itself fetches nothing.
+  task automatic fill_under_lookups(addr_t first, int offsets [$], addr_t busy_first, int busy_groups);
+    addr_t  lines [$];
+    bit     level0 [$];
+    int     slot_of [$];
+    int     passes;
+    int     requests_before;
+    int     accepted_before;
+    longint start;
+
+    for (int i = 0; i < offsets.size(); i++) begin
+      lines.push_back(memory.mac_line(first + 8 * i));
+      level0.push_back(1'b0);
+    end
+    passes = 0;
+    do begin
+      requests_before = requests_total;
+      for (int j = 0; j < busy_groups; j++)
+        push_line(busy_first + 8 * j + passes % 8);
+      wait_quiet();
+      passes++;
+    end while (requests_total != requests_before && passes < 6);
+    if (requests_total != requests_before)
+      fail($sformatf("fill check: reads of %0d groups from %010x still fetch after %0d passes", busy_groups,
+                     busy_first, passes));
+    burst_setup(first, lines, slot_of);
+
+    // The stream, one group after the other, and the responses once it runs
+    requests_before = requests_total;
+    accepted_before = accepted_total;
+    for (int j = 0; j < 4 * busy_groups; j++)
+      push_line(busy_first + 8 * (j % busy_groups) + (j / busy_groups) % 8);
+    while (accepted_total < accepted_before + 32)
+      @(posedge clk);
+    start = cycle + 2;
+    foreach (slot_of[i])
+      if (slot_of[i] >= 0)
+        slot_due[slot_of[i]] = start + offsets[i];
+    wait_quiet();
+    if (requests_total != requests_before)
+      fail($sformatf("fill check: %0d requests from a stream of hits", requests_total - requests_before));
+    burst_check(first, lines, level0, offsets, $sformatf("%0d responses under a stream of lookups", offsets.size()));
+  endtask
+
   task automatic test_storm();
     addr_t  first;
     longint span;
@@ -2939,6 +3349,16 @@ module ive_tb;
     // MAC lines returned together are all written into the cache: two in
     // consecutive cycles and a third after a gap of one cycle, twice
     fill_burst(38'h7a00, '{0, 1, 3, 10, 11, 13});
+    check_counters();
+
+    // A MAC line, a level-0 line and a MAC line in consecutive cycles: the
+    // level-0 line gives way, and both MAC lines are written
+    fill_mixed(38'h7d00, '{0, 1, 2}, '{1'b0, 1'b1, 1'b0});
+
+    // MAC lines returned under a lookup in every cycle: pairs two cycles
+    // apart, so that a line moves to the older place just before the next
+    // response arrives
+    fill_under_lookups(38'h7e00, '{0, 5, 7, 12, 14}, 38'h4200, 64);
     check_counters();
   endtask
 
