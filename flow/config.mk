@@ -110,9 +110,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
 
-# The router stops after 20 passes, with what is left listed in its report,
+# Global route takes ten passes and goes on with what overflow is left, and
+# timing is repaired in the routed ECO, not here. In run flow-4 the overflow
+# fell from 3,979 to 2,856 in passes 5 to 10 and to 2,751 by pass 15, at two
+# minutes a pass.
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 10 -congestion_report_iter_step 5 \
+                                -verbose -allow_congestion
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# The router stops after 8 passes, with what is left listed in its report,
 # rather than the stock 64, so that a first pass of the block ends in hours.
-export DETAILED_ROUTE_END_ITERATION = 20
+export DETAILED_ROUTE_END_ITERATION = 8
 
 # ----------------------------------------------------------------------------
 # Final report
