@@ -118,6 +118,12 @@ export GLOBAL_ROUTE_ARGS      = -congestion_iterations 10 -congestion_report_ite
                                 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# The kit has no antenna rules and no diode cell. Antenna repair after global
+# route found no diode (GRT-0246) and left the router without routes, so
+# that the stage stopped at the parasitics estimate (EST-0005, run flow-4).
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # The router stops after 8 passes, with what is left listed in its report,
 # rather than the stock 64, so that a first pass of the block ends in hours.
 export DETAILED_ROUTE_END_ITERATION = 8

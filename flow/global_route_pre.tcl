@@ -45,3 +45,20 @@ puts "Non-default rules taken off $cleared clock nets"
 # repair stalled on endpoints that it could not mend and went on adding one
 # buffer a pass without gain, so here it only takes misses beyond 200 ps.
 set ::env(HOLD_SLACK_MARGIN) -200
+
+# ----------------------------------------------------------------------------
+# Incremental routes
+# ----------------------------------------------------------------------------
+
+# The stock stage ends its incremental routes without -allow_congestion, so
+# it stops (GRT-0116) on the overflow that GLOBAL_ROUTE_ARGS lets through to
+# the detailed router. Each incremental end gets the option here.
+if {[info commands ::ive_global_route] eq ""} {
+  rename ::global_route ::ive_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    return [::ive_global_route {*}$args]
+  }
+}
