@@ -1,0 +1,103 @@
+.. ===========================================================================
+.. flow-4.rst : placement to routing on the RTL of commit e8ded76
+.. ===========================================================================
+
+=====================================
+Run flow-4: placement to routing
+=====================================
+
+1. Run
+======
+
+The run started from the floorplan of flow-3, whose RTL, synthesis and grid
+it shares, and tried the fixes that flow-3 called for in four variants of
+the placement and clock tree stages (build/flow-4a to flow-4d). Every variant
+ran on 7 threads.
+
+=========  ===============================================  =================================
+Variant    Change against flow-3                             Result
+=========  ===============================================  =================================
+4a         north pins over three macros, scan_en bound,      placer stopped with a floating-
+           tree balancing, placer congestion from the        point exception (signal 8) after
+           global router (-routability_use_grt)              12 minutes
+4b         as 4a, with RUDY and density addon 0.1            placed and clock tree built
+4c         as 4b, chains ordered by clock branch             placed, clock tree, global route
+4d         as 4c, hold margin 5 ps in place of 15 ps         clock tree, global route
+=========  ===============================================  =================================
+
+2. Placement
+============
+
+Variants 4b and 4c share the global placement, at a target density of 0.56:
+
+.. code-block:: text
+
+   [INFO GPL-1005] Routability final weighted congestion: 1.2117
+   Took 537 seconds: global_placement -density 0.56 ... -routability_driven -timing_driven
+   Scan chains: 16, lengths 838 839, 13421 flops
+   Scan lockup latches: 7
+
+The chains of 4b changed clock branch (a clock gate's output or the free
+tree) 5,055 times between neighbours. In 4c each such step costs 6 um more
+in the ordering, which cut the changes to 851:
+
+.. code-block:: text
+
+   Scan hops: 2-opt moves 4143, longest 65.66 um
+   Scan clock branch changes within chains: 851
+
+The longest hop of 4c crosses the keep-out at y = 11 um, from
+u_vq.g_fields[19].mac_q[24] at x = 82 um to u_ptrack.row[287] at x = 148 um
+(4b: 19.06 um). Trial global routes of the 4b placement before the tree
+overflowed by 5,178 after five passes and 2,252 after thirty, most of it over
+the macros west of the tag pair, where M6 is the only horizontal layer.
+
+3. Clock tree
+=============
+
+The following table gives the clock tree stage of each variant, setup at SS
+and hold at FF with the flow's constraints.
+
+=====================  ==========  ==========  ==========
+Figure                 4b          4c          4d
+=====================  ==========  ==========  ==========
+Hold endpoints found   7,789       5,064       2,244
+Hold buffers           17,955      12,515      7,903
+Setup WNS after        -56.5 ps    -49.2 ps    -49.2 ps
+Setup TNS after        -0.08 ns    -0.61 ns    -0.27 ns
+Hold WNS after         -82.6 ps    +14.3 ps    +2.0 ps
+Stage time             42 min      18 min      12 min
+=====================  ==========  ==========  ==========
+
+The worst setup paths of 4c and 4d are the asynchronous reset arc from
+rst_n to inv_ready (-49.2 ps against the 550 ps output budget) and the
+address pins of the data macros (-43.1 ps on u_data_w0_0 addr_in[5]).
+
+4. Global route
+===============
+
+The first global route of 4c overflowed by 91,250 after five passes, 78,691
+of it inside the keep-out. The nets there were 43 clock nets of the queue
+entries' gated trees and about 250 signal nets. The tree builder had given
+231 upper clock nets a rule of double spacing, and the router, short of room
+in the band north of the keep-out, overflowed where it had no capacity at
+all. A trial route of the same database with the rules taken off overflowed
+by 7,769 after five passes, so global_route_pre.tcl now takes them off.
+
+With the rules off, the M6 reserve at 0.10 in place of 0.20 and the hold
+buffers of variant 4d, global route overflowed as the following table gives,
+summed by region (K marks the keep-out's width, x from 84 to 147 um).
+
+==========  ======  ===========  ==========  ===========  ========
+Passes      Total   Over row K   Band K      Keep-out     Others
+==========  ======  ===========  ==========  ===========  ========
+5 (4c)      9,110   4,066        1,536       2,013        1,495
+5 (4d)      3,979   1,252        817         1,289        621
+10 (4d)     2,856   1,238        455         844          319
+15 (4d)     2,751   1,258        415         697          381
+==========  ======  ===========  ==========  ===========  ========
+
+Passes took two minutes each by the tenth, and the overflow had nearly
+stopped falling, so 4d was stopped at its eighteenth pass and variant 4e
+took the 4d database through ten passes, without the repair that the stock
+global route stage runs after routing (timing repair moves to the ECO).
