@@ -28,7 +28,7 @@ flow-4a     2026-12-26  e8ded76    placement, crashed    n/a        n/a        n
 flow-4b     2026-12-26  e8ded76    clock tree            -56.5      -0.08      -82.6      n/a         n/a    n/a
 flow-4c     2026-12-26  e8ded76    global route, stopped -49.2      -0.61      +14.3      6,764       n/a    n/a
 flow-4d     2026-12-26  e8ded76    global route, stopped -49.2      -0.27      +2.0       2,751       n/a    n/a
-flow-4e     2026-12-26  e8ded76    detailed route        -49.2      -0.27      +2.0       2,693       DRCX   n/a
+flow-4e     2026-12-26  e8ded76    global route          -49.2      -0.27      +2.0       2,693       n/a    n/a
 ==========  ==========  =========  ====================  =========  =========  =========  ==========  =====  ===========
 
 Area is the synthesized cell area with the macros (place-2), or the standard
