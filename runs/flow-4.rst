@@ -101,3 +101,39 @@ Passes took two minutes each by the tenth, and the overflow had nearly
 stopped falling, so 4d was stopped at its eighteenth pass and variant 4e
 took the 4d database through ten passes, without the repair that the stock
 global route stage runs after routing (timing repair moves to the ECO).
+
+5. Detailed route
+=================
+
+Variant 4e's global route stage ended at 2,693 overflow after ten passes:
+
+.. code-block:: text
+
+   M4              918659        525110           57.16%             6 /  0 / 840
+   M6              976812        458113           46.90%             5 /  0 / 917
+   Total          5742873       2641308           45.99%            20 / 17 / 2693
+
+The stock stage stopped twice on the way, first on an incremental route
+closed without -allow_congestion (GRT-0116), then on a parasitics estimate
+after antenna repair had found no diode (EST-0005). The hook now closes the
+incremental routes with the option, and antenna repair is skipped, since the
+kit has no antenna rules.
+
+The detailed router's first pass took 42 minutes on 7 threads with a peak of
+40.8 GB, and ended as follows:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 92503.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0   1236      0    754      0    268      0     93      0
+   EOL                  0   4959      0   1877      0   1020      0    149      0     65      0     14
+   Metal Spacing      601   2318      0   4668      0   1590      0    205      0    201      0     31
+   Short                0   9388   1301   5386    219   2847     92    583     51    934     35     50
+   eolKeepOut           0  23931      0   6129      0   6208      0    822      0    298      0     63
+   Total wire length = 1549806 um.
+   Total number of vias = 1793914.
+
+A first run of the router with eight passes was stopped at 30% of its first
+pass, since eight passes at that pace would not have ended within the
+session; the rerun stops after its second pass.

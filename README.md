@@ -35,7 +35,7 @@ commit 21d8e57, and the CI placement on commit 79de2ef.
 | Pin edges | W, E, N; no south pins | 1,251 W, 705 E, 162 N, 0 S | check_placed |
 | SLVT share | at most 35% | 10.7% after placement | check_placed on flow-3 |
 | Scan | 16 chains within one flop, lockups at clock changes, no long hops | 16 chains of 838 and 839 flops, 7 lockup latches, all chains shift; one hop of 66.2 um against the 25.65 um limit (pending) | CI placement, check_scan, scan_shift_sim |
-| Routing | no overflow on M1 to M7 | global route overflow 2,693 after 10 passes | flow-4e |
+| Routing | no overflow on M1 to M7, no router violation | global route overflow 2,693 after 10 passes; 92,503 violations after the detailed router's first pass | flow-4e |
 | Modes closed at SS and FF | func, shift, capture, mbist | not timed by sign-off yet | open |
 | IR drop | 2.4% at the workload | not measured | open |
 | RTL coverage | 90% lines and branches | 100% lines, 99.56% branches | signoff coverage |
@@ -64,9 +64,13 @@ Open:
 
 * Global route leaves an overflow of 2,693 (flow-4e), most of it over the
   macros beside the tag pair, where M6 is the only horizontal layer, and in
-  and north of the keep-out. Detailed routing, GDS, the ECO stage
-  (`flow/eco.tcl`, not yet run), hand-off views and a whole sign-off run in
-  every mode are not done.
+  and north of the keep-out, and the detailed router's first pass ends with
+  92,503 violations. The design is too dense for its routing layers where
+  the data macros' read and write buses meet the lookup and the queue
+  entries straddle the keep-out; the fix is in the RTL and the placement of
+  its units, not in router settings. GDS, the ECO stage (`flow/eco.tcl`, not
+  yet run), hand-off views and a whole sign-off run in every mode are not
+  done.
 * Eight MAC lines returned in consecutive cycles leave four uncached, against
   the interface specification, section 3.4 (bench test `fill_burst`, listed
   in signoff/pending). The fix is in the response stage's fill path.
