@@ -8,7 +8,7 @@ outcome of each ID on a broadcast and four commit query lanes. The block is
 built in ASAP7 at 800 MHz with OpenROAD-flow-scripts and the project's own Tcl
 hooks, with ten SRAM macros, full scan, MBIST and an IEEE 1149.1 TAP.
 
-![Layout after the clock tree (run flow-3): data macro row on the north edge, key-fuse keep-out on the south edge](runs/ive_layout.png)
+![Layout after the clock tree (run flow-4e): data macro row on the north edge, key-fuse keep-out on the south edge](runs/ive_layout.png)
 
 **The design is not signed off.** It is placed at full size with its scan
 chains and clock tree and globally routed with overflow; detailed routing,
