@@ -137,3 +137,34 @@ The detailed router's first pass took 42 minutes on 7 threads with a peak of
 A first run of the router with eight passes was stopped at 30% of its first
 pass, since eight passes at that pace would not have ended within the
 session; the rerun stops after its second pass.
+
+6. Diagnosis and next run
+=========================
+
+The router settings are no longer what limits the block. After the changes
+above, what overflows is demand that the floorplan cannot carry:
+
+* The eight data macros' read buses (1,024 bits) and write buses meet the
+  lookup's field and way multiplexers, which the placer puts in the slice-1
+  channel and north of the tag pair. Over the macros only M6 runs
+  horizontally, so these buses cross the data macro west of the tags on one
+  layer. The multiplexers need to sit in each slice's channel, so that one
+  64-bit field and one 128-bit slice of the way leave each channel, which is
+  an RTL change to the field selection of the lookup.
+* The queue entries straddle the keep-out, so their gated clock trees and
+  fields cross it or crowd the band north of it. Fences for the planned
+  regions need the units' cells to keep their module names (hierarchical
+  synthesis), with the queue and tracker east of the keep-out.
+* The block has about twice the planned instances, and each removed register
+  of the cache lookup, fetch table and tracker takes wires off the same band.
+
+The fill path (bench test fill_burst) needs an RTL change too, so the next
+pass starts from synthesis on new RTL.
+
+7. Not checked
+==============
+
+The detailed router stops after two passes, so the routed database has tens
+of thousands of violations. Fill, the final report, GDS, the ECO stage
+(flow/eco.tcl), the timing views (flow/views.tcl) and a whole sign-off run
+had not run when this record was written.
