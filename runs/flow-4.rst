@@ -136,7 +136,10 @@ The detailed router's first pass took 42 minutes on 7 threads with a peak of
 
 A first run of the router with eight passes was stopped at 30% of its first
 pass, since eight passes at that pace would not have ended within the
-session; the rerun stops after its second pass.
+session. The rerun, set to stop after its second pass, was stopped at 30% of
+that pass (77,501 violations counted so far, 42.6 GB), since it would not
+have reached GDS within the session either. flow-4e therefore has no routed
+database.
 
 6. Diagnosis and next run
 =========================
@@ -164,7 +167,6 @@ pass starts from synthesis on new RTL.
 7. Not checked
 ==============
 
-The detailed router stops after two passes, so the routed database has tens
-of thousands of violations. Fill, the final report, GDS, the ECO stage
-(flow/eco.tcl), the timing views (flow/views.tcl) and a whole sign-off run
-had not run when this record was written.
+The detailed router was stopped in its second pass, so there is no routed
+database. Fill, the final report, GDS, the ECO stage (flow/eco.tcl), the
+timing views (flow/views.tcl) and a whole sign-off run have not run.
