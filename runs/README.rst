@@ -16,20 +16,19 @@ needed. The following table gives each run. Setup figures are at SS and hold
 figures at FF, both with the flow's own constraints (constraints/flow.sdc),
 in which the scan controls are free.
 
-==========  ==========  =========  ====================  =========  =========  =========  ==========  =====  ===========
-Run         Date        Commit     Stage reached         WNS (ps)   TNS (ns)   Hold WNS   Overflow    DRC    Area (um2)
-                                                                               (ps)
-==========  ==========  =========  ====================  =========  =========  =========  ==========  =====  ===========
-place-2     2026-12-25  02a76de    placement             -62.2      -4.81      not timed  GPL 1.26    n/a    24,369
-cts-1       2026-12-25  02a76de    clock tree, stopped   -43.0      -1.9       -60.0      n/a         n/a    n/a
-grt-1       2026-12-25  02a76de    trial global route    n/a        n/a        n/a        29,979      n/a    n/a
-flow-3      2026-12-25  e8ded76    global route, failed  -71.7      -10.0      -70.8      12,207      n/a    16,174
-flow-4a     2026-12-26  e8ded76    placement, crashed    n/a        n/a        n/a        n/a         n/a    n/a
-flow-4b     2026-12-26  e8ded76    clock tree            -56.5      -0.08      -82.6      n/a         n/a    n/a
-flow-4c     2026-12-26  e8ded76    global route, stopped -49.2      -0.61      +14.3      6,764       n/a    n/a
-flow-4d     2026-12-26  e8ded76    global route, stopped -49.2      -0.27      +2.0       2,751       n/a    n/a
-flow-4e     2026-12-26  e8ded76    global route          -49.2      -0.27      +2.0       2,693       n/a    n/a
-==========  ==========  =========  ====================  =========  =========  =========  ==========  =====  ===========
+=======  ==========  =======  =======================  ========  ========  =============  ========  ======  ==========
+Run      Date        Commit   Stage reached            WNS (ps)  TNS (ns)  Hold WNS (ps)  Overflow  DRC     Area (um2)
+=======  ==========  =======  =======================  ========  ========  =============  ========  ======  ==========
+place-2  2026-12-25  02a76de  placement                -62.2     -4.81     not timed      GPL 1.26  n/a     24,369
+cts-1    2026-12-25  02a76de  clock tree, stopped      -43.0     -1.9      -60.0          n/a       n/a     n/a
+grt-1    2026-12-25  02a76de  trial global route       n/a       n/a       n/a            29,979    n/a     n/a
+flow-3   2026-12-25  e8ded76  global route, failed     -71.7     -10.0     -70.8          12,207    n/a     16,174
+flow-4a  2026-12-26  e8ded76  placement, crashed       n/a       n/a       n/a            n/a       n/a     n/a
+flow-4b  2026-12-26  e8ded76  clock tree               -56.5     -0.08     -82.6          n/a       n/a     n/a
+flow-4c  2026-12-26  e8ded76  global route, stopped    -49.2     -0.61     +14.3          6,764     n/a     n/a
+flow-4d  2026-12-26  e8ded76  global route, stopped    -49.2     -0.27     +2.0           2,751     n/a     n/a
+flow-4e  2026-12-26  e8ded76  detailed route, stopped  -49.2     -0.27     +2.0           2,693     92,503  n/a
+=======  ==========  =======  =======================  ========  ========  =============  ========  ======  ==========
 
 Area is the synthesized cell area with the macros (place-2), or the standard
 cell area after the clock tree without taps and macros (flow-3). The timing
@@ -37,7 +36,8 @@ figures of cts-1 are those at the point where it was stopped (hold before
 repair), and those of flow-3 and flow-4 are the ones after the clock tree
 (flow-4e shares the tree of flow-4d). The overflow of flow-4c and flow-4d
 is the last congestion report before they were stopped (15 passes), and
-that of flow-4e the final one after 10 passes. The placement
+that of flow-4e the final one after 10 passes. The DRC figure of flow-4e is the
+detailed router's count after its first pass. The placement
 figure is the global placer's weighted congestion, and the global-route
 figure is the router's total overflow. The record of each run that decided
 something is in this folder:
