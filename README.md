@@ -97,7 +97,8 @@ OpenROAD, Yosys, Verilator, Icarus Verilog, and rumur for the protocol models.
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants, the hand-chosen mutants, listed bench cases, reset simulation, placement with its checks, early sign-off, scan shift simulation |
 | `make function` | `signoff run signoff/ive.toml --only lock,design,bench,coverage,mutants` |
-| `make signoff` | the flow from a clean checkout to GDS, the routed ECO, timing views, `signoff run signoff/ive.toml` and the own checks of the final layout |
+| `make signoff` | the flow from a clean checkout to GDS, the routed ECO, timing views, `signoff run signoff/ive.toml` and the own checks of the final layout; not yet run through, since detailed routing does not converge (see Status) |
+| `make bench-cases` | bench tests that the RTL fails, run one at a time through `scripts/run_listed` |
 | `make place` | synthesis, floorplan and placement in build/flow |
 | `make model` | the Murphi models and their planted faults |
 | `make cts`, `make grt`, `make route`, `make final` | the later flow stages, from the placed database |
