@@ -161,6 +161,25 @@ above, what overflows is demand that the floorplan cannot carry:
 * The block has about twice the planned instances, and each removed register
   of the cache lookup, fetch table and tracker takes wires off the same band.
 
+A trial synthesis of the same RTL that keeps the hierarchy
+(SYNTH_HIERARCHICAL = 1, SYNTH_MINIMUM_KEEP_SIZE = 0) gave 105,958 cells,
+split by unit as the following table gives.
+
+==========================  ========  ============
+Unit                        Cells     Area (um2)
+==========================  ========  ============
+u_mdc (cache lookup)        26,085    2,947.6
+u_fetch (fetch table)       21,243    2,537.0
+u_vq (verification queue)   20,090    2,639.9
+u_ptrack (poison tracker)   10,996    1,270.4
+u_regs (register port)      7,054     897.9
+u_fwd (forward path)        6,317     970.1
+u_rsp (response stage)      5,974     774.7
+u_mbist                     1,463     164.8
+u_tap                       597       82.0
+SRAM wrappers (10)          2,660     MBIST muxes
+==========================  ========  ============
+
 The fill path (bench test fill_burst) needs an RTL change too, so the next
 pass starts from synthesis on new RTL.
 
