@@ -75,8 +75,9 @@ Open:
   the interface specification, section 3.4 (bench test `fill_burst`, listed
   in signoff/pending). The fix is in the response stage's fill path.
 * The instance count is about twice the planned 48,000 at the smallest depth
-  allowed. The cache lookup, the fetch table and the poison tracker are each
-  several times their planned size.
+  allowed. Of 105,958 cells in a synthesis that keeps the hierarchy, the
+  cache lookup has 26,085, the fetch table 21,243, the verification queue
+  20,090 and the poison tracker 10,996 (runs/flow-4.rst).
 * The RTL is not frozen: the fill path and the instance count above call for
   RTL changes first.
 * Design review finding S-1 (counter binding of `line_in_mac`) needs a port
