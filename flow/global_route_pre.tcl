@@ -41,9 +41,10 @@ puts "Non-default rules taken off $cleared clock nets"
 # Repair
 # ----------------------------------------------------------------------------
 
-# Hold is repaired after the tree and in the routed ECO. After the tree, hold
-# repair stalled on endpoints that it could not mend and went on adding one
-# buffer a pass without gain, so here it only takes misses beyond 200 ps.
+# Hold is repaired after the tree and in the routed ECO, and the stage's own
+# repair is off (SKIP_INCREMENTAL_REPAIR). Should it run, it takes only hold
+# misses beyond 200 ps, since hold repair after the tree of flow-3 stalled on
+# endpoints that it could not mend and added one buffer a pass without gain.
 set ::env(HOLD_SLACK_MARGIN) -200
 
 # ----------------------------------------------------------------------------
