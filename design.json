@@ -9,6 +9,7 @@
     "rtl/ive_mac_cmp.sv",
     "rtl/ive_fwd.sv",
     "rtl/ive_rsp.sv",
+    "rtl/ive_mdc_slice.sv",
     "rtl/ive_mdc.sv",
     "rtl/ive_fetch.sv",
     "rtl/ive_ptrack.sv",

@@ -124,12 +124,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
-# The router stops after passes 0 and 1 (an end iteration of 1), with what
-# is left listed in its report, rather than the stock 64. In run flow-4 pass
-# 0 took 40 minutes and 38 GB and ended with 92,503 violations, since
-# global route leaves overflow, so this first pass of the block routes that
-# far and reads the routed layout as it stands.
-export DETAILED_ROUTE_END_ITERATION = 1
 
 # ----------------------------------------------------------------------------
 # Final report

@@ -192,6 +192,11 @@ report_clock_skew -setup
 # Repair
 # ----------------------------------------------------------------------------
 
+# The platform bars every xp67 cell, the HB delay cells too. Hold repair may
+# use them, since one delay cell replaces a string of buffers at the macros'
+# inputs, where hold buffers crowd the channels.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
 puts "Timing before repair"
 report_worst_slack -max
 report_worst_slack -min

@@ -207,6 +207,12 @@ module ive #(
   logic [7:0]        data_addr;
   logic [511:0]      data_wdata;
   logic [1:0][511:0] data_rdata;
+  logic              read_way;
+  logic [2:0]        read_index;
+  logic              group_load;
+  logic [2:0]        group_index;
+  logic [3:0][63:0]  slice_read_field;
+  logic [3:0][63:0]  slice_group_field;
 
   logic              mbist_start;
   logic [1:0]        mbist_groups;
@@ -483,7 +489,12 @@ module ive #(
     .data_we              (data_we),
     .data_addr            (data_addr),
     .data_wdata           (data_wdata),
-    .data_rdata           (data_rdata),
+    .read_way             (read_way),
+    .read_index           (read_index),
+    .group_load           (group_load),
+    .group_index          (group_index),
+    .slice_read_field     (slice_read_field),
+    .slice_group_field    (slice_group_field),
     .slot_addr            (slot_addr),
     .slot_matchable       (slot_matchable),
     .slot_resolved        (slot_resolved),
@@ -546,6 +557,23 @@ module ive #(
   // ---------------------------------------------------------------------------
   // Metadata cache macros
   // ---------------------------------------------------------------------------
+
+  for (genvar j = 0; j < 4; j++) begin : g_slice
+    ive_mdc_slice #(
+      .SLICE (j)
+    ) u_slice (
+      .clk         (clk),
+      .scan_en     (scan_en),
+      .way0_rdata  (data_rdata[0][128*j +: 128]),
+      .way1_rdata  (data_rdata[1][128*j +: 128]),
+      .read_way    (read_way),
+      .read_index  (read_index),
+      .group_load  (group_load),
+      .group_index (group_index),
+      .read_field  (slice_read_field[j]),
+      .group_field (slice_group_field[j])
+    );
+  end
 
   ive_sram_data u_data_w0_0 (
     .clk         (clk),

@@ -44,7 +44,14 @@ module ive_mdc (
   output logic [1:0]        data_we,
   output logic [7:0]        data_addr,
   output logic [511:0]      data_wdata,
-  input  logic [1:0][511:0] data_rdata,
+
+  // Slice field select
+  output logic              read_way,
+  output logic [2:0]        read_index,
+  output logic              group_load,
+  output logic [2:0]        group_index,
+  input  logic [3:0][63:0]  slice_read_field,
+  input  logic [3:0][63:0]  slice_group_field,
 
   // Fetch table state
   input  logic [15:0][37:0] slot_addr,
@@ -171,7 +178,6 @@ module ive_mdc (
   logic [34:0]       group_key;
   logic              group_mac_hit;
   logic              group_l0_hit;
-  logic [511:0]      group_line;
 
   // Walk
   logic              walk_active;
@@ -694,8 +700,8 @@ module ive_mdc (
   logic [1:0]   set_valid;
   logic [1:0]   hit_a;
   logic [1:0]   hit_b;
-  logic [511:0] way_line;
   logic [63:0]  way_field;
+  logic [63:0]  group_field;
   logic         s1_mac_hit;
   logic         s1_l0_hit;
   logic [63:0]  s1_field;
@@ -719,18 +725,16 @@ module ive_mdc (
     end
   end
 
-  // The field is taken from each way before the hit selects one, which
-  // keeps the valid bit read and the tag compare off the wide line mux.
-  logic [1:0][63:0] way_fields;
+  // Each slice selects its own fields beside its macros, so only 64 bits a
+  // slice cross the macro row. The hit arrives last, as the way select.
+  assign read_way    = hit_a[1];
+  assign read_index  = s1_index;
+  assign group_index = l1_line[2:0];
 
-  always_comb begin
-    for (int w = 0; w < 2; w++) begin
-      way_fields[w] = field_of(data_rdata[w], s1_index);
-    end
-  end
-
-  assign way_line  = hit_a[1] ? data_rdata[1] : data_rdata[0];
-  assign way_field = hit_a[1] ? way_fields[1] : way_fields[0];
+  assign way_field   = slice_read_field[0] | slice_read_field[1]
+                       | slice_read_field[2] | slice_read_field[3];
+  assign group_field = slice_group_field[0] | slice_group_field[1]
+                       | slice_group_field[2] | slice_group_field[3];
 
   always_comb begin
     if (l1_macro) begin
@@ -740,7 +744,7 @@ module ive_mdc (
     end else begin
       s1_mac_hit = group_mac_hit;
       s1_l0_hit  = group_l0_hit;
-      s1_field   = field_of(group_line, l1_line[2:0]);
+      s1_field   = group_field;
     end
   end
 
@@ -854,7 +858,6 @@ module ive_mdc (
   // Group register
   // ---------------------------------------------------------------------------
 
-  logic group_load;
   logic group_clk;
 
   assign group_load = l1_valid && l1_macro;
@@ -887,7 +890,6 @@ module ive_mdc (
     group_key     <= l1_line[37:3];
     group_mac_hit <= |hit_a;
     group_l0_hit  <= |hit_b;
-    group_line    <= way_line;
   end
 
   // ---------------------------------------------------------------------------
