@@ -200,15 +200,18 @@ module ive_fetch (
   assign slot_fail     = failed;
   assign slot_waiting  = busy & req_out & ~rsp_got;
 
+  // A MAC line is a fill candidate from its response cycle on. Back-to-back
+  // responses push it out of the response stage at the end of the next
+  // cycle, which is when its fill must go out.
   always_comb begin
     for (int s = 0; s < 16; s++) begin
       slot_matchable[s]  = busy[s] && !match_off[s] && (!rsp_got[s] || held[s]);
-      slot_fill_ready[s] = busy[s] && rsp_got[s] && held[s] && !filled[s] && !no_fill[s] && !fill_hold
-                           && (is_mac[s] || (resolved[s] && !failed[s]));
+      slot_fill_ready[s] = busy[s] && (rsp_got[s] || rsp_now[s]) && held[s] && !filled[s] && !no_fill[s]
+                           && !fill_hold && (is_mac[s] || (resolved[s] && !failed[s]));
       slot_keep_line[s]  = busy[s] && !match_off[s]
                            && (!resolved[s]
                                || (!filled[s] && !no_fill[s] && !fill_hold && (is_mac[s] || !failed[s])));
-      slot_fill_due[s]   = busy[s] && rsp_got[s] && !filled[s] && !no_fill[s]
+      slot_fill_due[s]   = busy[s] && (rsp_got[s] || rsp_now[s]) && !filled[s] && !no_fill[s]
                            && (is_mac[s] || (resolved[s] && !failed[s]));
       free_now[s]        = busy[s] && resolved[s] && !slot_matchable[s] && (idle_count[s] == 2'd3);
     end

@@ -564,9 +564,13 @@ module ive_mdc (
 
   // Fill candidate, older held line first. The victim way is chosen here, a
   // cycle ahead of the macro write, and the candidate is dropped for a cycle
-  // when its set changes at the end of this one. Both held lines are looked
-  // up in parallel, and the fill of this cycle only picks between them, so
-  // that the issue decision stays off the valid bit read.
+  // when the lookup stage changes its set at the end of this one. Both held
+  // lines are looked up in parallel, and the fill of this cycle only picks
+  // between them, so that the issue decision stays off the valid bit read.
+  // A fill to the candidate's set in this cycle is forwarded rather than
+  // dropping the candidate, because a gap of one cycle in a burst of
+  // responses loses a held line. That fill leaves its way valid and makes
+  // the other way the victim.
   logic [1:0]       line_id_ready;
   logic [1:0][3:0]  line_id;
   logic [1:0][7:0]  line_set;
@@ -581,6 +585,7 @@ module ive_mdc (
   logic [1:0]       cand_valid_bits;
   logic [1:0]       cand_victim;
   logic             cand_hazard;
+  logic             cand_forward;
   logic [1:0]       fill_valid_bits_q;
 
   assign line_id[0] = line0_id;
@@ -609,10 +614,12 @@ module ive_mdc (
   assign cand0           = line_id_ready[0] && !(fill_go && fill_slot_q == line0_id);
   assign cand_slot       = cand1 ? line1_id : line0_id;
   assign cand_set        = cand1 ? line_set[1] : line_set[0];
-  assign cand_valid_bits = cand1 ? line_valid_bits[1] : line_valid_bits[0];
-  assign cand_victim     = cand1 ? line_victim[1] : line_victim[0];
-  assign cand_hazard     = cand1 ? line_s1_hazard[1] || (fill_go && line_fill_hazard[1])
-                                 : line_s1_hazard[0] || (fill_go && line_fill_hazard[0]);
+  assign cand_forward    = fill_go && (cand1 ? line_fill_hazard[1] : line_fill_hazard[0]);
+  assign cand_valid_bits = cand_forward ? fill_valid_bits_q | victim
+                                        : (cand1 ? line_valid_bits[1] : line_valid_bits[0]);
+  assign cand_victim     = cand_forward ? {victim[0], victim[1]}
+                                        : (cand1 ? line_victim[1] : line_victim[0]);
+  assign cand_hazard     = cand1 ? line_s1_hazard[1] : line_s1_hazard[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
