@@ -41,7 +41,7 @@ rtl-mutants:
 # Bench runs that the RTL fails, kept out of design.json so that the sign-off
 # runs and mutants stay meaningful
 bench-cases:
-	scripts/run_listed fill_burst scripts/bench_case +test=fill_burst +seed=11
+	scripts/run_listed fill_traffic scripts/bench_case +test=fill_traffic +seed=12
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) --out build/signoff/early

@@ -3052,6 +3052,7 @@ module ive_tb;
   task automatic fill_burst(addr_t first, int offsets [$]);
     addr_t  macs [$];
     int     slots [$];
+    longint returned [$];
     int     count;
     int     passes;
     int     requests_before;
@@ -3116,15 +3117,17 @@ module ive_tb;
     wait_quiet();
 
     // A second read of each group finds its MAC line in the cache
-    foreach (macs[i])
+    foreach (macs[i]) begin
+      returned.push_back(response_cycle.exists(macs[i]) ? response_cycle[macs[i]] : -1);
       request_cycle_of.delete(macs[i]);
+    end
     for (int i = 0; i < count; i++)
       push_line(first + 8 * i + 5);
     wait_quiet();
     foreach (macs[i])
       if (request_cycle_of.exists(macs[i]))
-        fail($sformatf("MAC line %010x, returned in cycle %0d of a burst of %0d with the lookup port idle, was not written into the cache (fetched again in cycle %0d)",
-                       macs[i], offsets[i], count, request_cycle_of[macs[i]]));
+        fail($sformatf("MAC line %010x, returned in cycle %0d (cycle %0d of a burst of %0d with the lookup port idle), was not written into the cache (fetched again in cycle %0d)",
+                       macs[i], returned[i], offsets[i], count, request_cycle_of[macs[i]]));
   endtask
 
   // Groups first + 8i read until a read of all of them makes no request, so
@@ -3191,15 +3194,18 @@ module ive_tb;
   // written into the cache and is not fetched again. A level-0 line may have
   // been dropped (design specification, section 3.2).
   task automatic burst_check(addr_t first, addr_t lines [$], bit level0 [$], int offsets [$], string label);
-    foreach (lines[i])
+    longint returned [$];
+    foreach (lines[i]) begin
+      returned.push_back(response_cycle.exists(lines[i]) ? response_cycle[lines[i]] : -1);
       request_cycle_of.delete(lines[i]);
+    end
     foreach (lines[i])
       push_line(first + 8 * i + 5);
     wait_quiet();
     foreach (lines[i])
       if (!level0[i] && request_cycle_of.exists(lines[i]))
-        fail($sformatf("MAC line %010x, returned in cycle %0d of %s, was not written into the cache (fetched again in cycle %0d)",
-                       lines[i], offsets[i], label, request_cycle_of[lines[i]]));
+        fail($sformatf("MAC line %010x, returned in cycle %0d (cycle %0d of %s), was not written into the cache (fetched again in cycle %0d)",
+                       lines[i], returned[i], offsets[i], label, request_cycle_of[lines[i]]));
   endtask
 
   // MAC and level-0 lines returned close together with the lookup port
@@ -3227,6 +3233,10 @@ module ive_tb;
   // own in sets away from theirs, makes a macro lookup in every cycle. Fills
   // go before new lines (design specification, section 3.2), so each MAC
   // line is written into the cache, and the stream itself fetches nothing.
+  // Neither specification bounds how long a lookup waits behind fills, so
+  // the stream's rate over the burst is not checked. It only has to finish
+  // within the no-progress limit of wait_quiet, with every line resolved as
+  // the reference model predicts.
   task automatic fill_under_lookups(addr_t first, int offsets [$], addr_t busy_first, int busy_groups);
     addr_t  lines [$];
     bit     level0 [$];
@@ -3234,6 +3244,7 @@ module ive_tb;
     int     passes;
     int     requests_before;
     int     accepted_before;
+    int     last;
     longint start;
 
     for (int i = 0; i < offsets.size(); i++) begin
@@ -3261,9 +3272,21 @@ module ive_tb;
     while (accepted_total < accepted_before + 32)
       @(posedge clk);
     start = cycle + 2;
-    foreach (slot_of[i])
+    last  = 0;
+    foreach (slot_of[i]) begin
       if (slot_of[i] >= 0)
         slot_due[slot_of[i]] = start + offsets[i];
+      if (offsets[i] > last)
+        last = offsets[i];
+    end
+
+    // The stream must still be waiting to be taken after the last response,
+    // or the burst was not returned under lookups at all
+    while (cycle < start + last + 2)
+      @(posedge clk);
+    if (source_queue.size() == 0)
+      fail($sformatf("fill check: the stream of hits ran dry before the last response of the burst (cycle %0d)",
+                     cycle));
     wait_quiet();
     if (requests_total != requests_before)
       fail($sformatf("fill check: %0d requests from a stream of hits", requests_total - requests_before));
@@ -3347,8 +3370,10 @@ module ive_tb;
     check_counters();
 
     // MAC lines returned together are all written into the cache: two in
-    // consecutive cycles and a third after a gap of one cycle, twice
+    // consecutive cycles and a third after a gap of one cycle, twice, then
+    // eight in consecutive cycles
     fill_burst(38'h7a00, '{0, 1, 3, 10, 11, 13});
+    fill_burst(38'h7c00, '{0, 1, 2, 3, 4, 5, 6, 7});
     check_counters();
 
     // A MAC line, a level-0 line and a MAC line in consecutive cycles: the
@@ -3362,13 +3387,22 @@ module ive_tb;
     check_counters();
   endtask
 
-  // Eight MAC lines returned in consecutive cycles. Not in the bench's runs:
-  // the response stage writes only four of them (scripts/bench_case runs it
-  // as a listed check).
+  // Eight MAC lines returned in consecutive cycles, on their own. The storm
+  // run makes the same burst among its fill checks.
   task automatic test_fill_burst();
     reset_all();
     configure(4);
     fill_burst(38'h7c00, '{0, 1, 2, 3, 4, 5, 6, 7});
+    check_counters();
+  endtask
+
+  // Eight MAC lines returned in consecutive cycles under a macro lookup in
+  // every cycle. Kept out of the sign-off runs because the RTL fetches six
+  // of the eight lines again (scripts/bench_case runs it as a listed check).
+  task automatic test_fill_traffic();
+    reset_all();
+    configure(4);
+    fill_under_lookups(38'h7f00, '{0, 1, 2, 3, 4, 5, 6, 7}, 38'h4200, 64);
     check_counters();
   endtask
 
@@ -3428,18 +3462,19 @@ module ive_tb;
     void'($urandom(seed));
     $display("IVE bench: test %s, seed %0d, clk %0.3f ns", test_name, seed, clk_period);
     case (test_name)
-      "workload":   test_workload();
-      "miss":       test_miss();
-      "random":     test_random();
-      "commit":     test_commit();
-      "invalidate": test_invalidate();
-      "regs":       test_regs();
-      "mbist":      test_mbist();
-      "tap":        test_tap();
-      "resets":     test_resets();
-      "storm":      test_storm();
-      "fill_burst": test_fill_burst();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "workload":     test_workload();
+      "miss":         test_miss();
+      "random":       test_random();
+      "commit":       test_commit();
+      "invalidate":   test_invalidate();
+      "regs":         test_regs();
+      "mbist":        test_mbist();
+      "tap":          test_tap();
+      "resets":       test_resets();
+      "storm":        test_storm();
+      "fill_burst":   test_fill_burst();
+      "fill_traffic": test_fill_traffic();
+      default:        fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
     wait_released();
