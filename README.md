@@ -88,6 +88,14 @@ Open:
   `scripts/run_listed`, which passes a failing check only while its row
   stands.
 
+## RTL freeze
+
+The RTL is frozen at commit eb614e6. A later RTL change needs a reason from
+a report, a review or a failing test, and is listed here with it.
+
+| Commit | Change | Reason |
+|---|---|---|
+
 ## Use
 
 The project needs these tools on the path: `signoff` (the sign-off command,
