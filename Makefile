@@ -3,6 +3,10 @@
 # ============================================================================
 
 NUM_CORES ?= 8
+
+# The detailed router runs on more threads than the other stages. Each
+# count is fixed, since the tools repeat a result only at the same count.
+ROUTE_CORES ?= 12
 FLOW_WORK ?= build/flow
 
 # Yosys maps plain flops to DFFHQx4, which has no scan twin. The platform
@@ -38,9 +42,11 @@ function:
 rtl-mutants:
 	scripts/run_listed rtl_mutants scripts/rtl_mutants
 
-# Bench runs that the RTL fails, kept out of design.json so that the sign-off
-# runs and mutants stay meaningful
+# Bench cases beyond the twelve runs that design.json may hold. A case that
+# the RTL fails is listed in signoff/pending, so that the sign-off runs and
+# mutants stay meaningful.
 bench-cases:
+	scripts/run_listed fill_burst scripts/bench_case +test=fill_burst +seed=11
 	scripts/run_listed fill_traffic scripts/bench_case +test=fill_traffic +seed=12
 
 early:
@@ -72,14 +78,14 @@ cts:
 grt:
 	$(ORFS) grt
 
-route:
-	$(ORFS) route
+route: grt
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
 
-final:
-	$(ORFS) finish
+final: grt
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) finish
 
-gds:
-	$(ORFS) gds
+gds: grt
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) gds
 
 # ----------------------------------------------------------------------------
 # ECO on the routed block
@@ -90,7 +96,7 @@ ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/ive/$(ECO_VARIANT)
 
 eco:
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE_DIR=$(CURDIR)/$(RESULTS) \
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE_DIR=$(CURDIR)/$(RESULTS) \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco run
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
@@ -117,8 +123,7 @@ CHAINS        = $(RESULTS)/scan_chains.tsv
 
 .PHONY: signoff signoff-run signoff-checks check-final check-scan-final check-shift-final check-reset-final bump-sources
 
-signoff:
-	$(ORFS) finish
+signoff: final
 	$(MAKE) --no-print-directory eco views
 	$(MAKE) --no-print-directory -k signoff-checks
 

@@ -485,26 +485,10 @@ module ive_mdc (
   logic [29:0] line_l0_tag;
   logic [37:0] region_bits;
 
-  logic        fill_urgent;
-  logic        fill_deferred;
-
-  // A fill yields once to a lookup. After that it goes first while the
-  // response stage is full, because the next response would push a held
-  // line out.
-  assign fill_urgent = fill_ok && lines_full && fill_deferred;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fill_deferred <= 1'b0;
-    end else begin
-      fill_deferred <= fill_ok && !fill_go;
-    end
-  end
-
   // No lookup starts between the acceptance of an invalidate and its update
   // of the valid bits, so the group register cannot serve a stale line.
   assign inv_go  = inv_pending && !inv_sent && !block;
-  assign walk_go = walk_active && !walk_busy && free_count != 5'd0 && !block && !fill_urgent;
+  assign walk_go = walk_active && !walk_busy && free_count != 5'd0 && !block;
   assign line_ok = lq_valid && !lq_hold && !block && !line_retry && !inv_pending;
 
   // Lines outside the protected region fault without a lookup
@@ -517,14 +501,14 @@ module ive_mdc (
   // the end of this cycle with another group's line.
   assign line_cover  = (group_valid && group_key == lq_addr[37:3] && !(l1_valid && l1_macro))
                        || (l1_valid && l1_macro && l1_line[37:3] == lq_addr[37:3]);
-  assign line_macro  = line_ok && !line_region && !line_cover && !inv_go && !walk_go && !fill_urgent;
+  assign line_macro  = line_ok && !line_region && !line_cover && !inv_go && !walk_go && !fill_go;
   assign line_go     = line_ok && (line_region || line_cover || line_macro);
   assign lq_issue    = line_go;
 
   assign line_mac_tag = cfg_mac_base + {3'b000, lq_addr[37:11]};
   assign line_l0_tag  = cfg_level_base[29:0] + {3'b000, lq_addr[37:11]};
 
-  assign s1_issue_walk = walk_go && !inv_go;
+  assign s1_issue_walk = walk_go && !inv_go && !fill_go;
 
   // A fill may not change the set that a lookup in flight reads through the
   // group register, or the register would no longer match the cache. It
@@ -535,7 +519,10 @@ module ive_mdc (
                      && !(line_ok && lq_addr[10:3] == fill_set_q)
                      && !(l1_valid && l1_macro && l1_line[10:3] == fill_set_q)
                      && !(s1_update && s1_set == fill_set_q);
-  assign fill_go   = fill_ok && !inv_go && !s1_issue_walk && !line_macro;
+
+  // A fill goes ahead of the walk and new lines, because the next response
+  // can push its held line out of the response stage.
+  assign fill_go   = fill_ok && !inv_go;
 
   assign fill_issue    = fill_go;
   assign fill_slot     = fill_slot_q;
