@@ -95,7 +95,7 @@ a report, a review or a failing test, and is listed here with it.
 
 | Commit | Change | Reason |
 |---|---|---|
-| (this row's commit) | lookups granted as fills and invalidates, then the walk, then new lines | bench test `fill_traffic` failed: six of eight MAC lines returned under a lookup in every cycle were fetched again, against the design specification, section 3.2 |
+| 0920b18 | lookups granted as fills and invalidates, then the walk, then new lines | bench test `fill_traffic` failed: six of eight MAC lines returned under a lookup in every cycle were fetched again, against the design specification, section 3.2 |
 
 ## Use
 
