@@ -112,7 +112,14 @@ dict for {name net} $changed {
 puts "ECO: [dict size $changed] nets rerouted"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+
+# The router stops at the flow's own pass limit, since it also reworks what
+# the routed block left open.
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
 
 # ----------------------------------------------------------------------------
 # Fill and supplies
