@@ -85,8 +85,11 @@ ive_fetch        u_fetch       16 fetch slots (address match, parent      8,000
                                outcome), walk token, credit counter,
                                request issue
 ive_mdc          u_mdc         lookup arbiter, tag compare and way        5,000
-                               select, last MAC line register, valid and
-                               LRU flops, fill and invalidate
+                               select, last MAC line key, valid and LRU
+                               flops, fill and invalidate
+ive_mdc_slice    g_slice[j]    one per slice: field and way select of     (in
+                 .u_slice      its two data macros, its 128 bits of the   u_mdc)
+                               last MAC line register
 ive_ptrack       u_ptrack      ``QUEUE_DEPTH`` x 16 dependency matrix,    3,500
                                table of 64 poison IDs, four query lanes,
                                broadcast, release
