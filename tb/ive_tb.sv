@@ -3293,6 +3293,107 @@ module ive_tb;
     burst_check(first, lines, level0, offsets, $sformatf("%0d responses under a stream of lookups", offsets.size()));
   endtask
 
+  // The MAC and level-0 lines of group first, then the MAC line of group
+  // first + 8, returned in consecutive cycles while a stream of hits in the
+  // set of group first holds that set's fills back. The group busy shares
+  // the set and holds both its ways. When the third response arrives, the
+  // older held line is a MAC line still waiting for its fill and the newer
+  // one an unresolved level-0 line. The level-0 line may be dropped, but
+  // both MAC lines must be written into the cache once the stream has passed
+  // (design specification, sections 2.1 and 3.2).
+  task automatic fill_behind_set_lookups(addr_t first, addr_t busy);
+    addr_t  lines [$];
+    int     slot_of [$];
+    int     passes;
+    int     requests_before;
+    int     accepted_before;
+    int     waited;
+    int     outstanding;
+    int     found;
+    longint start;
+
+    lines = '{memory.mac_line(first), memory.counter_line(0, first), memory.mac_line(first + 8)};
+    if (lines[0][7:0] != memory.mac_line(busy)[7:0] || lines[1][7:0] != memory.counter_line(0, busy)[7:0])
+      fail($sformatf("fill check: groups %010x and %010x do not share a set", first, busy));
+
+    // Both groups cached along their walks, then the three lines invalidated
+    passes = 0;
+    do begin
+      requests_before = requests_total;
+      push_line(first + passes % 8);
+      push_line(first + 8 + passes % 8);
+      wait_quiet();
+      passes++;
+    end while (requests_total != requests_before && passes < 6);
+    if (requests_total != requests_before)
+      fail($sformatf("fill check: reads of groups %010x and %010x still fetch after %0d passes", first, first + 8,
+                     passes));
+    foreach (lines[i])
+      inv_queue.push_back(lines[i]);
+    wait_quiet();
+
+    // Group busy takes both ways of the emptied set
+    passes = 0;
+    do begin
+      requests_before = requests_total;
+      push_line(busy + passes % 8);
+      wait_quiet();
+      passes++;
+    end while (requests_total != requests_before && passes < 6);
+    if (requests_total != requests_before)
+      fail($sformatf("fill check: reads of group %010x still fetch after %0d passes", busy, passes));
+
+    // One read of each group, with the responses held back
+    latency_min = 100000;
+    latency_max = 100000;
+    push_line(first + 3);
+    push_line(first + 8 + 3);
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      outstanding = 0;
+      foreach (slot_busy[s])
+        outstanding += slot_busy[s];
+    end while (outstanding < lines.size() && waited < 400);
+    wait_clk(24);
+    latency_min = 20;
+    latency_max = 20;
+    foreach (lines[i]) begin
+      found = -1;
+      foreach (slot_busy[s])
+        if (slot_busy[s] && slot_addr[s] == lines[i])
+          found = s;
+      if (found < 0)
+        fail($sformatf("fill check: no request for the invalidated line %010x", lines[i]));
+      slot_of.push_back(found);
+    end
+    if (outstanding != lines.size())
+      fail($sformatf("fill check: %0d requests outstanding for %0d invalidated lines", outstanding, lines.size()));
+
+    // The stream of hits, and the three responses once it runs
+    requests_before = requests_total;
+    accepted_before = accepted_total;
+    for (int j = 0; j < 64; j++)
+      push_line(busy + j % 8);
+    while (accepted_total < accepted_before + 16)
+      @(posedge clk);
+    start = cycle + 2;
+    foreach (slot_of[i])
+      if (slot_of[i] >= 0)
+        slot_due[slot_of[i]] = start + i;
+    while (cycle < start + lines.size() + 2)
+      @(posedge clk);
+    if (source_queue.size() == 0)
+      fail($sformatf("fill check: the stream of hits in set %02x ran dry before the last response (cycle %0d)",
+                     lines[0][7:0], cycle));
+    wait_quiet();
+    if (requests_total != requests_before)
+      fail($sformatf("fill check: %0d requests from a stream of hits", requests_total - requests_before));
+    burst_check(first, '{lines[0], lines[2]}, '{1'b0, 1'b0}, '{0, 2},
+                $sformatf("a MAC, a level-0 and a MAC line while hits in set %02x held its fills", lines[0][7:0]));
+  endtask
+
   task automatic test_storm();
     addr_t  first;
     longint span;
@@ -3384,6 +3485,11 @@ module ive_tb;
     // apart, so that a line moves to the older place just before the next
     // response arrives
     fill_under_lookups(38'h7e00, '{0, 5, 7, 12, 14}, 38'h4200, 64);
+    check_counters();
+
+    // A MAC line held back by lookups in its own set when a level-0 line and
+    // another MAC line follow it: the level-0 line gives way
+    fill_behind_set_lookups(38'h7d40, 38'h7540);
     check_counters();
   endtask
 
