@@ -28,6 +28,8 @@ flow-4b  2026-12-26  e8ded76  clock tree               -56.5     -0.08     -82.6
 flow-4c  2026-12-26  e8ded76  global route, stopped    -49.2     -0.61     +14.3          6,764     n/a     n/a
 flow-4d  2026-12-26  e8ded76  global route, stopped    -49.2     -0.27     +2.0           2,751     n/a     n/a
 flow-4e  2026-12-26  e8ded76  detailed route, stopped  -49.2     -0.27     +2.0           2,693     92,503  n/a
+flow-5a  2026-12-26  33fdf26  detailed route, stopped  -22.0     -0.05     +4.1           1,476     77,513  n/a
+flow-5b  2026-12-26  eb614e6  GDS                      -296.3    -217.9    -91.2          1,214     3,020   n/a
 =======  ==========  =======  =======================  ========  ========  =============  ========  ======  ==========
 
 Area is the synthesized cell area with the macros (place-2), or the standard
@@ -37,7 +39,9 @@ repair), and those of flow-3 and flow-4 are the ones after the clock tree
 (flow-4e shares the tree of flow-4d). The overflow of flow-4c and flow-4d
 is the last congestion report before they were stopped (15 passes), and
 that of flow-4e the final one after 10 passes. The DRC figure of flow-4e is the
-detailed router's count after its first pass. The placement
+detailed router's count after its first pass. The timing figures of flow-5a
+are those after the clock tree, and those of flow-5b from the final report on
+the routed block, whose DRC figure is the router's count after pass 7. The placement
 figure is the global placer's weighted congestion, and the global-route
 figure is the router's total overflow. The record of each run that decided
 something is in this folder:
@@ -47,3 +51,5 @@ something is in this folder:
 * grt-1.rst: trial global route, overflow in the keep-out
 * flow-3.rst: synthesis to global route on the RTL of commit e8ded76
 * flow-4.rst: placement to routing in five variants on the same RTL
+* flow-5.rst: synthesis to GDS on the frozen RTL (flow-5b), with the
+  per-slice field select, and the sign-off run of its layout

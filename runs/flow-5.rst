@@ -125,3 +125,124 @@ ran beside it, and the kernel stopped it at the start of its second pass.
 Since then the router runs alone, and it stops after pass 7
 (DETAILED_ROUTE_END_ITERATION), so that the first full pass takes what it
 reaches to GDS.
+
+In 5b the router ran alone on 12 threads for 2 hours 6 minutes, with a peak
+of 44.1 GB. The following table gives its passes.
+
+======  ==========  ===========
+Pass    Violations  Time (min)
+======  ==========  ===========
+0       79,973      20.7
+1       30,027      23.3
+2       28,519      19.6
+3       7,296       15.5
+4       4,787       10.5
+5       3,791       9.6
+6       3,208       11.0
+7       3,020       11.8
+======  ==========  ===========
+
+The last pass still took 188 violations off, so further passes would have
+gone on converging. What is left after pass 7:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0     69      0     88      0     20      0     14      0
+   Short                0    429     44    339      4    212     10    102      4     80      1     18
+   eolKeepOut           0    330      0    223      0    360      0    123      0     60      0      3
+
+Among the shorts are 29 nets that pass through the keep-out's obstructions,
+which check_placed lists on the final database (184 segments).
+
+6. Final database
+=================
+
+Fill, the final report and the GDS merge took 12 minutes. The final report
+(6_report, parasitics from the flow's extraction) gives setup at SS far
+worse than after the clock tree:
+
+.. code-block:: text
+
+   u_vq.mac_ok[21]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1614.93 1911.24 -296.31 (VIOLATED)
+   u_fetch.compare_ok[6]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1600.45 1883.47 -283.02 (VIOLATED)
+   u_data_w1_3.u_ram/wd_in[6] (fakeram_256x128) 1594.20 1850.60 -256.40 (VIOLATED)
+   tns max -217896.5
+
+Hold at FF is -91.2 ps on the fetch table's compare flops
+(u_fetch.compare_ok[0] and its neighbours), the endpoints that hold repair
+left after the tree with a setup and hold conflict.
+
+The worst setup paths start at the response stage's slot ID (fresh_id), which
+fans out to every queue entry's slot match and to the fill data select. On
+the routed block its buffers drive long wires (169 ps in one BUFx5 stage,
+232 ps in the BUFx2 that drives a data macro's write pin across the row).
+Nothing repaired timing after global route (SKIP_INCREMENTAL_REPAIR, since
+the stock repair there cleared the routes in flow-4), so the detours and
+the extracted wires came on top of the tree stage's -8.7 ps. That repair
+belongs to the ECO stage (flow/eco.tcl), which has not run: its router
+would rework the whole routed block at the same 44 GB.
+
+The project's own checks on the final database and its netlist gave the
+following results.
+
+=========================  ================================================
+Check                      Result
+=========================  ================================================
+check_placed               fails: 29 nets routed through the keep-out;
+                           outline, pins, macros and SLVT share (8.9%) met
+check_scan                 passes, longest hop 23.65 um
+scan_shift_sim             16 chains shift, 939 cycles, longest 839 flops
+reset_x_sim                11 control outputs known for 400 cycles
+=========================  ================================================
+
+7. Sign-off run ive-5b
+======================
+
+`signoff run signoff/ive.toml -D variant=base -j 14 --record` judged the
+routed layout of 5b from branch flow-5b-signoff (commit 9e0fdc6, the frozen
+RTL with the clock-domain crossings listed). A first run from the main line
+was stopped after its crossings check, since the main line's RTL already
+held the change made after the freeze, against which the layout's netlist
+could not match. The following table gives the checks that had ended when
+the work landed.
+
+==============  ========  ==================================================
+Check           Result    Figure or first failure
+==============  ========  ==================================================
+lock, design    pass
+bench           pass      17 items; 51.2 GB/s forwarded
+coverage        pass      100% lines, 99.56% branches
+mutants         pass
+gatesim         pass      24 items, synthesized and final netlists
+size            pass      102,168 cells after synthesis
+equiv, rtl      pass      final netlist against synthesis and RTL
+structure       pass
+crossings       fail      12 of 13: trst_n resets the TAP registers with no
+                          release synchronizer
+placement       pass
+macros, grid    pass
+parasitics      pass
+corners         pass
+power, ir       pass      drop 1.21% on VDD and 1.48% on VSS (limit 2.4%)
+electrical      fail      slew over at 1,815 pins at SS, worst 1.295 ns at a
+                          queue write clock gate's enable (limit 0.32 ns)
+slack           fail      func setup -296 ps at SS (2,732 endpoints); hold
+                          -91 ps at FF; shift hold -273 ps at SS
+drc             fail      12 markers of 5 rules in 100 of 500 windows
+lvs             fail      104 shorts
+==============  ========  ==================================================
+
+The checks routing, clocks, goals, levels, faults and record had not
+ended when the work landed. The routing check was still going through its
+report tiles after 50 minutes, so the run has no verdict line, and
+runs/signoff.csv was not written. The failed checks now stand in
+signoff/pending with the figures above.
+
+8. Not run
+==========
+
+The ECO stage, the timing views and `make signoff` as one command from a
+clean checkout have not run on this block. The stages ran one at a time
+with the same settings (synthesis to global route by make grt on 8 threads,
+the router and the rest by the flow's own targets on 12).

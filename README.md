@@ -8,41 +8,60 @@ outcome of each ID on a broadcast and four commit query lanes. The block is
 built in ASAP7 at 800 MHz with OpenROAD-flow-scripts and the project's own Tcl
 hooks, with ten SRAM macros, full scan, MBIST and an IEEE 1149.1 TAP.
 
-![Layout after the clock tree (run flow-4e): data macro row on the north edge, key-fuse keep-out on the south edge](runs/ive_layout.png)
+![Routed layout (run flow-5b): data macro row on the north edge, key-fuse keep-out on the south edge](runs/ive_layout.png)
 
-**The design is not signed off.** It is placed at full size with its scan
-chains and clock tree and globally routed with overflow; detailed routing,
-GDS and a whole sign-off run are open (see Status).
+**The design is not signed off.** Run flow-5b took the frozen RTL through
+the whole flow to GDS, with 3,020 router violations left after the
+router's eighth pass, and `signoff run` judged it in every mode:
+it fails, with every miss now listed in signoff/pending (see Status).
 
 ## Targets and results
 
 Figures come from the runs named in the table, whose records are in
-[runs/](runs/README.rst): flow-4 on the RTL of commit e8ded76 (the RTL has
-not changed since), the bench, coverage and mutants from `make function` on
-commit 21d8e57, and the CI placement on commit 79de2ef.
+[runs/](runs/README.rst). Run flow-5b built the layout from the frozen RTL
+(commit eb614e6), and sign-off run ive-5b judged it from branch
+flow-5b-signoff (commit 9e0fdc6, the frozen RTL with the crossings listed).
+The bench, coverage and mutants on the current RTL come from sign-off runs
+funcarb and cov-mut on commits 0920b18 and b4c77d7.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, after the tree | 800 MHz (1.25 ns) | WNS -49.2 ps, TNS -0.27 ns (flow constraints) | flow-4d |
-| Hold at FF, after the tree | no violation | WNS +2.0 ps with a 5 ps repair margin | flow-4d |
+| Core clock at SS | 800 MHz (1.25 ns) | after the tree WNS -8.7 ps; routed WNS -296.3 ps, TNS -217.9 ns (flow constraints, no repair after global route) | flow-5b |
+| Hold at FF | no violation | routed WNS -91.2 ps on the fetch table's compare flops | flow-5b |
+| Modes closed at SS and FF | func, shift, capture, mbist | not closed: func setup -296 ps at SS over 2,732 endpoints, hold -91 ps at FF; shift hold -273 ps at SS; capture and mbist as func | ive-5b |
 | Forwarding rate | 51.2 GB/s | 51.2 GB/s | bench run `workload` |
 | Forward latency | at most 4 cycles | 2 cycles | bench |
 | Queue depth | 24 to 48 | 24 | smallest allowed, for the cell count |
 | Round trip at full rate | 32 cycles at 32 entries | 24 cycles at 24 entries (scheduler latency 16, engine 8) | bench run `miss` |
-| Instances | about 48,000 (sign-off ceiling 1.5 x 96,000 synthesized) | 105,237 after synthesis | flow-3 |
-| Outline | 1.3:1, 54% at floorplan | 1.300, 53.99% (core 247.27 x 189.27 um) | flow-3, check_placed |
-| Keep-out | south edge, W/4 by H/5, at W/3 | no cells | check_placed |
+| Instances | about 48,000 (sign-off ceiling 1.5 x 96,000 synthesized) | 102,168 after synthesis, 108,814 routed | flow-5b, check_placed |
+| Outline | 1.3:1, 54% at floorplan | 1.300, 54.00% (core 245.59 x 187.92 um) | flow-5b, check_placed |
+| Keep-out | south edge, W/4 by H/5, at W/3; no cells or signal wires | no cells; 29 nets routed through it | check_placed on the final database |
 | Pin edges | W, E, N; no south pins | 1,251 W, 705 E, 162 N, 0 S | check_placed |
-| SLVT share | at most 35% | 10.7% after placement | check_placed on flow-3 |
-| Scan | 16 chains within one flop, lockups at clock changes, no long hops | 16 chains of 838 and 839 flops, 7 lockup latches, all chains shift; one hop of 66.2 um against the 25.65 um limit (pending) | CI placement, check_scan, scan_shift_sim |
-| Routing | no overflow on M1 to M7, no router violation | global route overflow 2,693 after 10 passes; 92,503 violations after the detailed router's first pass | flow-4e |
-| Modes closed at SS and FF | func, shift, capture, mbist | not timed by sign-off yet | open |
-| IR drop | 2.4% at the workload | not measured | open |
-| RTL coverage | 90% lines and branches | 100% lines, 99.56% branches | signoff coverage |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 29 of 30, 20 of 20 | signoff mutants |
-| Hand-chosen mutants | caught | 24 of 24 | scripts/rtl_mutants |
+| SLVT share | at most 35% | 8.9% | check_placed on the final database |
+| Scan | 16 chains within one flop, lockups at clock changes, no long hops | 16 chains of 838 and 839 flops, 11 lockup latches, longest hop 23.65 um (limit 25.65 um); every chain shifts on the final netlist | check_scan, scan_shift_sim on flow-5b |
+| Routing | no overflow on M1 to M7, no router violation | global route overflow 1,214; 3,020 violations after the router's pass 7 | flow-5b |
+| IR drop | 2.4% at the workload | 1.21% on VDD, 1.48% on VSS (static, at the workload's power, 60 bump points a rail) | ive-5b |
+| DRC and LVS | clean | DRC: 12 markers of 5 rules in the 100 windows drawn of 500; LVS: 104 shorts, from the router's remaining violations | ive-5b |
+| RTL coverage | 90% lines and branches | 100% lines, 99.56% branches | signoff coverage (cov-mut) |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 28 of 30, 20 of 20 | signoff mutants on b4c77d7 |
+| Hand-chosen mutants | caught | 24 of 24 | scripts/rtl_mutants (CI) |
 
 ## Status
+
+Sign-off run ive-5b (`signoff run signoff/ive.toml -D variant=base`, since
+the ECO variant has not been built) judged the routed layout of flow-5b with
+the frozen RTL. The following checks passed: lock, design, bench (17 items),
+coverage, mutants, gatesim on the synthesized and final netlists (24
+items), size, equiv, rtl, structure, placement, macros, grid, parasitics,
+corners, power and ir. rebuilt, frozen and antenna had nothing to judge
+(the kit has no antenna rules). These failed, each now a row in
+signoff/pending with its figure: crossings (trst_n, 12 of 13 items),
+electrical (slew and capacitance), slack (setup and hold in every mode),
+drc and lvs. The checks routing, clocks, goals, levels, faults and record had not
+ended when this work landed (the routing check was still going through its
+report tiles after 50 minutes), so the run has no final verdict line and
+wrote no runs/signoff.csv. Each failed check was a plain failure in that run,
+which started before its rows were written.
 
 Closed:
 
@@ -50,40 +69,49 @@ Closed:
   review table (doc/).
 * Murphi models of the message protocol and the lookup pipeline (`make
   model`, outside CI).
-* The whole RTL at full size, and a self-checking testbench with twelve runs,
-  all passing, with line and branch coverage above 90%, and sign-off's
-  mutants check passing (in CI).
-* Constraints for the four modes, and the flow through placement, the clock
-  tree and global route on the designed floorplan with scan flops, stitched
-  chains and clock gates.
-* Own checks of the placed design (with the SLVT share), the chains, a scan
-  shift simulation and a four-state reset simulation, each seen to fail on a
-  bad input.
+* The whole RTL at full size, with a self-checking testbench of twelve
+  sign-off runs and two further cases (`make bench-cases`), all passing on
+  the current RTL, with line and branch coverage above 90% and sign-off's
+  mutants check passing, in CI.
+* The lookup selects its fields in each slice, beside its macros, which
+  took the global route overflow over the macro row from 1,238 to 55
+  (runs/flow-5.rst).
+* MAC lines returned back to back are all cached, with the lookup port idle
+  (bench test `fill_burst`, now part of the `storm` run) and under a lookup
+  in every cycle (`fill_traffic`, after the change to the grant order).
+* The flow from synthesis to GDS on the frozen RTL (flow-5b), with scan
+  chains within the hop limit, the tree with SRAM clocks on the register
+  tree and HB delay cells for hold (3,285 cells in place of 7,903).
+* Own checks of the final database and netlist: scan chains, a scan shift
+  simulation through all 16 chains and a four-state reset simulation pass;
+  check_placed passes every target but the keep-out's wires.
 
 Open:
 
-* Global route leaves an overflow of 2,693 (flow-4e), most of it over the
-  macros beside the tag pair, where M6 is the only horizontal layer, and in
-  and north of the keep-out, and the detailed router's first pass ends with
-  92,503 violations. The design is too dense for its routing layers where
-  the data macros' read and write buses meet the lookup and the queue
-  entries straddle the keep-out; the fix is in the RTL and the placement of
-  its units, not in router settings. GDS, the ECO stage (`flow/eco.tcl`, not
-  yet run), hand-off views and a whole sign-off run in every mode are not
-  done.
-* Eight MAC lines returned in consecutive cycles leave four uncached, against
-  the interface specification, section 3.4 (bench test `fill_burst`, listed
-  in signoff/pending). The fix is in the response stage's fill path.
+* Routing: the router stops after pass 7 with 3,020 violations, among them
+  29 nets through the keep-out. Its passes were still converging (3,208 to
+  3,020 in the last), so more passes or the ECO's router are the next step,
+  at 44 GB and about 10 minutes a pass.
+* Timing after routing: no repair runs after global route, and the routed
+  block misses setup by 296 ps at SS on the slot ID fan-out of the response
+  stage and hold by 91 ps at FF on the fetch table's compare flops. The ECO
+  stage (`flow/eco.tcl`) is written for this but has not run.
+* `make signoff` has not run as one command from a clean checkout. The
+  stages of flow-5b ran one at a time with the same settings, and the ECO
+  stage and the timing views did not run.
+* The layout is built from the frozen RTL of eb614e6. The current RTL has one
+  change after the freeze (below), whose layout has not been built.
+* The TAP's registers are reset directly by `trst_n`, without the release
+  synchronizer that the interface specification, section 9, gives every
+  reset (sign-off crossings, pending).
+* A fill still gives way to a new line of its own set, because the group
+  register must keep matching the cache, so a stream of lookups of one set
+  in every cycle can push a held MAC line out before its fill. No bench test
+  reaches this yet. It was found by reading the RTL.
 * The instance count is about twice the planned 48,000 at the smallest depth
-  allowed. Of 105,958 cells in a synthesis that keeps the hierarchy, the
-  cache lookup has 26,085, the fetch table 21,243, the verification queue
-  20,090 and the poison tracker 10,996 (runs/flow-4.rst).
-* The RTL is not frozen: the fill path and the instance count above call for
-  RTL changes first.
+  allowed (102,168 cells after synthesis).
 * Design review finding S-1 (counter binding of `line_in_mac`) needs a port
   and is not built.
-* The chain order has one hop of 66.2 um across the keep-out, which
-  check_scan fails (pending).
 * Items in signoff/pending. Own checks listed there run through
   `scripts/run_listed`, which passes a failing check only while its row
   stands.
@@ -107,11 +135,11 @@ OpenROAD, Yosys, Verilator, Icarus Verilog, and rumur for the protocol models.
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants, the hand-chosen mutants, listed bench cases, reset simulation, placement with its checks, early sign-off, scan shift simulation |
 | `make function` | `signoff run signoff/ive.toml --only lock,design,bench,coverage,mutants` |
-| `make signoff` | the flow from a clean checkout to GDS, the routed ECO, timing views, `signoff run signoff/ive.toml` and the own checks of the final layout; not yet run through, since detailed routing does not converge (see Status) |
-| `make bench-cases` | bench tests that the RTL fails, run one at a time through `scripts/run_listed` |
+| `make signoff` | the flow from a clean checkout to GDS, the routed ECO, timing views, `signoff run signoff/ive.toml` and the own checks of the final layout; not yet run as one command (see Status) |
+| `make bench-cases` | bench cases beyond the twelve sign-off runs (`fill_burst`, `fill_traffic`), each through `scripts/run_listed` |
 | `make place` | synthesis, floorplan and placement in build/flow |
 | `make model` | the Murphi models and their planted faults |
-| `make cts`, `make grt`, `make route`, `make final` | the later flow stages, from the placed database |
+| `make cts`, `make grt`, `make route`, `make final` | the later flow stages, from the placed database; the router stages run on `ROUTE_CORES` (12) threads |
 
 `build/` holds every result and is never committed.
 
