@@ -28,7 +28,7 @@ funcarb and cov-mut on commits 0920b18 and b4c77d7.
 |---|---|---|---|
 | Core clock at SS | 800 MHz (1.25 ns) | after the tree WNS -8.7 ps; routed WNS -296.3 ps, TNS -217.9 ns (flow constraints, no repair after global route) | flow-5b |
 | Hold at FF | no violation | routed WNS -91.2 ps on the fetch table's compare flops | flow-5b |
-| Modes closed at SS and FF | func, shift, capture, mbist | not closed: func setup -296 ps at SS over 2,732 endpoints, hold -91 ps at FF; shift hold -273 ps at SS; capture and mbist as func | ive-5b |
+| Modes closed at SS and FF | func, shift, capture, mbist | not closed: 16 of 84 slack items fail. func and capture setup -296 ps at SS, hold -91 ps at FF; shift hold -273 ps at SS | ive-5b |
 | Forwarding rate | 51.2 GB/s | 51.2 GB/s | bench run `workload` |
 | Forward latency | at most 4 cycles | 2 cycles | bench |
 | Queue depth | 24 to 48 | 24 | smallest allowed, for the cell count |
