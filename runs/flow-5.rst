@@ -225,6 +225,12 @@ macros, grid    pass
 parasitics      pass
 corners         pass
 power, ir       pass      drop 1.21% on VDD and 1.48% on VSS (limit 2.4%)
+sdc             pass
+constrained     pass
+exceptions      pass
+clocks          fail      clock slew over 60 ps at 251 register pins at TT
+                          (worst 409 ps); port register skew 83.7 ps
+                          against 62.5 ps at 41 of 3,271 port registers
 electrical      fail      slew over at 1,815 pins at SS, worst 1.295 ns at a
                           queue write clock gate's enable (limit 0.32 ns)
 slack           fail      func setup -296 ps at SS (2,732 endpoints); hold
@@ -233,7 +239,7 @@ drc             fail      12 markers of 5 rules in 100 of 500 windows
 lvs             fail      104 shorts
 ==============  ========  ==================================================
 
-The checks routing, clocks, goals, levels, faults and record had not
+The checks routing, goals, levels, faults and record had not
 ended when the work landed. The routing check was still going through its
 report tiles after 50 minutes, so the run has no verdict line, and
 runs/signoff.csv was not written. The failed checks now stand in

@@ -53,11 +53,12 @@ the ECO variant has not been built) judged the routed layout of flow-5b with
 the frozen RTL. The following checks passed: lock, design, bench (17 items),
 coverage, mutants, gatesim on the synthesized and final netlists (24
 items), size, equiv, rtl, structure, placement, macros, grid, parasitics,
-corners, power and ir. rebuilt, frozen and antenna had nothing to judge
+corners, power, ir, sdc, constrained and exceptions. rebuilt, frozen and antenna had nothing to judge
 (the kit has no antenna rules). These failed, each now a row in
 signoff/pending with its figure: crossings (trst_n, 12 of 13 items),
+clocks (clock slew at 251 register pins, port register skew),
 electrical (slew and capacitance), slack (setup and hold in every mode),
-drc and lvs. The checks routing, clocks, goals, levels, faults and record had not
+drc and lvs. The checks routing, goals, levels, faults and record had not
 ended when this work landed (the routing check was still going through its
 report tiles after 50 minutes), so the run has no final verdict line and
 wrote no runs/signoff.csv. Each failed check was a plain failure in that run,
