@@ -98,8 +98,9 @@ two Murphi models are the message model and the pipeline model.
        MBIST start bit keep their power-up values, and a start bit that wakes
        at 1 lets MBIST take the macros.
      - serious
-     - Fixed. These flops are DFFASRHQNx1 reset directly by ``trst_n``, and
-       stay out of the scan chains.
+     - Fixed. These flops are DFFASRHQNx1, reset through the ``trst_n``
+       synchronizer, which clears without ``tck``, and stay out of the scan
+       chains.
      - tap (``trst_n`` with ``tck`` stopped from a random start state, then
        functional traffic)
    * - DR-8

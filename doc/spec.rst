@@ -106,8 +106,8 @@ ive_sram_data    u_data_*      data macro with the MBIST multiplexer on   small
                                its inputs
 ive_sram_tag     u_tag_*       tag macro with the MBIST multiplexer on    small
                                its inputs
-ive_reset_sync   u_rst_sync_*  two-flop reset synchronizer, ``clk`` and   small
-                               ``reg_clk`` domains
+ive_reset_sync   u_rst_sync_*  two-flop reset synchronizer, ``clk``,      small
+                               ``reg_clk`` and ``tck`` domains
 ive_sync         (in users)    two-flop synchronizer                      small
 ive_clock_gate   (in users)    clock gate around ICGx1                    small
 ===============  ============  =========================================  ========
@@ -330,7 +330,8 @@ change them while their qualifier is still crossing.
 
 Each domain has its own active-low reset, asserted asynchronously and released
 through a reset synchronizer of two flops in its own domain
-(``u_rst_sync_core`` for ``rst_n``, ``u_rst_sync_reg`` for ``reg_rst_n``).
+(``u_rst_sync_core`` for ``rst_n``, ``u_rst_sync_reg`` for ``reg_rst_n``,
+``u_rst_sync_tap`` for ``trst_n``).
 All other registers use a synchronous reset from that synchronizer output,
 because no ASAP7 scan flop has an asynchronous reset. In ``shift`` and
 ``capture`` the synchronizer is bypassed by ``test_mode``, so the reset pins
@@ -346,8 +347,11 @@ falls as soon as the reset pin is asserted, so no port accepts a transfer while
 the logic behind it is in reset. The TAP controller state, its instruction
 register and the MBIST START and GROUPS bits are the exception. IEEE 1149.1
 requires ``trst_n`` to act without ``tck``, so these flops are DFFASRHQNx1
-reset directly by ``trst_n``. The minimum length of each reset is given in the
-IVE interface specification, section 9.
+with an asynchronous reset from ``u_rst_sync_tap``. Its own flops are cleared
+by ``trst_n`` without a clock and release the TAP on the second rising edge of
+``tck`` after ``trst_n`` rises. The TAP stays in Test-Logic-Reset until then,
+as it does anyway while ``tms`` is high. The minimum length of each reset is
+given in the IVE interface specification, section 9.
 
 4.4 Modes
 ---------
@@ -448,11 +452,13 @@ Flops                    Cell         Reason
 =======================  ===========  =========================================
 reset synchronizers      DFFASRHQNx1  reset asynchronously by their pin and
                                       bypassed by ``test_mode``
-                                      (``u_rst_sync_core``, ``u_rst_sync_reg``)
-TAP state and IR         DFFASRHQNx1  reset by ``trst_n`` without ``tck``, as
-                                      IEEE 1149.1 requires
-MBIST START and GROUPS   DFFASRHQNx1  reset by ``trst_n`` without ``tck``, so
-                                      MBIST can never wake up owning the macros
+                                      (``u_rst_sync_core``, ``u_rst_sync_reg``,
+                                      ``u_rst_sync_tap``)
+TAP state and IR         DFFASRHQNx1  reset through ``u_rst_sync_tap`` without
+                                      ``tck``, as IEEE 1149.1 requires
+MBIST START and GROUPS   DFFASRHQNx1  reset through ``u_rst_sync_tap`` without
+                                      ``tck``, so MBIST can never wake up
+                                      owning the macros
 =======================  ===========  =========================================
 
 The ten macros are not scanned, and MBIST tests them.

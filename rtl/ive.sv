@@ -69,6 +69,7 @@ module ive #(
 
   logic rst_core_n;
   logic rst_reg_n;
+  logic rst_tap_n;
 
   ive_reset_sync u_rst_sync_core (
     .clk       (clk),
@@ -82,6 +83,15 @@ module ive #(
     .rst_in_n  (reg_rst_n),
     .test_mode (test_mode),
     .rst_out_n (rst_reg_n)
+  );
+
+  // trst_n asserts with tck stopped, through the synchronizer's asynchronous
+  // clear, and is released on tck like the other resets
+  ive_reset_sync u_rst_sync_tap (
+    .clk       (tck),
+    .rst_in_n  (trst_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_tap_n)
   );
 
   // Chains are stitched after placement
@@ -773,7 +783,7 @@ module ive #(
 
   ive_tap u_tap (
     .tck          (tck),
-    .trst_n       (trst_n),
+    .rst_n        (rst_tap_n),
     .tms          (tms),
     .tdi          (tdi),
     .tdo          (tdo),

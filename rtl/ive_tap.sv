@@ -4,7 +4,7 @@
 
 module ive_tap (
   input  logic        tck,
-  input  logic        trst_n,
+  input  logic        rst_n,       // trst_n through its release synchronizer
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
@@ -68,8 +68,8 @@ module ive_tap (
   end
 
   // trst_n must act with tck stopped, so these flops reset asynchronously
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
       state <= TEST_LOGIC_RESET;
     end else begin
       state <= next_state;
@@ -91,8 +91,8 @@ module ive_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
       instruction <= IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
       instruction <= IDCODE;
@@ -111,8 +111,8 @@ module ive_tap (
   logic [91:0] data_shift;
   logic [91:0] data_shifted;
 
-  // No reset, because trst_n has no synchronized copy here. DONE settles two
-  // tck cycles after mbist_done.
+  // No reset: DONE follows mbist_done two tck cycles later whatever the TAP
+  // state.
   ive_sync #(.WIDTH(1)) u_done_sync (
     .clk   (tck),
     .rst_n (1'b1),
@@ -146,8 +146,8 @@ module ive_tap (
 
   // Only trst_n clears START, so passing through Test-Logic-Reset with tms
   // does not abort a running test.
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
       mbist_start  <= 1'b0;
       mbist_groups <= 2'b11;
     end else if (state == UPDATE_DR && instruction == MBIST_CTRL) begin
