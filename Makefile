@@ -48,6 +48,7 @@ rtl-mutants:
 bench-cases:
 	scripts/run_listed fill_burst scripts/bench_case +test=fill_burst +seed=11
 	scripts/run_listed fill_traffic scripts/bench_case +test=fill_traffic +seed=12
+	scripts/run_listed fill_same_set scripts/bench_case +test=fill_same_set +seed=13
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) --out build/signoff/early

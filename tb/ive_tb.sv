@@ -305,6 +305,17 @@ module ive_tb;
   int           residence_max;
   longint       residence_from_line;
 
+  // Watch of one cache set: lines taken, MAC line requests and responses
+  bit           set_watch_on;
+  int           set_watch_index;
+  addr_t        set_watch_macs [$];
+  int           set_watch_slot [16];
+  longint       set_accepts [$];
+  longint       set_requests [$];
+  int           set_request_mac [$];
+  longint       set_responses [$];
+  int           set_response_mac [$];
+
 
   // ==========================================================================
   // Reset of the model with rst_n
@@ -357,6 +368,8 @@ module ive_tb;
     measure_residence     = 1'b0;
     residence_max         = 0;
     residence_from_line   = 0;
+    set_watch_on          = 1'b0;
+    set_watch_index       = 0;
     reg_busy              = 1'b0;
     reg_request_cycle     = 0;
     reg_ack_cycle         = 0;
@@ -381,6 +394,7 @@ module ive_tb;
       slot_addr[s] = '0;
       slot_due[s]  = 0;
       slot_fill[s] = 1'b0;
+      set_watch_slot[s] = -1;
     end
     for (int b = 0; b < 3; b++) begin
       status_set_cycle[b]   = -1;
@@ -803,6 +817,9 @@ module ive_tb;
       predictor.fill_uncertain = mbist_started;
       mbist_fill_settle        = 0;
     end
+
+    if (set_watch_on)
+      watch_set();
   endfunction
 
   function automatic void drive_clk(bit accepted, bit inv_taken);
@@ -3512,6 +3529,180 @@ module ive_tb;
     check_counters();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Fills under lookups of their own set
+  // --------------------------------------------------------------------------
+
+  // Lines of the watched set taken, and the requests and responses of its
+  // MAC lines, matched by slot
+  function automatic void watch_set();
+    addr_t x;
+    int    found;
+
+    if (md_rsp_valid && set_watch_slot[md_rsp_id] >= 0) begin
+      set_responses.push_back(cycle);
+      set_response_mac.push_back(set_watch_slot[md_rsp_id]);
+      set_watch_slot[md_rsp_id] = -1;
+    end
+    if (md_req_valid) begin
+      found = -1;
+      foreach (set_watch_macs[i])
+        if (md_req_addr == set_watch_macs[i])
+          found = i;
+      set_watch_slot[md_req_id] = found;
+      if (found >= 0) begin
+        set_requests.push_back(cycle);
+        set_request_mac.push_back(found);
+      end
+    end
+    if (line_in_valid && line_in_ready) begin
+      x = memory.mac_line(line_in_addr);
+      if (int'(x[7:0]) == set_watch_index)
+        set_accepts.push_back(cycle);
+    end
+  endfunction
+
+  function automatic int set_taken(longint from, longint to);
+    int count;
+    count = 0;
+    foreach (set_accepts[i])
+      if (set_accepts[i] >= from && set_accepts[i] <= to)
+        count++;
+    return count;
+  endfunction
+
+  // Groups first and first + 800h share one set, which holds the MAC and
+  // level-0 lines of both. Read in turn, line after line, they miss the last
+  // MAC line register, so every line looks the set up in the macros. The
+  // level-0 lines return with a wrong MAC and are never written, so the set
+  // only ever receives the two MAC lines and no fill can evict one: each is
+  // requested once, on its cold miss. Every line faults.
+  task automatic fill_same_set(addr_t first, int latency, int count, output int returned_under);
+    addr_t  groups [2];
+    addr_t  macs [$];
+    addr_t  x;
+    int     set_index;
+    int     stream_taken;
+    longint stream_first;
+    longint stream_last;
+    longint returned [2];
+    longint last_return;
+    longint requests [2][$];
+    string  phase;
+
+    groups = '{first, first + 38'h800};
+    foreach (groups[g])
+      macs.push_back(memory.mac_line(groups[g]));
+    set_index = int'(macs[0][7:0]);
+    returned_under = 0;
+
+    // Geometry
+    if (macs[1][7:0] != macs[0][7:0])
+      fail($sformatf("fill same set: MAC lines %010x and %010x do not share a set", macs[0], macs[1]));
+    foreach (groups[g])
+      for (int k = 0; k < memory.depth(); k++) begin
+        x = memory.counter_line(k, groups[g]);
+        if ((k == 0) != (int'(x[7:0]) == set_index))
+          fail($sformatf("fill same set: level-%0d line %010x of group %010x %s set %02x", k, x, groups[g],
+                         k == 0 ? "is not in" : "falls in", set_index));
+      end
+
+    // Level-0 lines that fail their check
+    foreach (groups[g]) begin
+      x = memory.counter_line(0, groups[g]);
+      memory.set_mac(x, memory.line_mac(x) ^ 64'h1);
+    end
+
+    // Watch on
+    set_watch_index = set_index;
+    set_watch_macs  = macs;
+    foreach (set_watch_slot[s])
+      set_watch_slot[s] = -1;
+    set_accepts.delete();
+    set_requests.delete();
+    set_request_mac.delete();
+    set_responses.delete();
+    set_response_mac.delete();
+    set_watch_on = 1'b1;
+    latency_min  = latency;
+    latency_max  = latency;
+
+    // Stream of both groups, one line of each in turn
+    for (int j = 0; j < count; j++)
+      push_line(groups[j % 2] + (j / 2) % 8);
+    wait_quiet();
+    stream_taken = set_accepts.size();
+    stream_first = (stream_taken > 0) ? set_accepts[0] : -1;
+    stream_last  = (stream_taken > 0) ? set_accepts[$] : -1;
+
+    // Further reads once the MAC lines have been fetched
+    for (int j = 0; j < 64; j++)
+      push_line(groups[j % 2] + (j / 2 + 3) % 8);
+    wait_quiet();
+    set_watch_on = 1'b0;
+    latency_min  = 20;
+    latency_max  = 20;
+
+    // First response of each MAC line, and every request
+    returned    = '{-1, -1};
+    last_return = -1;
+    foreach (set_responses[i])
+      if (returned[set_response_mac[i]] < 0) begin
+        returned[set_response_mac[i]] = set_responses[i];
+        if (set_responses[i] > last_return)
+          last_return = set_responses[i];
+      end
+    foreach (set_requests[i])
+      requests[set_request_mac[i]].push_back(set_requests[i]);
+
+    // The cold misses must meet the stream
+    if (stream_last < last_return + 2)
+      fail($sformatf("fill same set: the stream of set %02x ran dry before its MAC lines returned (last line taken in cycle %0d, last response in cycle %0d)",
+                     set_index, stream_last, last_return));
+    foreach (returned[m])
+      if (returned[m] >= 0 && set_taken(returned[m], returned[m] + 1) > 0)
+        returned_under++;
+    $display("fill same set: set %02x, latency %0d: lines of the set taken in %0d of the %0d stream cycles; MAC lines %010x and %010x returned in cycles %0d and %0d with %0d and %0d lines of the set taken in the four cycles from each; %0d MAC line requests",
+             set_index, latency, stream_taken, stream_last - stream_first + 1, macs[0], macs[1], returned[0],
+             returned[1], set_taken(returned[0], returned[0] + 3), set_taken(returned[1], returned[1] + 3),
+             set_requests.size());
+
+    // One request for each MAC line, on its cold miss
+    foreach (macs[m]) begin
+      if (requests[m].size() == 0)
+        fail($sformatf("fill same set: no request for MAC line %010x of set %02x on a cold cache", macs[m],
+                       set_index));
+      for (int n = 1; n < requests[m].size(); n++) begin
+        phase = (requests[m][n] <= stream_last) ? "under the stream" : "by the further reads";
+        fail($sformatf("MAC line %010x of set %02x, returned in cycle %0d with %0d lines of its set taken in the four cycles from its response, was not written into the cache (fetched again in cycle %0d, %s), though only the two MAC lines ever enter the set and nothing was invalidated",
+                       macs[m], set_index, returned[m], set_taken(returned[m], returned[m] + 3), requests[m][n],
+                       phase));
+      end
+    end
+  endtask
+
+  // Four sets, each read by a stream of two groups while its MAC lines
+  // return, at scheduler latencies from prompt to the usual one
+  task automatic test_fill_same_set();
+    int under;
+    int total;
+
+    reset_all();
+    configure(4);
+    total = 0;
+    fill_same_set(38'h0540, 2, 384, under);
+    total += under;
+    fill_same_set(38'h0618, 6, 384, under);
+    total += under;
+    fill_same_set(38'h1728, 12, 384, under);
+    total += under;
+    fill_same_set(38'h2e38, 20, 384, under);
+    total += under;
+    $display("fill same set: %0d of 8 MAC lines returned with a line of their set taken in the response cycle or the next",
+             total);
+    check_counters();
+  endtask
+
   initial begin
     int fault_address;
     void'($value$plusargs("period_ns=%f", clk_period));
@@ -3568,19 +3759,20 @@ module ive_tb;
     void'($urandom(seed));
     $display("IVE bench: test %s, seed %0d, clk %0.3f ns", test_name, seed, clk_period);
     case (test_name)
-      "workload":     test_workload();
-      "miss":         test_miss();
-      "random":       test_random();
-      "commit":       test_commit();
-      "invalidate":   test_invalidate();
-      "regs":         test_regs();
-      "mbist":        test_mbist();
-      "tap":          test_tap();
-      "resets":       test_resets();
-      "storm":        test_storm();
-      "fill_burst":   test_fill_burst();
-      "fill_traffic": test_fill_traffic();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "workload":      test_workload();
+      "miss":          test_miss();
+      "random":        test_random();
+      "commit":        test_commit();
+      "invalidate":    test_invalidate();
+      "regs":          test_regs();
+      "mbist":         test_mbist();
+      "tap":           test_tap();
+      "resets":        test_resets();
+      "storm":         test_storm();
+      "fill_burst":    test_fill_burst();
+      "fill_traffic":  test_fill_traffic();
+      "fill_same_set": test_fill_same_set();
+      default:         fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
     wait_released();

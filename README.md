@@ -107,8 +107,11 @@ Open:
   reset (sign-off crossings, pending).
 * A fill still gives way to a new line of its own set, because the group
   register must keep matching the cache, so a stream of lookups of one set
-  in every cycle can push a held MAC line out before its fill. No bench test
-  reaches this yet. It was found by reading the RTL.
+  can push a held MAC line out of the response stage before its fill. The
+  bench case `fill_same_set` shows it: of four rounds, the one at a response
+  latency of 20 cycles fetches a MAC line again twice, which the design
+  specification, section 3.2, does not allow. The case is listed in
+  signoff/pending and runs in `make bench-cases`.
 * The instance count is about twice the planned 48,000 at the smallest depth
   allowed (102,168 cells after synthesis).
 * Design review finding S-1 (counter binding of `line_in_mac`) needs a port
@@ -125,6 +128,7 @@ a report, a review or a failing test, and is listed here with it.
 | Commit | Change | Reason |
 |---|---|---|
 | 0920b18 | lookups granted as fills and invalidates, then the walk, then new lines | bench test `fill_traffic` failed: six of eight MAC lines returned under a lookup in every cycle were fetched again, against the design specification, section 3.2 |
+| f6cabef | the TAP registers reset through a release synchronizer of their own (`u_rst_sync_tap`) | sign-off run ive-5b failed crossings (reset/rst_n): `trst_n` reached the TAP's flops directly, against the IVE interface specification, section 9 |
 
 ## Use
 
