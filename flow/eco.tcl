@@ -1,35 +1,63 @@
 # ============================================================================
-# eco.tcl : setup and hold repair on the routed block
+# eco.tcl : clock, slew, setup and hold repair on the routed block
 # ============================================================================
+#
+# One session on the routed database of the base variant: the clocks of the
+# register port and the TAP are delayed to the core clock's mean arrival, the
+# clock nets whose sinks see too slow an edge are split, then slew,
+# capacitance, setup and hold are repaired at both corners, new and resized
+# cells are legalized with every other cell held, and the changed nets are
+# routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set source_dir $::env(ECO_SOURCE_DIR)
-set spef       [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$source_dir/6_final.spef"}]
-
-# ----------------------------------------------------------------------------
-# Routed block
-# ----------------------------------------------------------------------------
+set spef       $source_dir/6_final.spef
 
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db  $source_dir/6_final.odb
 read_sdc $source_dir/6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
+
+# Parasitics extracted from the routed block. Estimates mixed with them stop
+# the first edit (EST-0104).
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
-puts "Timing before the ECO"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
 
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
+proc eco_timing {title} {
+  puts "ECO timing $title"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  puts [format "ECO: %d slew and %d capacitance violations" \
+          [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
 
-set block [ord::get_db_block]
+# Mean late arrival of a clock at its register clock pins, in ps.
+proc clock_mean {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} {
+      continue
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {!$count} {
+    utl::error FLW 941 "No register clock pins of $clock."
+  }
+  return [expr {$sum / $count}]
+}
+
+eco_timing "before the ECO"
+
 remove_fillers
 
 set before {}
@@ -38,27 +66,142 @@ foreach inst [$block getInsts] {
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
+# Hold repair may use the HB delay cells, as it does after the tree.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
 global_route -start_incremental
 
-# Buffers are kept, so that every net that loses a driver is one that the
-# router sees as changed.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -verbose
-repair_timing -hold  -hold_margin  $::env(HOLD_SLACK_MARGIN) -verbose
+# ----------------------------------------------------------------------------
+# Clock arrivals of reg_clk and tck
+# ----------------------------------------------------------------------------
 
-# Hold repair leaves endpoints that it cannot mend (RSZ-0064), mostly scan-in
-# pins of gated registers whose driver also feeds a critical path. Each gets
-# a buffer of its own at the pin, one a round, until it is met.
-set delay_cell [get_lib_cells */BUFx2_ASAP7_75t_L]
-set mended 0
-for {set round 0} {$round < 8} {incr round} {
-  set failing [find_timing_paths -path_delay min -group_path_count 5000 \
-                 -endpoint_path_count 1 -slack_max $::env(HOLD_SLACK_MARGIN)]
-  set pins {}
-  foreach path $failing {
-    set pin [get_property $path endpoint]
-    if {![get_property $pin is_port]} {
+# In shift mode the tester drives clk, reg_clk and tck from one source, so
+# every path between them is timed. Their trees end about 340 ps apart at SS
+# (run flow-5b), which breaks hold from the TAP and the register port into
+# the core. Buffers ahead of each short tree bring its mean arrival to the
+# core clock's. The port budgets follow, since they refer to register clock
+# pins of their own clock.
+set clock_cell BUFx12f_ASAP7_75t_L
+set target [clock_mean clk]
+foreach clock {reg_clk tck} {
+  set bterm [$block findBTerm $clock]
+  for {set stage 0} {$stage < 40} {incr stage} {
+    set mean [clock_mean $clock]
+    if {$target - $mean < 12.0} {
+      break
+    }
+    set net [$bterm getNet]
+    # The chain grows from the port, at the first cell that the port feeds.
+    set load [lindex [$net getITerms] 0]
+    lassign [[$load getInst] getLocation] x y
+    insert_buffer -buffer_cell $clock_cell -net [sta::find_net [$net getName]] \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+      -buffer_name eco_${clock}_delay_$stage -net_name eco_${clock}_delay_net_$stage
+  }
+  puts [format "ECO: %s %d delay buffers, mean arrival %.1f ps against clk %.1f ps" \
+          $clock $stage [clock_mean $clock] $target]
+}
+
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+
+# Sign-off limits the edge at register clock pins. A tree net whose sinks see
+# a slower edge at SS is split in two by position, each half behind a buffer
+# of its own at its centre.
+set clock_slew_limit [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 55.0}]
+# A tree buffer fed by a long wire delays its whole branch, which shows as
+# hold misses at FF, so their inputs are split at a looser limit.
+set buffer_slew_limit [expr {2.0 * $clock_slew_limit}]
+set tree_inputs [get_pins -of_objects [get_cells {clkbuf_* delaybuf_* sram_clkbuf_*}] -filter "direction==input"]
+set slow_nets {}
+foreach {pins limit} [list [all_registers -clock_pins] $clock_slew_limit $tree_inputs $buffer_slew_limit] {
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $limit} {
+      set net [get_nets -of_objects $pin]
+      dict set slow_nets [get_full_name $net] $net
+    }
+  }
+}
+set split 0
+dict for {name net} $slow_nets {
+  set sinks {}
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend sinks [list $x $y $pin]
+  }
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  set xs [lmap s $sinks {lindex $s 0}]
+  set ys [lmap s $sinks {lindex $s 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$wide >= $tall ? 0 : 1}]
+  set sinks [lsort -real -index $axis $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  foreach group [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] {
+    set pins {}
+    set sx 0.0
+    set sy 0.0
+    foreach s $group {
+      lassign $s x y pin
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
       lappend pins $pin
     }
+    set n [llength $group]
+    insert_buffer -buffer_cell $clock_cell -load_pins $pins \
+      -location [list [expr {$sx / $n / $micron}] [expr {$sy / $n / $micron}]] \
+      -buffer_name eco_clock_split_$split -net_name eco_clock_split_net_$split
+    incr split
+  }
+}
+puts "ECO: [dict size $slow_nets] clock nets over $clock_slew_limit ps at SS ($buffer_slew_limit ps at tree buffers), $split buffers"
+
+# ----------------------------------------------------------------------------
+# Slew, capacitance, setup and hold
+# ----------------------------------------------------------------------------
+
+repair_design -verbose
+
+set setup_args [list -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffer_removal -verbose]
+if {[info exists ::env(TNS_END_PERCENT)]} {
+  lappend setup_args -repair_tns $::env(TNS_END_PERCENT)
+}
+repair_timing {*}$setup_args
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Hold repair leaves endpoints that it cannot mend (RSZ-0064), mostly where
+# the driver also feeds a critical path. Each gets a delay cell of its own at
+# the pin, one a round, where its setup slack can pay for it.
+set delay_cell HB1xp67_ASAP7_75t_L
+set mended 0
+set skipped {}
+for {set round 0} {$round < 8} {incr round} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 5000 \
+                  -endpoint_path_count 1 -slack_max $::env(HOLD_SLACK_MARGIN)] {
+    lappend ends [list [get_property $path endpoint] [get_property $path slack]]
+  }
+
+  # Path ends are freed by the next timing update, so slack at the pins is
+  # read only once the list is taken.
+  set pins {}
+  foreach end $ends {
+    lassign $end pin slack
+    set name [get_full_name $pin]
+    if {[string first / $name] < 0} {
+      continue
+    }
+    set need [expr {$::env(HOLD_SLACK_MARGIN) - $slack}]
+    set setup [get_property $pin slack_max]
+    if {$setup ne "" && $setup ne "INF" && $setup < $need + 20.0} {
+      dict set skipped $name 1
+      continue
+    }
+    lappend pins $pin
   }
   if {![llength $pins]} {
     break
@@ -69,7 +212,8 @@ for {set round 0} {$round < 8} {incr round} {
     incr mended
   }
 }
-puts "ECO: $mended hold buffers at endpoint pins"
+puts "ECO: [dict size $skipped] hold endpoints left for want of setup slack"
+puts "ECO: $mended hold delay cells at endpoint pins"
 
 # Only new and resized cells move in legalization.
 set locked {}
@@ -85,6 +229,12 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+if {[catch {check_placement -verbose} message]} {
+  puts "ECO: check_placement: $message"
+}
+
+eco_timing "after repair, before routing"
+orfs_write_db $::env(RESULTS_DIR)/6_eco_repaired.odb
 
 # ----------------------------------------------------------------------------
 # Wires of changed nets
