@@ -69,6 +69,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Hold repair may use the HB delay cells, as it does after the tree.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
+# Capacities of the route stage (global_route_pre.tcl)
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5 0.20
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.20
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
@@ -261,7 +268,9 @@ dict for {name net} $changed {
 }
 puts "ECO: [dict size $changed] nets rerouted"
 
-global_route -end_incremental
+# The routed block keeps the overflow that the detailed router resolved, so
+# the incremental end would stop on it (GRT-0116) without the allowance.
+global_route -end_incremental -allow_congestion -verbose
 
 # The router stops at the flow's own pass limit, since it also reworks what
 # the routed block left open.
