@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RESULTS = $(FLOW_WORK)/results/asap7/ive/base
 REPORTS = $(FLOW_WORK)/reports/asap7/ive/base
 
-.PHONY: synth floorplan place cts grt route final gds eco views ci-place check-constraints check-placed check-faults layout-image clean-flow
+.PHONY: synth floorplan place cts grt route final gds eco eco-repair eco-route views ci-place check-constraints check-placed check-faults layout-image clean-flow
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -96,10 +96,23 @@ gds: grt
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/ive/$(ECO_VARIANT)
 
+# The ECO's router runs on fewer threads than the route stage's, since its
+# first pass over the routed block took 48 GB on 12 with the timing data
+# loaded (run eco-5b try 2).
+ECO_ROUTE_CORES ?= 8
+
 eco:
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE_DIR=$(CURDIR)/$(RESULTS) \
-	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+	$(MAKE) --no-print-directory eco-repair
+	$(MAKE) --no-print-directory eco-route
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+eco-repair:
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE_DIR=$(CURDIR)/$(RESULTS) \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+
+eco-route:
+	$(ORFS) NUM_CORES=$(ECO_ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route run
 
 # ----------------------------------------------------------------------------
 # Timing views and abstract

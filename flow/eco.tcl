@@ -2,12 +2,11 @@
 # eco.tcl : clock, slew, setup and hold repair on the routed block
 # ============================================================================
 #
-# One session on the routed database of the base variant: the clocks of the
-# register port and the TAP are delayed to the core clock's mean arrival, the
-# clock nets whose sinks see too slow an edge are split, then slew,
-# capacitance, setup and hold are repaired at both corners, new and resized
-# cells are legalized with every other cell held, and the changed nets are
-# routed again.
+# On the routed database of the base variant, the clocks of the register
+# port and the TAP are delayed to the core clock's mean arrival, the clock
+# nets whose sinks see too slow an edge are split, then slew, capacitance,
+# setup and hold are repaired at both corners, and new and resized cells are
+# legalized with every other cell held. eco_route.tcl routes the result.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -68,15 +67,6 @@ foreach inst [$block getInsts] {
 set_dont_use $::env(DONT_USE_CELLS)
 # Hold repair may use the HB delay cells, as it does after the tree.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-
-# Capacities of the route stage (global_route_pre.tcl)
-set_global_routing_layer_adjustment M2 0.30
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.20
-set_global_routing_layer_adjustment M5 0.20
-set_global_routing_layer_adjustment M6 0.10
-set_global_routing_layer_adjustment M7 0.20
-global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Clock arrivals of reg_clk and tck
@@ -241,51 +231,13 @@ if {[catch {check_placement -verbose} message]} {
 }
 
 eco_timing "after repair, before routing"
-orfs_write_db $::env(RESULTS_DIR)/6_eco_repaired.odb
 
-# ----------------------------------------------------------------------------
-# Wires of changed nets
-# ----------------------------------------------------------------------------
-
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed [$net getName] $net
-    }
-  }
+# The router runs in a session of its own (eco_route.tcl), without the
+# timing data. Both together passed 48 GB in the router's first pass.
+set file [open $::env(RESULTS_DIR)/6_eco_before.tsv w]
+dict for {name record} $before {
+  puts $file [join [list $name {*}$record] \t]
 }
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: [dict size $changed] nets rerouted"
-
-# The routed block keeps the overflow that the detailed router resolved, so
-# the incremental end would stop on it (GRT-0116) without the allowance.
-global_route -end_incremental -allow_congestion -verbose
-
-# The router stops at the flow's own pass limit, since it also reworks what
-# the routed block left open.
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
-if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$route_args
-
-# ----------------------------------------------------------------------------
-# Fill and supplies
-# ----------------------------------------------------------------------------
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-orfs_write_db  $::env(RESULTS_DIR)/6_1_fill.odb
+close $file
+orfs_write_db  $::env(RESULTS_DIR)/6_eco_repaired.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

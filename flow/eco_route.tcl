@@ -1,0 +1,85 @@
+# ============================================================================
+# eco_route.tcl : routing of the nets that the ECO changed
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+read_db $::env(RESULTS_DIR)/6_eco_repaired.odb
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Changed nets
+# ----------------------------------------------------------------------------
+
+# A net changed where one of its cells is new, resized or moved since the
+# routed block.
+set before {}
+set file [open $::env(RESULTS_DIR)/6_eco_before.tsv]
+while {[gets $file line] >= 0} {
+  set fields [split $line \t]
+  dict set before [lindex $fields 0] [lrange $fields 1 end]
+}
+close $file
+if {![dict size $before]} {
+  utl::error FLW 942 "No cells in 6_eco_before.tsv."
+}
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# The incremental global route marks only nets that it routed in the same
+# session, and the repair ran in another, so every net is routed globally
+# again, with the route stage's capacities and arguments. The wires of the
+# changed nets are then taken off, and the router keeps all others.
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5 0.20
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.20
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $changed] nets rerouted"
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+# The router stops at the flow's own pass limit, since it also reworks what
+# the routed block left open.
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+
+# ----------------------------------------------------------------------------
+# Fill and supplies
+# ----------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
