@@ -248,7 +248,9 @@ signoff/pending with the figures above.
 8. Not run
 ==========
 
-The ECO stage, the timing views and `make signoff` as one command from a
-clean checkout have not run on this block. The stages ran one at a time
-with the same settings (synthesis to global route by make grt on 8 threads,
-the router and the rest by the flow's own targets on 12).
+flow/views.tcl ran once, for the fast corner of the routed block, to try
+it, and wrote ive_fast.lib. The slow view, the abstract and `make signoff`
+as one command from a clean checkout have not run on this block. The stages ran one at a time with the same
+settings (synthesis to global route by make grt on 8 threads, the router
+and the rest by the flow's own targets on 12). The ECO on this block has
+a record of its own, eco-5b.rst.
