@@ -7,6 +7,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(RESULTS_DIR)/6_eco_repaired.odb
 set block [ord::get_db_block]
 
+proc eco_read_text {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
+
 # ----------------------------------------------------------------------------
 # Changed nets
 # ----------------------------------------------------------------------------
@@ -73,7 +80,35 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route {*}$route_args
+
+# The router can stop in its later passes on a pin without an access point
+# (DRT-1231), as it did at 70% of pass 2 in run eco-5b, on an untouched
+# register beside the ECO's cells. The error's text is only in the log, so
+# the pin is read from there, every net of its cell loses its wires, and
+# the router starts again.
+set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "6_eco_route"}]
+set route_log $::env(LOG_DIR)/$stem.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route {*}$route_args} message]} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [eco_read_text $route_log]]
+  if {$attempt > 3 || ![string match *DRT-1231* $message] || ![llength $pins]} {
+    error $message
+  }
+  set pin  [lindex $pins end]
+  set inst [$block findInst [file dirname $pin]]
+  if {$inst eq "NULL"} {
+    error "$message: no cell for $pin"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO: router stopped at $pin, attempt $attempt; wires of [$inst getName] taken off"
+}
 
 # ----------------------------------------------------------------------------
 # Fill and supplies

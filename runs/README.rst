@@ -30,7 +30,7 @@ flow-4d  2026-12-26  e8ded76  global route, stopped    -49.2     -0.27     +2.0 
 flow-4e  2026-12-26  e8ded76  detailed route, stopped  -49.2     -0.27     +2.0           2,693     92,503  n/a
 flow-5a  2026-12-26  33fdf26  detailed route, stopped  -22.0     -0.05     +4.1           1,476     77,513  n/a
 flow-5b  2026-12-26  eb614e6  GDS                      -296.3    -217.9    -91.2          1,214     3,020   n/a
-eco-5b   2026-12-26  eb614e6  ECO repair; router        -134.6    -0.24     +5.0           3,514     n/a     n/a
+eco-5b   2026-12-26  eb614e6  ECO router, stopped       -134.6    -0.24     +5.0           3,514     13,758  n/a
 =======  ==========  =======  =======================  ========  ========  =============  ========  ======  ==========
 
 Area is the synthesized cell area with the macros (place-2), or the standard
@@ -44,8 +44,9 @@ detailed router's count after its first pass. The timing figures of flow-5a
 are those after the clock tree, and those of flow-5b from the final report on
 the routed block, whose DRC figure is the router's count after pass 7.
 The timing figures of eco-5b are the ECO's own after repair and before
-its router, with no parasitics on the changed nets, and its overflow is
-that of the full global route in its route session. The placement
+its router, with no parasitics on the changed nets, its overflow is that of
+the full global route in its route session, and its DRC figure is the
+router's count after pass 1, before it stopped in pass 2 (DRT-1231). The placement
 figure is the global placer's weighted congestion, and the global-route
 figure is the router's total overflow. The record of each run that decided
 something is in this folder:

@@ -40,7 +40,8 @@ Trial  Result
        none of the changed nets was marked (GRT-0009: rerouting 0 nets).
        Stopped before the router.
 8      eco_route.tcl with a full global route of every net (overflow 3,514,
-       allowed), then the router: see section 5
+       allowed), then the router, which stopped in pass 2 on a pin without
+       an access point (DRT-1231): see section 5
 =====  =====================================================================
 
 A copy of the script without the repair steps ran beside trial 5 to try
@@ -51,7 +52,9 @@ alone.
 4. Repair
 =========
 
-The following lines come from trial 6's log (slack in ps, TNS in ps, with
+Trial 6 ran flow/eco.tcl of commit 0f3fd69, whose repair steps are those
+of 537bee3, where the script ends before routing. The following lines come
+from its log (slack in ps, TNS in ps, with
 the routed block's parasitics and none yet on the changed nets, so the
 figures after repair are estimates).
 
@@ -79,3 +82,43 @@ left is the reset arc from u_rst_sync_core.stable through the test-mode
 multiplexer and the reset tree to line_in_ready and inv_ready, the clock
 gates' enables of the response stage and the queue, and the fetch table's
 compare flops. Hold repair met every endpoint with 886 cells.
+
+5. Router
+=========
+
+Trial 8 routed every net globally with the route stage's settings
+(overflow 3,514, allowed), took the wires off the 5,324 changed nets and
+started the router on 8 threads. The following table gives its passes.
+
+======  ==========  ===========  =========
+Pass    Violations  Time (min)   Peak (GB)
+======  ==========  ===========  =========
+0       67,968      23.6         42.7
+1       13,758      about 20     about 42
+2       stopped at 70% (12,231)
+======  ==========  ===========  =========
+
+Pass 1 left fewer than half the violations of the route stage's pass 1 in
+flow-5b (30,027). At 70% of pass 2 the router stopped on a pin without an
+access point:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_fwd.line_out_data\[365\]$_DFF_P_/D does not have access point
+   Error: eco_route.tcl, 76 DRT-1231
+
+The register is not one that the ECO changed. eco_route.tcl now catches
+the stop, reads the pin from its log, takes the wires off every net of that
+cell and starts the router again, up to three times. This has not run yet.
+With about 2 hours 20 minutes for the router's eight passes, a new route
+session on the repaired database (6_eco_repaired.odb, kept in build/) is
+the next step, then the final report, GDS and a whole sign-off run on the
+ECO variant.
+
+6. Not run
+==========
+
+No final report, GDS or sign-off run exists for the ECO variant, so its
+setup, hold, slew and clock slew after routing are not known. The figures
+in section 4 are the repair session's own, with no parasitics on the
+changed nets.

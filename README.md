@@ -14,8 +14,9 @@ hooks, with ten SRAM macros, full scan, MBIST and an IEEE 1149.1 TAP.
 the whole flow to GDS, with 3,020 router violations left after the
 router's eighth pass, and `signoff run` judged it in every mode:
 it fails, with every miss now listed in signoff/pending (see Status). The
-ECO stage on that block (run eco-5b) has repaired it, and its router was
-still running when this work landed.
+ECO stage on that block (run eco-5b) has repaired it, but its router
+stopped in the third pass on a pin without an access point (DRT-1231), so
+the ECO's layout has no final report and no sign-off run yet.
 
 ## Targets and results
 
@@ -23,13 +24,15 @@ Figures come from the runs named in the table, whose records are in
 [runs/](runs/README.rst). Run flow-5b built the layout from the frozen RTL
 (commit eb614e6), and sign-off run ive-5b judged it from branch
 flow-5b-signoff (commit 9e0fdc6, the frozen RTL with the crossings listed).
-The bench, coverage and mutants on the current RTL come from sign-off runs
-funcarb and cov-mut on commits 0920b18 and b4c77d7.
+Run eco-5b repaired that layout with flow/eco.tcl of commit 0f3fd69
+(trial 6) and routes it with flow/eco_route.tcl of 537bee3 (trial 8). The bench, coverage and mutants on the
+current RTL come from sign-off runs funcarb and cov-mut on commits 0920b18
+and b4c77d7, and from the CI rehearsal on 6ec1a04.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 800 MHz (1.25 ns) | after the tree WNS -8.7 ps; routed WNS -296.3 ps, TNS -217.9 ns (flow constraints, no repair after global route) | flow-5b |
-| Hold at FF | no violation | routed WNS -91.2 ps on the fetch table's compare flops | flow-5b |
+| Core clock at SS | 800 MHz (1.25 ns) | after the tree WNS -8.7 ps; routed WNS -296.3 ps, TNS -217.9 ns (flow constraints, no repair after global route); after the ECO's repair, before its router, WNS -134.6 ps, TNS -0.24 ns (estimate) | flow-5b, eco-5b |
+| Hold at FF | no violation | routed WNS -91.2 ps on the fetch table's compare flops; after the ECO's repair, before its router, +5.0 ps (estimate) | flow-5b, eco-5b |
 | Modes closed at SS and FF | func, shift, capture, mbist | not closed: 16 of 84 slack items fail. func and capture setup -296 ps at SS, hold -91 ps at FF; shift hold -273 ps at SS | ive-5b |
 | Forwarding rate | 51.2 GB/s | 51.2 GB/s | bench run `workload` |
 | Forward latency | at most 4 cycles | 2 cycles | bench |
@@ -113,9 +116,12 @@ Open:
   (runs/eco-5b.rst) repaired it on the routed parasitics to setup -134.6 ps
   and hold +5.0 ps, with 24 delay buffers on each of reg_clk and tck for
   shift-mode hold, 204 clock split buffers and 886 hold cells. Those are
-  estimates before its router (no parasitics on the changed nets), and the
-  router had not finished when this work landed (see the ECO record), so no
-  sign-off run has judged the ECO's layout.
+  estimates before its router (no parasitics on the changed nets). Its
+  router took the violations to 13,758 after pass 1 (30,027 in flow-5b) and
+  then stopped at 70% of pass 2 on a register pin without an access point
+  (DRT-1231). flow/eco_route.tcl now takes the wires off that cell's nets
+  and starts the router again, which has not run yet. No final report,
+  GDS or sign-off run exists for the ECO's layout.
 * What the ECO's setup repair cannot mend is structural: the reset arc from
   u_rst_sync_core through the test-mode multiplexer and the reset tree to
   `line_in_ready` and `inv_ready`, the enables of the response stage's and
