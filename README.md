@@ -143,8 +143,9 @@ Open:
   `fill_same_set`, `fill_burst`, `fill_traffic` and eleven of the twelve
   sign-off runs, but the `storm` run then lost a MAC line filled under hits
   in its set (set a8, fetched again in cycle 13,678), so it was not kept.
-  The fill is probably held back there by the lookup stage's update of its
-  set, which drops the candidate for a cycle; this is not yet shown.
+  A second trial, in which new lines also wait for a fill candidate of
+  their set, failed `storm` in the same place, so the cause there is not
+  yet found.
 * The instance count is about twice the planned 48,000 at the smallest depth
   allowed (102,168 cells after synthesis).
 * Design review finding S-1 (counter binding of `line_in_mac`) needs a port
