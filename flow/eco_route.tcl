@@ -85,29 +85,36 @@ if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
 # (DRT-1231), as it did at 70% of pass 2 in run eco-5b, on an untouched
 # register beside the ECO's cells. The error's text is only in the log, so
 # the pin is read from there, every net of its cell loses its wires, and
-# the router starts again.
+# the router starts again with another ordering seed, since with the same
+# input and seed it would take the same path to the same stop.
 set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "6_eco_route"}]
 set route_log $::env(LOG_DIR)/$stem.log
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} message]} {
+  set seed_args {}
+  if {$attempt > 1} {
+    set seed_args [list -or_seed [expr {$attempt * 17}]]
+  }
+  if {![catch {detailed_route {*}$route_args {*}$seed_args} message]} {
     break
   }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [eco_read_text $route_log]]
-  if {$attempt > 3 || ![string match *DRT-1231* $message] || ![llength $pins]} {
+  if {$attempt > 3 || ![string match *DRT-1231* $message]} {
     error $message
   }
-  set pin  [lindex $pins end]
-  set inst [$block findInst [file dirname $pin]]
-  if {$inst eq "NULL"} {
-    error "$message: no cell for $pin"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  # The log may not yet hold the line when the error returns; the router
+  # starts again with a new seed whether or not the pin is found.
+  after 5000
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [eco_read_text $route_log]]
+  set pin  [expr {[llength $pins] ? [lindex $pins end] : "(not in log)"}]
+  set inst [expr {[llength $pins] ? [$block findInst [file dirname $pin]] : "NULL"}]
+  if {$inst ne "NULL"} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
-  puts "ECO: router stopped at $pin, attempt $attempt; wires of [$inst getName] taken off"
+  puts "ECO: router stopped at $pin, attempt $attempt; its cell's wires taken off: [expr {$inst ne {NULL}}]"
 }
 
 # ----------------------------------------------------------------------------
