@@ -110,9 +110,25 @@ eco-repair:
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE_DIR=$(CURDIR)/$(RESULTS) \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco run
 
+# Each router attempt is a session of its own, since a session keeps the
+# memory of a router stopped by DRT-1231. An attempt after such a stop takes
+# the wires off the stopped cell's nets and changes the router's seed
+# (flow/eco_route.tcl). ECO_ROUTE_FIRST starts from a later attempt, whose
+# earlier stops are in 6_eco_route_stops.txt.
+ECO_ROUTE_FIRST    ?= 1
+ECO_ROUTE_ATTEMPTS ?= 3
+ECO_LOGS            = $(FLOW_WORK)/logs/asap7/ive/$(ECO_VARIANT)
+
 eco-route:
-	$(ORFS) NUM_CORES=$(ECO_ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) \
-	  RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route run
+	@for attempt in $$(seq $(ECO_ROUTE_FIRST) $(ECO_ROUTE_ATTEMPTS)); do \
+	  if $(ORFS) NUM_CORES=$(ECO_ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) ECO_ROUTE_ATTEMPT=$$attempt \
+	       RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$attempt run; then \
+	    exit 0; \
+	  fi; \
+	  grep -q "DRT-1231" $(ECO_LOGS)/6_eco_route_$$attempt.log || exit 1; \
+	  echo "eco-route: attempt $$attempt stopped on DRT-1231"; \
+	done; \
+	echo "eco-route: no attempt of $(ECO_ROUTE_ATTEMPTS) routed the block"; exit 1
 
 # ----------------------------------------------------------------------------
 # Timing views and abstract

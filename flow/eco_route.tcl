@@ -83,38 +83,49 @@ if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
 
 # The router can stop in its later passes on a pin without an access point
 # (DRT-1231), as it did at 70% of pass 2 in run eco-5b, on an untouched
-# register beside the ECO's cells. The error's text is only in the log, so
-# the pin is read from there, every net of its cell loses its wires, and
-# the router starts again with another ordering seed, since with the same
-# input and seed it would take the same path to the same stop.
-set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "6_eco_route"}]
-set route_log $::env(LOG_DIR)/$stem.log
-for {set attempt 1} {1} {incr attempt} {
-  set seed_args {}
-  if {$attempt > 1} {
-    set seed_args [list -or_seed [expr {$attempt * 17}]]
+# register beside the ECO's cells. A session does not free the router's
+# memory after such a stop (37 GB held in trial 9), so each attempt is a
+# session of its own (make eco-route). This one writes the stopped pin's
+# cell to 6_eco_route_stops.txt; the next takes the wires off every net of
+# each cell listed there and routes with another ordering seed, since with
+# the same input and seed the router takes the same path to the same stop.
+set stops_file $::env(RESULTS_DIR)/6_eco_route_stops.txt
+set attempt [expr {[info exists ::env(ECO_ROUTE_ATTEMPT)] ? $::env(ECO_ROUTE_ATTEMPT) : 1}]
+if {$attempt > 1} {
+  if {![file exists $stops_file]} {
+    utl::error FLW 943 "Attempt $attempt of the ECO router without $stops_file."
   }
-  if {![catch {detailed_route {*}$route_args {*}$seed_args} message]} {
-    break
-  }
-  if {$attempt > 3 || ![string match *DRT-1231* $message]} {
-    error $message
-  }
-  # The log may not yet hold the line when the error returns; the router
-  # starts again with a new seed whether or not the pin is found.
-  after 5000
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [eco_read_text $route_log]]
-  set pin  [expr {[llength $pins] ? [lindex $pins end] : "(not in log)"}]
-  set inst [expr {[llength $pins] ? [$block findInst [file dirname $pin]] : "NULL"}]
-  if {$inst ne "NULL"} {
+  foreach name [split [string trim [eco_read_text $stops_file]] \n] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 944 "No cell $name, listed in $stops_file."
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
+    puts "ECO: wires of $name taken off after an earlier stop"
   }
-  puts "ECO: router stopped at $pin, attempt $attempt; its cell's wires taken off: [expr {$inst ne {NULL}}]"
+  lappend route_args -or_seed [expr {$attempt * 17}]
+} else {
+  file delete $stops_file
+}
+
+if {[catch {detailed_route {*}$route_args} message]} {
+  if {[string match *DRT-1231* $message]} {
+    # The log may not yet hold the line when the error returns.
+    after 5000
+    set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "6_eco_route"}]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [eco_read_text $::env(LOG_DIR)/$stem.log]]
+    if {[llength $pins]} {
+      set file [open $stops_file a]
+      puts $file [file dirname [lindex $pins end]]
+      close $file
+    }
+  }
+  error $message
 }
 
 # ----------------------------------------------------------------------------
