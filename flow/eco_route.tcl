@@ -51,8 +51,19 @@ foreach inst [$block getInsts] {
 
 # The incremental global route marks only nets that it routed in the same
 # session, and the repair ran in another, so every net is routed globally
-# again, with the route stage's capacities and arguments. The wires of the
-# changed nets are then taken off, and the router keeps all others.
+# again, with the route stage's capacities and arguments.
+#
+# ECO_ROUTE_SCOPE says which wires are then taken off. With "all" (the
+# default) every signal net is routed again from its guides, as in the route
+# stage. With "changed" only the changed nets lose their wires and the router
+# keeps all others; in run eco-5b that router stopped three times on wires
+# it kept (DRT-1231 twice in pass 2, a connectivity error, DRT-0206, after
+# pass 3), where the route stage of flow-5b, routing every net from nothing,
+# had not stopped.
+set scope [expr {[info exists ::env(ECO_ROUTE_SCOPE)] ? $::env(ECO_ROUTE_SCOPE) : "all"}]
+if {$scope ni {all changed}} {
+  utl::error FLW 945 "ECO_ROUTE_SCOPE is $scope, not all or changed."
+}
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.20
@@ -62,13 +73,21 @@ set_global_routing_layer_adjustment M7 0.20
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
-dict for {name net} $changed {
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {$scope eq "changed" && ![dict exists $changed [$net getName]]} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-puts "ECO: [dict size $changed] nets rerouted"
+puts "ECO: [dict size $changed] nets changed; wires of $rerouted nets taken off (scope $scope)"
 
 # ----------------------------------------------------------------------------
 # Detailed route
