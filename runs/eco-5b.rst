@@ -13,7 +13,27 @@ Sign-off run ive-5b judged the routed block of flow-5b (frozen RTL,
 commit eb614e6), on which nothing repairs timing after global route. It
 failed on the following, each of which the ECO stage takes on.
 
-=====================  =====================================================================
+* slack: func setup -296 ps at SS (2,732 endpoints), hold -91 ps at FF
+  (the fetch table's compare flops), shift hold -273 ps at SS (665
+  endpoints, 559 of them from reg_clk and tck to clk, whose trees arrive
+  about 340 ps apart);
+* clocks: clock slew over 60 ps at 251 register pins at TT;
+* electrical: slew over the limit at 1,815 pins at SS.
+
+2. Stage
+========
+
+flow/eco.tcl works on the routed block: it delays reg_clk and tck to the
+core clock's mean arrival, splits clock nets with slow edges, runs
+repair_design, setup and hold repair, puts delay cells at the hold
+endpoints left over, and legalizes with the existing cells locked. It
+writes 6_eco_repaired.odb and the list of cells before the ECO.
+flow/eco_route.tcl then routes the repaired block in a session of its own.
+
+3. Trials
+=========
+
+=====  =====================================================================
 Trial  Result
 =====  =====================================================================
 1      stopped at the first clock buffer (EST-0104): parasitics estimated
@@ -42,6 +62,15 @@ Trial  Result
 8      eco_route.tcl with a full global route of every net (overflow 3,514,
        allowed), then the router, which stopped in pass 2 on a pin without
        an access point (DRT-1231): see section 5
+9      eco_route.tcl of e1c9ffd and 2166362: the router stopped at the same pin at the
+       same point (same input, same seed). The restart in the same session
+       took the wires off the cell's nets and changed the seed, but the
+       session still held 37 GB from the stopped router, so it was stopped
+       by hand before its first pass. Attempts 2 and 3 (commit 2166362)
+       ran in sessions of their own and stopped on DRT-1231 in pass 2 and
+       on DRT-0206 after pass 3: see section 5
+10     eco_route.tcl with every signal net routed again from its guides
+       (ECO_ROUTE_SCOPE=all): see section 6
 =====  =====================================================================
 
 A copy of the script without the repair steps ran beside trial 5 to try
@@ -90,13 +119,13 @@ Trial 8 routed every net globally with the route stage's settings
 (overflow 3,514, allowed), took the wires off the 5,324 changed nets and
 started the router on 8 threads. The following table gives its passes.
 
-======  ==========  ===========  =========
-Pass    Violations  Time (min)   Peak (GB)
-======  ==========  ===========  =========
-0       67,968      23.6         42.7
-1       13,758      about 20     about 42
+======  =======================  ===========  =========
+Pass    Violations               Time (min)   Peak (GB)
+======  =======================  ===========  =========
+0       67,968                   23.6         42.7
+1       13,758                   about 20     about 42
 2       stopped at 70% (12,231)
-======  ==========  ===========  =========
+======  =======================  ===========  =========
 
 Pass 1 left fewer than half the violations of the route stage's pass 1 in
 flow-5b (30,027). At 70% of pass 2 the router stopped on a pin without an
@@ -107,13 +136,46 @@ access point:
    [ERROR DRT-1231] Pin u_fwd.line_out_data\[365\]$_DFF_P_/D does not have access point
    Error: eco_route.tcl, 76 DRT-1231
 
-The register is not one that the ECO changed. eco_route.tcl now catches
-the stop, reads the pin from its log, takes the wires off every net of that
-cell and starts the router again, up to three times. This has not run yet.
-With about 2 hours 20 minutes for the router's eight passes, a new route
-session on the repaired database (6_eco_repaired.odb, kept in build/) is
-the next step, then the final report, GDS and a whole sign-off run on the
-ECO variant.
+The register is not one that the ECO changed.
+
+Trial 9 ran the router again, first on eco_route.tcl of e1c9ffd, then, one
+session per attempt, of 2166362 (make eco-route). Each attempt routes every
+net globally again, takes the wires off the changed nets and, after a stop,
+off every net of each stopped cell, and changes the router's ordering seed.
+
+=======  ======  ======================================  ===================
+Attempt  Seed    Stop                                    Passes done
+=======  ======  ======================================  ===================
+1        flow's  DRT-1231 at u_fwd.line_out_data\[365\]  0 (67,968), 1
+                 $_DFF_P_/D, 70% of pass 2, as in         (13,758)
+                 trial 8
+(1b)     34      stopped by hand: the same session held   none
+                 37 GB from the stopped router
+2        34      DRT-1231 at u_fetch.g_value\[6\]         0 (68,045), 1
+                 .value_q\[36\]$_DFF_P_/SI, pass 2         (13,763)
+3        51      DRT-0206 (connectivity) at the end of    0 (68,066), 1
+                 pass 3: six nets with wires that no      (13,908), 2
+                 longer reach a pin                       (10,697), 3 (7,214)
+=======  ======  ======================================  ===================
+
+Attempt 3's log names the nets that the connectivity check found broken,
+among them _088460_ (driven by _162577_, OA211x2) and _093266_ (driven by
+_167867_, AO21x1), each with pieces of wire that its pins no longer reach.
+
+Each attempt took about 65 minutes to pass 2 on 8 threads, at 40 to
+42 GB. The router's worker drops a pin with this error when the net's wires in
+its route box touch the pin but none of the pin's access points lies
+inside the box. Both stopped pins are on registers beside the ECO's cells,
+in pass 2, whose boxes are offset from those of passes 0 and 1. The
+route stage of flow-5b routed every net from nothing and never stopped
+this way; here the unchanged nets keep the route stage's wires.
+
+Three attempts with kept wires stopped on the router's own checks, each at
+a different place, so eco_route.tcl (commit f9217f5) now takes the
+wires off every signal net by default (ECO_ROUTE_SCOPE=all) and routes the
+repaired block from its guides, as the route stage does; the scope
+"changed" stays for a smaller ECO. Trial 10 started that route on 8
+threads; the work landed before it ended (section 6).
 
 6. Not run
 ==========

@@ -14,9 +14,11 @@ hooks, with ten SRAM macros, full scan, MBIST and an IEEE 1149.1 TAP.
 the whole flow to GDS, with 3,020 router violations left after the
 router's eighth pass, and `signoff run` judged it in every mode:
 it fails, with every miss now listed in signoff/pending (see Status). The
-ECO stage on that block (run eco-5b) has repaired it, but its router
-stopped in the third pass on a pin without an access point (DRT-1231), so
-the ECO's layout has no final report and no sign-off run yet.
+ECO stage on that block (run eco-5b) has repaired it, but each of three
+router attempts that kept the route stage's wires stopped on the router's
+own checks (DRT-1231 twice, DRT-0206 once), so the ECO's layout has no
+final report and no sign-off run yet. The ECO's router now routes every
+signal net again from its guides.
 
 ## Targets and results
 
@@ -25,7 +27,9 @@ Figures come from the runs named in the table, whose records are in
 (commit eb614e6), and sign-off run ive-5b judged it from branch
 flow-5b-signoff (commit 9e0fdc6, the frozen RTL with the crossings listed).
 Run eco-5b repaired that layout with flow/eco.tcl of commit 0f3fd69
-(trial 6) and routes it with flow/eco_route.tcl of 537bee3 (trial 8). The bench, coverage and mutants on the
+(trial 6); its router ran in trials 8 to 10 (flow/eco_route.tcl of
+537bee3, 2166362 and f9217f5), none of which has yet written a routed
+database. The bench, coverage and mutants on the
 current RTL come from sign-off runs funcarb and cov-mut on commits 0920b18
 and b4c77d7, and from the CI rehearsal on 6ec1a04.
 
@@ -106,6 +110,7 @@ Closed:
   early sign-off and the scan shift simulation all end as expected. The
   run was split in two, since the kernel's memory limit stopped its early
   sign-off beside the ECO's router, and the last two steps ran again alone.
+  CI (.ci/run, `make ci`) then passed on commit d30b333 in 3,676 s.
 
 Open:
 
@@ -117,11 +122,18 @@ Open:
   and hold +5.0 ps, with 24 delay buffers on each of reg_clk and tck for
   shift-mode hold, 204 clock split buffers and 886 hold cells. Those are
   estimates before its router (no parasitics on the changed nets). Its
-  router took the violations to 13,758 after pass 1 (30,027 in flow-5b) and
-  then stopped at 70% of pass 2 on a register pin without an access point
-  (DRT-1231). flow/eco_route.tcl now takes the wires off that cell's nets
-  and starts the router again, which has not run yet. No final report,
-  GDS or sign-off run exists for the ECO's layout.
+  router kept the route stage's wires on the unchanged nets and took the
+  violations to 13,758 after pass 1 (30,027 in flow-5b) and 7,214 after
+  pass 3, but each of three attempts (trials 8 and 9, about 65 to 90
+  minutes each on 8 threads) stopped on the router's own checks: twice in
+  pass 2 on a register pin whose access points lay outside the router's
+  box (DRT-1231), once after pass 3 on nets with wires that no longer
+  reached a pin (DRT-0206). flow/eco_route.tcl now routes every signal net
+  again from its guides (ECO_ROUTE_SCOPE=all), as the route stage does,
+  with each attempt in a session of its own. Trial 10 started that route
+  and was stopped unfinished when this work landed (about 2 hours 30
+  minutes are needed on 8 threads). No final report, GDS or sign-off run
+  exists for the ECO's layout.
 * What the ECO's setup repair cannot mend is structural: the reset arc from
   u_rst_sync_core through the test-mode multiplexer and the reset tree to
   `line_in_ready` and `inv_ready`, the enables of the response stage's and
@@ -144,8 +156,19 @@ Open:
   sign-off runs, but the `storm` run then lost a MAC line filled under hits
   in its set (set a8, fetched again in cycle 13,678), so it was not kept.
   A second trial, in which new lines also wait for a fill candidate of
-  their set, failed `storm` in the same place, so the cause there is not
-  yet found.
+  their set, failed `storm` in the same place. A trace of the first trial
+  in `storm` (internal signals printed around the failure, not kept in the
+  sources) shows the fill of a held MAC line of set a8 going while the
+  stream of hits in that set still ran, after which the stream made a
+  request and the MAC line was fetched again. The storm run's
+  check (bench task `fill_behind_set_lookups`) expects such fills to wait
+  until the stream has passed, with both MAC lines held meanwhile, so a
+  new line cannot simply give way to every ready fill of its set. A fix
+  has to let the fill go first only when its held line is about to be
+  displaced by the next response. A third trial, in which the response
+  stage also let go of a line whose fill goes out in the same cycle
+  (ive_fetch, slot_fill_due), failed `storm` the same way. None of the
+  three is kept.
 * The instance count is about twice the planned 48,000 at the smallest depth
   allowed (102,168 cells after synthesis).
 * Design review finding S-1 (counter binding of `line_in_mac`) needs a port
@@ -179,7 +202,7 @@ OpenROAD, Yosys, Verilator, Icarus Verilog, and rumur for the protocol models.
 | `make place` | synthesis, floorplan and placement in build/flow |
 | `make model` | the Murphi models and their planted faults |
 | `make cts`, `make grt`, `make route`, `make final` | the later flow stages, from the placed database; the router stages run on `ROUTE_CORES` (12) threads |
-| `make eco` | the ECO on the routed block as variant `eco`: `eco-repair` (flow/eco.tcl), `eco-route` (flow/eco_route.tcl, on `ECO_ROUTE_CORES` = 8 threads), then the final report and GDS |
+| `make eco` | the ECO on the routed block as variant `eco`: `eco-repair` (flow/eco.tcl), `eco-route` (flow/eco_route.tcl, on `ECO_ROUTE_CORES` = 8 threads, up to `ECO_ROUTE_ATTEMPTS` = 3 sessions, every signal net routed again unless `ECO_ROUTE_SCOPE=changed`), then the final report and GDS |
 | `make views` | the timing view of each corner, one session a corner, and the abstract |
 
 `build/` holds every result and is never committed.
