@@ -96,10 +96,12 @@ gds: grt
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/ive/$(ECO_VARIANT)
 
-# The ECO's router runs on fewer threads than the route stage's, since its
-# first pass over the routed block took 48 GB on 12 with the timing data
-# loaded (run eco-5b try 2).
-ECO_ROUTE_CORES ?= 8
+# The ECO's router runs in a session of its own. Its first pass over the
+# routed block took 48 GB on 12 threads with the timing data of the repair
+# loaded (run eco-5b, trial 6); alone, the router peaked at 44.1 GB on 8
+# threads (trial 8, pass 1), as the route stage of flow-5b did on 12, so the
+# thread count does not set the peak.
+ECO_ROUTE_CORES ?= 12
 
 eco:
 	$(MAKE) --no-print-directory eco-repair

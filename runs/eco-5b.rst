@@ -177,10 +177,22 @@ repaired block from its guides, as the route stage does; the scope
 "changed" stays for a smaller ECO. Trial 10 started that route on 8
 threads; the work landed before it ended (section 6).
 
-6. Not run
-==========
+6. Trial 10 and what has not run
+================================
 
-No final report, GDS or sign-off run exists for the ECO variant, so its
-setup, hold, slew and clock slew after routing are not known. The figures
-in section 4 are the repair session's own, with no parasitics on the
-changed nets.
+Trial 10 ran `make eco-route` with eco_route.tcl of f9217f5 on 8 threads:
+a full global route, the wires taken off all 110,374 signal nets, then the
+router.
+
+.. code-block:: text
+
+   ECO: 5324 nets changed; wires of 110374 nets taken off (scope all)
+   [INFO DRT-0199]   Number of violations = 92031.
+   [INFO DRT-0267] cpu time = 05:13:00, elapsed time = 00:41:05, memory = 39043.84 (MB), peak = 40334.35 (MB)
+
+Pass 0 left 92,031 violations (the route stage of flow-5b: 79,973 in 20.7
+minutes on 12 threads). The run was stopped in pass 1 when the work landed,
+so the ECO variant still has no routed database, final report, GDS or
+sign-off run, and its setup, hold, slew and clock slew after routing are
+not known. The figures in section 4 are the repair session's own, with no
+parasitics on the changed nets.

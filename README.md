@@ -131,9 +131,12 @@ Open:
   reached a pin (DRT-0206). flow/eco_route.tcl now routes every signal net
   again from its guides (ECO_ROUTE_SCOPE=all), as the route stage does,
   with each attempt in a session of its own. Trial 10 started that route
-  and was stopped unfinished when this work landed (about 2 hours 30
-  minutes are needed on 8 threads). No final report, GDS or sign-off run
-  exists for the ECO's layout.
+  on 8 threads: pass 0 left 92,031 violations in 41 minutes (peak 40.3
+  GB), and the run was stopped in pass 1 when this work landed. The whole
+  route needs about 2 to 3 hours alone on the machine (the route stage of
+  flow-5b took 2 hours 2 minutes on 12 threads), so `make eco-route` now
+  runs on 12. No final report, GDS or sign-off run exists for the ECO's
+  layout.
 * What the ECO's setup repair cannot mend is structural: the reset arc from
   u_rst_sync_core through the test-mode multiplexer and the reset tree to
   `line_in_ready` and `inv_ready`, the enables of the response stage's and
@@ -202,7 +205,7 @@ OpenROAD, Yosys, Verilator, Icarus Verilog, and rumur for the protocol models.
 | `make place` | synthesis, floorplan and placement in build/flow |
 | `make model` | the Murphi models and their planted faults |
 | `make cts`, `make grt`, `make route`, `make final` | the later flow stages, from the placed database; the router stages run on `ROUTE_CORES` (12) threads |
-| `make eco` | the ECO on the routed block as variant `eco`: `eco-repair` (flow/eco.tcl), `eco-route` (flow/eco_route.tcl, on `ECO_ROUTE_CORES` = 8 threads, up to `ECO_ROUTE_ATTEMPTS` = 3 sessions, every signal net routed again unless `ECO_ROUTE_SCOPE=changed`), then the final report and GDS |
+| `make eco` | the ECO on the routed block as variant `eco`: `eco-repair` (flow/eco.tcl), `eco-route` (flow/eco_route.tcl, on `ECO_ROUTE_CORES` = 12 threads, up to `ECO_ROUTE_ATTEMPTS` = 3 sessions, every signal net routed again unless `ECO_ROUTE_SCOPE=changed`), then the final report and GDS |
 | `make views` | the timing view of each corner, one session a corner, and the abstract |
 
 `build/` holds every result and is never committed.
