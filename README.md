@@ -171,7 +171,16 @@ Open:
   displaced by the next response. A third trial, in which the response
   stage also let go of a line whose fill goes out in the same cycle
   (ive_fetch, slot_fill_due), failed `storm` the same way. None of the
-  three is kept.
+  three is kept, and the case stays open after three attempts. What limits
+  it: a fill can go no earlier than the cycle after the last macro lookup
+  of its set (the lookup in flight reads the set through the group
+  register), while a held line is displaced at the end of the cycle in
+  which a response arrives with both lines held. With responses in
+  consecutive cycles, the state of the held lines shows the risk only in
+  the cycle of the displacing response, one cycle too late. Saving the line
+  takes either a grant that depends on `md_rsp_valid` in the same cycle (a
+  path from an input port to the macro enables within one cycle) or a third
+  held line of 512 bits in the response stage; neither is built.
 * The instance count is about twice the planned 48,000 at the smallest depth
   allowed (102,168 cells after synthesis).
 * Design review finding S-1 (counter binding of `line_in_mac`) needs a port
