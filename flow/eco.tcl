@@ -65,8 +65,6 @@ foreach inst [$block getInsts] {
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
-# Hold repair may use the HB delay cells, as it does after the tree.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # ----------------------------------------------------------------------------
 # Clock arrivals of reg_clk and tck
@@ -168,6 +166,13 @@ if {[info exists ::env(TNS_END_PERCENT)]} {
   lappend setup_args -repair_tns $::env(TNS_END_PERCENT)
 }
 repair_timing {*}$setup_args
+
+# Hold repair may use the HB delay cells, as it does after the tree, and
+# only hold repair: with the cells allowed from the start, the slew and
+# setup repair of run eco-5b took HB1xp67 for 214 wire buffers, 23 load
+# buffers and 6 split buffers, one of which drove 90 fF with a 1.5 ns edge
+# on the worst setup path after routing (-759.5 ps at SS, trial 11).
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Hold repair leaves endpoints that it cannot mend (RSZ-0064), mostly where

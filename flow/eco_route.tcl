@@ -46,33 +46,29 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Global route
+# Wires taken off
 # ----------------------------------------------------------------------------
 
-# The incremental global route marks only nets that it routed in the same
-# session, and the repair ran in another, so every net is routed globally
-# again, with the route stage's capacities and arguments.
-#
-# ECO_ROUTE_SCOPE says which wires are then taken off. With "all" (the
-# default) every signal net is routed again from its guides, as in the route
+# ECO_ROUTE_SCOPE says which wires are taken off. With "all" (the default)
+# every signal net is routed again, globally and in detail, as in the route
 # stage. With "changed" only the changed nets lose their wires and the router
 # keeps all others; in run eco-5b that router stopped three times on wires
 # it kept (DRT-1231 twice in pass 2, a connectivity error, DRT-0206, after
 # pass 3), where the route stage of flow-5b, routing every net from nothing,
 # had not stopped.
+#
+# The wires come off before the global route, because the global router
+# takes a net that still has wires as routed: it leaves that net's guides as
+# they were and counts none of its usage. In trial 11 of run eco-5b, with
+# the wires taken off after the global route, it routed 1,557 of 110,374
+# nets at a usage of 5.4% (44.7% in the route stage of flow-5b); the other
+# nets kept the route stage's guides, which do not reach the ECO's new and
+# moved cells, and the router left 7,568 violations after pass 7 (3,020 in
+# the route stage of flow-5b).
 set scope [expr {[info exists ::env(ECO_ROUTE_SCOPE)] ? $::env(ECO_ROUTE_SCOPE) : "all"}]
 if {$scope ni {all changed}} {
   utl::error FLW 945 "ECO_ROUTE_SCOPE is $scope, not all or changed."
 }
-set_global_routing_layer_adjustment M2 0.30
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.20
-set_global_routing_layer_adjustment M5 0.20
-set_global_routing_layer_adjustment M6 0.10
-set_global_routing_layer_adjustment M7 0.20
-pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -88,6 +84,23 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: [dict size $changed] nets changed; wires of $rerouted nets taken off (scope $scope)"
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# The nets without wires are routed globally again, with the route stage's
+# capacities and arguments. The incremental global route would not serve: it
+# marks only nets that it routed in the same session, and the repair ran in
+# another.
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5 0.20
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.20
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # ----------------------------------------------------------------------------
 # Detailed route

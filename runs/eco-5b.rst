@@ -177,8 +177,8 @@ repaired block from its guides, as the route stage does; the scope
 "changed" stays for a smaller ECO. Trial 10 started that route on 8
 threads; the work landed before it ended (section 6).
 
-6. Trial 10 and what has not run
-================================
+6. Trial 10
+===========
 
 Trial 10 ran `make eco-route` with eco_route.tcl of f9217f5 on 8 threads:
 a full global route, the wires taken off all 110,374 signal nets, then the
@@ -191,8 +191,87 @@ router.
    [INFO DRT-0267] cpu time = 05:13:00, elapsed time = 00:41:05, memory = 39043.84 (MB), peak = 40334.35 (MB)
 
 Pass 0 left 92,031 violations (the route stage of flow-5b: 79,973 in 20.7
-minutes on 12 threads). The run was stopped in pass 1 when the work landed,
-so the ECO variant still has no routed database, final report, GDS or
-sign-off run, and its setup, hold, slew and clock slew after routing are
-not known. The figures in section 4 are the repair session's own, with no
-parasitics on the changed nets.
+minutes on 12 threads). The run was stopped in pass 1 when the work landed.
+
+7. Trial 11
+===========
+
+Trial 11 ran `make eco-route` with eco_route.tcl of faf1d25 on 12 threads,
+alone on the machine, on the repaired database of section 4, then the
+flow's final report and GDS (`do-6_report do-gds`, variant eco). The
+router ended after pass 7 without a stop, in 3 hours 21 minutes, at a
+peak of 45.2 GB.
+
+.. code-block:: text
+
+   [INFO GRT-0014] Routed nets: 1557
+   Total          2912767        157219            5.40%            13 /  9 / 3514
+   ECO: 5324 nets changed; wires of 110374 nets taken off (scope all)
+   [INFO DRT-0199]   Number of violations = 92031.
+   [INFO DRT-0199]   Number of violations = 35254.
+   [INFO DRT-0199]   Number of violations = 32998.
+   [INFO DRT-0199]   Number of violations = 10753.
+   [INFO DRT-0199]   Number of violations = 8652.
+   [INFO DRT-0199]   Number of violations = 8095.
+   [INFO DRT-0199]   Number of violations = 7749.
+   [INFO DRT-0199]   Number of violations = 7568.
+   [INFO DRT-0267] cpu time = 25:25:06, elapsed time = 03:21:09, memory = 36697.03 (MB), peak = 45213.84 (MB)
+
+=========================  ==============  ==============
+Figure                     route of        trial 11
+                           flow-5b
+=========================  ==============  ==============
+violations after pass 7    3,020           7,568
+shorts among them          1,180           3,206
+wire length                1,483,659 um    1,527,740 um
+vias                       1,728,056       1,781,731
+setup WNS, SS (clk)        -296.3 ps       -759.5 ps
+setup TNS                  -217,896.5 ps   -544,387.8 ps
+hold WNS, SS (clk)         -65.2 ps        -303.2 ps
+hold WNS, FF (clk)         -91.2 ps        -331.2 ps
+=========================  ==============  ==============
+
+The figures are the router logs and the final reports (6_report, both
+corners, from the extracted parasitics) of flow-5b and of trial 11. The ECO's repair session had
+estimated -134.6 ps of setup and +5.0 ps of hold before this route.
+
+8. Causes found in trial 11
+===========================
+
+The layout of trial 11 is worse than the routed block that it repairs, on
+routing and on timing. Three causes were read from its logs and database.
+
+* Guides. The global route ran while the nets still had their wires, and
+  the global router takes a net with wires as routed: it routed 1,557 of
+  110,374 nets (those the repair made new), against a usage of 5.4% where
+  the route stage of flow-5b counted 44.7%, so it placed them as on an
+  empty block. Every other net kept the route stage's guides, which do not
+  reach the cells that the repair added or moved, and the router then
+  wired those nets outside their guides. eco_route.tcl now takes the wires
+  off before the global route. Its first part, up to and including the
+  global route, was run once on the same repaired database (a copy of the
+  script cut before the detailed route, not kept): it routed 111,931 nets
+  at a usage of 45.4% with an overflow of 1,381, in 9 minutes (route stage
+  of flow-5b: 110,374 nets, 44.7%, 1,215).
+* Delay cells as buffers. eco.tcl allowed the HB delay cells for the whole
+  repair, not only for hold. In the final database, slew and setup repair
+  have put HB1xp67 in 214 wire buffers, 23 load buffers and 6 split
+  buffers. The worst setup path at SS (u_mdc.walk_level[1] to
+  u_fetch.g_value[7].value_q[52], -759.5 ps) goes through one of them,
+  wire44278, which drives 90.1 fF with a 1,508.6 ps edge and adds 997 ps
+  with the gate behind it. eco.tcl now allows the HB cells only for the
+  hold repair.
+* Clock wires. The worst hold path at SS (u_vq.g_fields[17].mac_q[43]
+  to u_vq.g_fields[16].addr_q[2], -303.2 ps) has its capture clock at
+  894.3 ps against a launch at 439.7 ps. The capture branch ends at one of
+  the ECO's clock split buffers, eco_clock_split_9244165, whose net of
+  three sinks carries 108.9 fF and reaches the register with a 957.4 ps
+  edge, 320 ps after the buffer. It is a new net of the repair, so its
+  guide was one of the 1,557 made as on an empty block, which points to
+  the first cause; the net's wires were not traced.
+
+The next ECO run takes both script changes. It has not run in full: with the
+router's 3 hours 21 minutes and the final report, it did not fit beside a
+whole sign-off run in the time this work had. The sign-off run of this
+work, ive-5c, therefore judged the routed block of flow-5b again, which is
+the better layout.
