@@ -30,7 +30,7 @@ flow-4d  2026-12-26  e8ded76  global route, stopped    -49.2     -0.27     +2.0 
 flow-4e  2026-12-26  e8ded76  detailed route, stopped  -49.2     -0.27     +2.0           2,693     92,503  n/a
 flow-5a  2026-12-26  33fdf26  detailed route, stopped  -22.0     -0.05     +4.1           1,476     77,513  n/a
 flow-5b  2026-12-26  eb614e6  GDS                      -296.3    -217.9    -91.2          1,214     3,020   n/a
-eco-5b   2026-12-26  eb614e6  ECO router, stopped       -134.6    -0.24     +5.0           3,514     13,758  n/a
+eco-5b   2026-12-27  eb614e6  GDS (ECO, trial 11)      -759.5    -544.4    -331.2         3,514     7,568   n/a
 =======  ==========  =======  =======================  ========  ========  =============  ========  ======  ==========
 
 Area is the synthesized cell area with the macros (place-2), or the standard
@@ -43,10 +43,12 @@ that of flow-4e the final one after 10 passes. The DRC figure of flow-4e is the
 detailed router's count after its first pass. The timing figures of flow-5a
 are those after the clock tree, and those of flow-5b from the final report on
 the routed block, whose DRC figure is the router's count after pass 7.
-The timing figures of eco-5b are the ECO's own after repair and before
-its router, with no parasitics on the changed nets, its overflow is that of
-the full global route in its route session, and its DRC figure is the
-router's count after pass 1, before it stopped in pass 2 (DRT-1231). The placement
+The figures of eco-5b are those of trial 11, its only complete route:
+timing from the final report on the routed block, the overflow of the
+global route in its route session (which routed only the 1,557 nets
+without wires, see eco-5b.rst), and the router's count after pass 7.
+Before that route the ECO's repair estimated -134.6 ps, -0.24 ns and
++5.0 ps. The placement
 figure is the global placer's weighted congestion, and the global-route
 figure is the router's total overflow. The record of each run that decided
 something is in this folder:
@@ -58,4 +60,7 @@ something is in this folder:
 * flow-4.rst: placement to routing in five variants on the same RTL
 * flow-5.rst: synthesis to GDS on the frozen RTL (flow-5b), with the
   per-slice field select, and the sign-off run of its layout
-* eco-5b.rst: the ECO on the routed block of flow-5b, with its trials
+* ive-5c.rst: the whole sign-off run on the layout of flow-5b, to its
+  verdict
+* eco-5b.rst: the ECO on the routed block of flow-5b, with its trials,
+  and the causes found in its only complete route (trial 11)

@@ -12,32 +12,35 @@ hooks, with ten SRAM macros, full scan, MBIST and an IEEE 1149.1 TAP.
 
 **The design is not signed off.** Run flow-5b took the frozen RTL through
 the whole flow to GDS, with 3,020 router violations left after the
-router's eighth pass, and `signoff run` judged it in every mode:
-it fails, with every miss now listed in signoff/pending (see Status). The
-ECO stage on that block (run eco-5b) has repaired it, but each of three
-router attempts that kept the route stage's wires stopped on the router's
-own checks (DRT-1231 twice, DRT-0206 once), so the ECO's layout has no
-final report and no sign-off run yet. The ECO's router now routes every
-signal net again from its guides.
+router's eighth pass, and `signoff run` judged it in every mode (runs
+ive-5b and ive-5c): it fails, with every miss listed in signoff/pending
+(see Status). The ECO stage on that block (run eco-5b) repaired it, but
+its first complete route (trial 11) left a worse layout than the one it
+repaired (7,568 router violations, setup -759.5 ps at SS), from two faults
+of the ECO's own scripts, both fixed since and not yet run in full: the
+global route skipped every net that still had wires, and slew and setup
+repair took delay cells for buffers. The layout judged by sign-off is
+therefore still flow-5b's.
 
 ## Targets and results
 
 Figures come from the runs named in the table, whose records are in
 [runs/](runs/README.rst). Run flow-5b built the layout from the frozen RTL
 (commit eb614e6), and sign-off run ive-5b judged it from branch
-flow-5b-signoff (commit 9e0fdc6, the frozen RTL with the crossings listed).
-Run eco-5b repaired that layout with flow/eco.tcl of commit 0f3fd69
-(trial 6); its router ran in trials 8 to 10 (flow/eco_route.tcl of
-537bee3, 2166362 and f9217f5), none of which has yet written a routed
-database. The bench, coverage and mutants on the
-current RTL come from sign-off runs funcarb and cov-mut on commits 0920b18
+flow-5b-signoff (commit 9e0fdc6, the frozen RTL with the crossings listed);
+sign-off run ive-5c judged it again from that branch (commit 4902873, the
+same with the main line's pending rows). Run eco-5b repaired that layout
+with flow/eco.tcl of commit 0f3fd69 (trial 6); its router ran in trials 8
+to 11 (flow/eco_route.tcl of 537bee3, 2166362, f9217f5 and faf1d25), and
+trial 11 wrote the ECO's only routed database and final report. The
+bench, coverage and mutants on the current RTL come from sign-off runs funcarb and cov-mut on commits 0920b18
 and b4c77d7, and from the CI rehearsal on 6ec1a04.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS | 800 MHz (1.25 ns) | after the tree WNS -8.7 ps; routed WNS -296.3 ps, TNS -217.9 ns (flow constraints, no repair after global route); after the ECO's repair, before its router, WNS -134.6 ps, TNS -0.24 ns (estimate) | flow-5b, eco-5b |
-| Hold at FF | no violation | routed WNS -91.2 ps on the fetch table's compare flops; after the ECO's repair, before its router, +5.0 ps (estimate) | flow-5b, eco-5b |
-| Modes closed at SS and FF | func, shift, capture, mbist | not closed: 16 of 84 slack items fail. func and capture setup -296 ps at SS, hold -91 ps at FF; shift hold -273 ps at SS | ive-5b |
+| Core clock at SS | 800 MHz (1.25 ns) | after the tree WNS -8.7 ps; routed WNS -296.3 ps, TNS -217.9 ns (flow constraints, no repair after global route); after the ECO's repair, before its router, WNS -134.6 ps, TNS -0.24 ns (estimate); the ECO routed in trial 11, WNS -759.5 ps, TNS -544.4 ns (see Open) | flow-5b, eco-5b |
+| Hold at FF | no violation | routed WNS -91.2 ps on the fetch table's compare flops; after the ECO's repair, before its router, +5.0 ps (estimate); the ECO routed in trial 11, -331.2 ps | flow-5b, eco-5b |
+| Modes closed at SS and FF | func, shift, capture, mbist | not closed: 16 of 84 slack items fail. func and capture setup -296 ps at SS, hold -91 ps at FF; shift hold -273 ps at SS | ive-5b, ive-5c |
 | Forwarding rate | 51.2 GB/s | 51.2 GB/s | bench run `workload` |
 | Forward latency | at most 4 cycles | 2 cycles | bench |
 | Queue depth | 24 to 48 | 24 | smallest allowed, for the cell count |
@@ -48,30 +51,38 @@ and b4c77d7, and from the CI rehearsal on 6ec1a04.
 | Pin edges | W, E, N; no south pins | 1,251 W, 705 E, 162 N, 0 S | check_placed |
 | SLVT share | at most 35% | 8.9% | check_placed on the final database |
 | Scan | 16 chains within one flop, lockups at clock changes, no long hops | 16 chains of 838 and 839 flops, 11 lockup latches, longest hop 23.65 um (limit 25.65 um); every chain shifts on the final netlist | check_scan, scan_shift_sim on flow-5b |
-| Routing | no overflow on M1 to M7, no router violation | global route overflow 1,214; 3,020 violations after the router's pass 7 | flow-5b |
-| IR drop | 2.4% at the workload | 1.21% on VDD, 1.48% on VSS (static, at the workload's power, 60 bump points a rail) | ive-5b |
-| DRC and LVS | clean | DRC: 12 markers of 5 rules in the 100 windows drawn of 500; LVS: 104 shorts, from the router's remaining violations | ive-5b |
+| Routing | no overflow on M1 to M7, no router violation | global route overflow 1,214; 3,020 violations after the router's pass 7 (the ECO's trial 11: 7,568) | flow-5b, eco-5b |
+| IR drop | 2.4% at the workload | 1.21% on VDD, 1.48% on VSS (static, at the workload's power, 60 bump points a rail) | ive-5b, ive-5c |
+| DRC and LVS | clean | DRC: 12 markers of 5 rules in the 100 windows drawn of 500; LVS: 104 shorts, from the router's remaining violations | ive-5b, ive-5c |
 | RTL coverage | 90% lines and branches | 100% lines, 99.56% branches | signoff coverage (cov-mut) |
 | Mutants | 26 of 30 overall, 14 of 20 in control | 28 of 30, 20 of 20 | signoff mutants on b4c77d7 |
 | Hand-chosen mutants | caught | 24 of 24 | scripts/rtl_mutants (CI) |
 
 ## Status
 
-Sign-off run ive-5b (`signoff run signoff/ive.toml -D variant=base`, since
-the ECO variant has not been built) judged the routed layout of flow-5b with
-the frozen RTL. The following checks passed: lock, design, bench (17 items),
+Sign-off runs ive-5b and ive-5c (`signoff run signoff/ive.toml -D
+variant=base`, since the ECO variant has no layout worth judging) judged the
+routed layout of flow-5b with the frozen RTL; ive-5c (`-j 14 --record`)
+ran again on that layout with the current pending rows. Both give the same
+figures. The following checks passed: lock, design, bench (17 items),
 coverage, mutants, gatesim on the synthesized and final netlists (24
 items), size, equiv, rtl, structure, placement, macros, grid, parasitics,
-corners, power, ir, sdc, constrained and exceptions. rebuilt, frozen and antenna had nothing to judge
-(the kit has no antenna rules). These failed, each now a row in
-signoff/pending with its figure: crossings (trst_n, 12 of 13 items),
-clocks (clock slew at 251 register pins, port register skew),
-electrical (slew and capacitance), slack (setup and hold in every mode),
-drc and lvs. The checks routing, goals, levels, faults and record had not
-ended when this work landed (the routing check was still going through its
-report tiles after 50 minutes), so the run has no final verdict line and
-wrote no runs/signoff.csv. Each failed check was a plain failure in that run,
-which started before its rows were written.
+corners, power, ir, sdc, constrained and exceptions. rebuilt, frozen and
+antenna had nothing to judge (the kit has no antenna rules). These failed,
+each a row in signoff/pending with its figure, so that ive-5c reports them
+as open: crossings (trst_n, 12 of 13 items), clocks (clock slew at 251
+register pins, port register skew; 31 of 44 items), electrical (slew and
+capacitance, 0 of 25 items), slack (setup and hold, 68 of 84 items), drc
+(3 of 8 items) and lvs (104 shorts, 6 of 7 items). Run ive-5c, unlike
+ive-5b, ran to its end in 84 minutes: levels, faults and record had
+nothing to judge (no hardened macro, no listed fault; record wrote its 24
+figures on that branch), goals passed, and routing failed 35 of its 39
+items on 3,100 router violations. Routing had no row when the run
+started, so its verdict line reads `SIGNOFF FAIL ive (not signed off): 21
+passed; failed: routing; open: crossings, drc, lvs, slack, clocks,
+electrical`. The row ive:routing is now in signoff/pending, so every
+miss of this layout is listed with its figure; no run has yet read the
+list with that row (runs/ive-5c.rst).
 
 Closed:
 
@@ -99,6 +110,9 @@ Closed:
   own (`u_rst_sync_tap`, commit f6cabef), as the interface specification,
   section 9, gives every reset. Bench runs `tap`, `mbist` and `resets` pass
   on it, and so do the function checks of CI.
+* A whole sign-off run in every mode, to its verdict line, on the routed
+  layout of flow-5b (ive-5c, 84 minutes on 14 jobs), with each miss now a
+  row in signoff/pending.
 * The ECO stage as a script on the routed block (flow/eco.tcl for the
   repair, flow/eco_route.tcl for the router) and the timing views, one
   session a corner (flow/views.tcl, tried on the fast corner of flow-5b's
@@ -117,33 +131,39 @@ Open:
 * Routing: the router of flow-5b stops after pass 7 with 3,020 violations,
   among them 29 nets through the keep-out.
 * Timing after routing: the routed block of flow-5b misses setup by 296 ps
-  at SS and hold by 91 ps at FF (sign-off run ive-5b). The ECO stage
-  (runs/eco-5b.rst) repaired it on the routed parasitics to setup -134.6 ps
-  and hold +5.0 ps, with 24 delay buffers on each of reg_clk and tck for
-  shift-mode hold, 204 clock split buffers and 886 hold cells. Those are
-  estimates before its router (no parasitics on the changed nets). Its
-  router kept the route stage's wires on the unchanged nets and took the
-  violations to 13,758 after pass 1 (30,027 in flow-5b) and 7,214 after
-  pass 3, but each of three attempts (trials 8 and 9, about 65 to 90
-  minutes each on 8 threads) stopped on the router's own checks: twice in
-  pass 2 on a register pin whose access points lay outside the router's
-  box (DRT-1231), once after pass 3 on nets with wires that no longer
-  reached a pin (DRT-0206). flow/eco_route.tcl now routes every signal net
-  again from its guides (ECO_ROUTE_SCOPE=all), as the route stage does,
-  with each attempt in a session of its own. Trial 10 started that route
-  on 8 threads: pass 0 left 92,031 violations in 41 minutes (peak 40.3
-  GB), and the run was stopped in pass 1 when this work landed. The whole
-  route needs about 2 to 3 hours alone on the machine (the route stage of
-  flow-5b took 2 hours 2 minutes on 12 threads), so `make eco-route` now
-  runs on 12. No final report, GDS or sign-off run exists for the ECO's
-  layout.
+  at SS and hold by 91 ps at FF (final report of flow-5b; sign-off runs
+  ive-5b and ive-5c). The ECO stage (runs/eco-5b.rst) repaired it on the
+  routed parasitics to setup -134.6 ps and hold +5.0 ps, with 24 delay
+  buffers on each of reg_clk and tck for shift-mode hold, 204 clock split
+  buffers and 886 hold cells, as estimated before its router. Its router
+  kept the route stage's wires on the unchanged nets in trials 8 and 9,
+  and each of three attempts stopped on the router's own checks (DRT-1231
+  twice, DRT-0206 once). Trial 11 routed every signal net again on 12
+  threads and ended after pass 7 in 3 hours 21 minutes (peak 45.2 GB), but
+  with 7,568 violations (3,020 in flow-5b), and its final report gives
+  setup -759.5 ps at SS and hold -331.2 ps at FF. Two faults of the ECO's
+  scripts caused it: the global route ran while the nets still had their
+  wires, and the global router takes such a net as routed, so it routed
+  only the 1,557 new nets, as on an empty block, and left every other net
+  with guides that do not reach the ECO's cells; and slew and setup repair
+  were allowed the HB delay cells, which went into 243 buffers, one of them
+  on the worst setup path with a 1.5 ns edge. flow/eco_route.tcl now takes
+  the wires off first (its global route then covers 111,931 nets at 45.4%
+  usage, as the route stage does), and flow/eco.tcl allows the HB cells
+  for hold repair only. The repair and route with both changes (about 4
+  hours alone on the machine) have not run, so the ECO's layout is not
+  judged by sign-off.
 * What the ECO's setup repair cannot mend is structural: the reset arc from
   u_rst_sync_core through the test-mode multiplexer and the reset tree to
   `line_in_ready` and `inv_ready`, the enables of the response stage's and
   the queue's clock gates, and the fetch table's compare flops, whose
   capture clock arrives late behind a long leaf wire.
 * `make signoff` has not run as one command from a clean checkout. The
-  stages of flow-5b ran one at a time with the same settings.
+  stages of flow-5b ran one at a time with the same settings. Their times
+  add up to more than a working session of this machine, whose end stops
+  every run: the route stage took 2 hours 2 minutes, the ECO's route 3
+  hours 21 minutes (trial 11) and the whole sign-off run 84 minutes (ive-5c),
+  on top of synthesis, placement, the tree and the ECO's repair.
 * The layout is built from the frozen RTL of eb614e6. The current RTL has
   two changes after the freeze (below), whose layout has not been built, so
   the TAP synchronizer has not yet been judged by sign-off's crossings check.
