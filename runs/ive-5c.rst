@@ -72,7 +72,15 @@ Verdict line:
 Routing had no row in signoff/pending when the run started, so it is the
 one plain failure. Its 35 failing items are the router's violations by
 rule and layer and the shorts item, 3,100 violations in all (the router
-reported 3,020 after its pass 7); the row ive:routing now lists them. The
+reported 3,020 after its pass 7); the row ive:routing now lists them.
+With that row, the routing check alone (run ive-5c-routing, ``signoff run
+signoff/ive.toml -D variant=base --only routing -j 14``, branch commit
+4c45280, 1,165 s) ends open on the same 35 items:
+
+.. code-block:: text
+
+   OPEN  routing      4 of 39 items passed, 1165 s
+   SIGNOFF PARTIAL ive (not signed off): 0 passed; open: routing; not run: lock, design, ... The
 other open checks print the same figures as run ive-5b on the same layout: setup -296.3 ps at SS (func), hold -91.2 ps at FF (func) and
 -272.7 ps at SS (shift), 1,815 pins over the slew limit at SS, clock slew
 408.9 ps at TT at u_fetch.g_addr[0].index_q[0], port register skew

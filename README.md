@@ -81,8 +81,11 @@ items on 3,100 router violations. Routing had no row when the run
 started, so its verdict line reads `SIGNOFF FAIL ive (not signed off): 21
 passed; failed: routing; open: crossings, drc, lvs, slack, clocks,
 electrical`. The row ive:routing is now in signoff/pending, so every
-miss of this layout is listed with its figure; no run has yet read the
-list with that row (runs/ive-5c.rst).
+miss of this layout is listed with its figure. A run of the routing check
+alone with that row (ive-5c-routing, `--only routing`, branch commit
+4c45280, 19 minutes) reports it open with the same 35 failing items, so a
+whole run would now end SIGNOFF OPEN; none has run whole with the row
+(runs/ive-5c.rst).
 
 Closed:
 
