@@ -80,8 +80,10 @@ signoff/ive.toml -D variant=base --only routing -j 14``, branch commit
 .. code-block:: text
 
    OPEN  routing      4 of 39 items passed, 1165 s
-   SIGNOFF PARTIAL ive (not signed off): 0 passed; open: routing; not run: lock, design, ... The
-other open checks print the same figures as run ive-5b on the same layout: setup -296.3 ps at SS (func), hold -91.2 ps at FF (func) and
+   SIGNOFF PARTIAL ive (not signed off): 0 passed; open: routing; not run: lock, design, ...
+
+The other open checks print the same figures as run ive-5b on the same
+layout: setup -296.3 ps at SS (func), hold -91.2 ps at FF (func) and
 -272.7 ps at SS (shift), 1,815 pins over the slew limit at SS, clock slew
 408.9 ps at TT at u_fetch.g_addr[0].index_q[0], port register skew
 83.7 ps, 104 shorts, 12 DRC markers in the windows drawn, IR drop 1.21%
