@@ -271,7 +271,7 @@ routing and on timing. Three causes were read from its logs and database.
   the first cause; the net's wires were not traced.
 
 The next ECO run takes both script changes. It has not run in full: with the
-router's 3 hours 21 minutes and the final report, it did not fit beside a
-whole sign-off run in the time this work had. The sign-off run of this
-work, ive-5c, therefore judged the routed block of flow-5b again, which is
+router's 3 hours 21 minutes and the final report, it could not end
+beside a whole sign-off run within one run window of the machine. Sign-off
+run ive-5c therefore judged the routed block of flow-5b again, which is
 the better layout.

@@ -163,8 +163,8 @@ Open:
   capture clock arrives late behind a long leaf wire.
 * `make signoff` has not run as one command from a clean checkout. The
   stages of flow-5b ran one at a time with the same settings. Their times
-  add up to more than a working session of this machine, whose end stops
-  every run: the route stage took 2 hours 2 minutes, the ECO's route 3
+  add up to more than eight hours, longer than a run on this machine may
+  last: the route stage took 2 hours 2 minutes, the ECO's route 3
   hours 21 minutes (trial 11) and the whole sign-off run 84 minutes (ive-5c),
   on top of synthesis, placement, the tree and the ECO's repair.
 * The layout is built from the frozen RTL of eb614e6. The current RTL has
