@@ -84,8 +84,11 @@ export PLACE_PINS_ARGS      = -min_distance 1 -min_distance_in_tracks
 export PLACE_DENSITY_LB_ADDON = 0.1
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/detail_place.tcl
 
-# Chains are ordered on the global placement, before timing repair moves cells.
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+# A few units' registers are held in their floorplan areas for the global
+# placement. Chains are ordered on the global placement, before timing
+# repair moves cells.
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/unit_regions.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/global_place_post.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -1,0 +1,12 @@
+# ============================================================================
+# global_place_post.tcl : unit registers freed, then scan chains
+# ============================================================================
+
+if {[info exists ::unit_held]} {
+  foreach inst $::unit_held {
+    $inst setPlacementStatus PLACED
+  }
+  puts "Unit registers freed: [llength $::unit_held]"
+}
+
+source [file dirname [file normalize [info script]]]/scan_stitch.tcl

@@ -1,0 +1,150 @@
+# ============================================================================
+# unit_regions.tcl : unit registers held in their floorplan areas
+# ============================================================================
+
+# The registers of a few units are moved into their area of the floorplan
+# (IVE design specification, section 7.4) and held there while the global
+# placement runs, so that the logic between them follows. Their relative
+# positions from the placement without pins are kept by mapping the unit's
+# box onto its area. global_place_post.tcl frees them again.
+set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set core   [$block getCoreArea]
+set die    [$block getDieArea]
+
+# ----------------------------------------------------------------------------
+# Floorplan edges
+# ----------------------------------------------------------------------------
+
+set keepout_x0 [expr {[$die xMin] + round([$die dx] / 3.0)}]
+set keepout_x1 [expr {$keepout_x0 + round([$die dx] / 4.0)}]
+set keepout_y1 [expr {[$die yMin] + round([$die dy] / 5.0)}]
+set row_y      [$core yMax]
+set tag_x0     [$core xMax]
+set tag_x1     [$core xMin]
+set tag_y1     [$core yMin]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set row_y [expr {min($row_y, [$box yMin])}]
+  if {[string match u_tag_* [$inst getName]]} {
+    set tag_x0 [expr {min($tag_x0, [$box xMin])}]
+    set tag_x1 [expr {max($tag_x1, [$box xMax])}]
+    set tag_y1 [expr {max($tag_y1, [$box yMax])}]
+  }
+}
+set margin [expr {2 * $micron}]
+set band_mid [expr {($keepout_y1 + $row_y) / 2}]
+
+# ----------------------------------------------------------------------------
+# Areas by unit
+# ----------------------------------------------------------------------------
+
+# Each rule: register name prefix, rule name, area box. "map" moves every
+# register of the unit by mapping its box onto the area, "clamp" moves only
+# the registers outside the area to its nearest edge band.
+set rules {}
+set groups [expr {[info exists ::env(IVE_UNIT_REGIONS)] ? $::env(IVE_UNIT_REGIONS) : "north response"}]
+
+# Register port, TAP and MBIST controller above the tag pair, under their
+# north pins and beside the lookup that reads the root and level bases.
+if {"north" in $groups} {
+  set north [list [expr {$tag_x0 + $micron}] [expr {$tag_y1 + $micron}] \
+                  [expr {$tag_x1 - $micron}] [expr {[$core yMax] - $micron}]]
+  foreach prefix {u_regs. u_tap. u_mbist. u_rst_sync_} {
+    lappend rules [list $prefix map $north]
+  }
+}
+
+# Response stage below the row, so that the fill bus reaches each slice up
+# its own channel instead of over the macros on M6.
+if {"response" in $groups} {
+  lappend rules [list u_rsp. clamp [list [expr {[$core xMin] + $micron}] [expr {[$core yMin] + $micron}] \
+                                       [expr {[$core xMax] - $micron}] [expr {$row_y - $margin}]]]
+}
+
+# Skid buffers in the upper half of the band, beside their pins, so that the
+# forward bus does not run along the keep-out's north side.
+if {"forward" in $groups} {
+  lappend rules [list u_fwd.west_ map [list [expr {[$core xMin] + $micron}] $band_mid \
+                                            [expr {$keepout_x0 - $margin}] [expr {$row_y - $margin}]]]
+  lappend rules [list u_fwd.east_ map [list [expr {$keepout_x1 + $margin}] $band_mid \
+                                            [expr {[$core xMax] - $micron}] [expr {$row_y - $margin}]]]
+}
+
+# ----------------------------------------------------------------------------
+# Registers by rule
+# ----------------------------------------------------------------------------
+
+foreach rule $rules {
+  set members([lindex $rule 0]) {}
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF|ASYNC_DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  foreach rule $rules {
+    set prefix [lindex $rule 0]
+    if {[string first $prefix $name] == 0} {
+      lappend members($prefix) $inst
+      break
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Move and hold
+# ----------------------------------------------------------------------------
+
+set held {}
+foreach rule $rules {
+  lassign $rule prefix kind area
+  lassign [lmap value $area {expr {round($value)}}] ax0 ay0 ax1 ay1
+  set insts $members($prefix)
+  if {[llength $insts] == 0} {
+    utl::error FLW 960 "No registers match $prefix."
+  }
+  set ux0 [$core xMax]
+  set uy0 [$core yMax]
+  set ux1 [$core xMin]
+  set uy1 [$core yMin]
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set ux0 [expr {min($ux0, $x)}]
+    set uy0 [expr {min($uy0, $y)}]
+    set ux1 [expr {max($ux1, $x)}]
+    set uy1 [expr {max($uy1, $y)}]
+  }
+  set moved 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    if {$kind eq "map"} {
+      set x [expr {round($ax0 + double($x - $ux0) / max(1, $ux1 - $ux0) * ($ax1 - $ax0))}]
+      set y [expr {round($ay0 + double($y - $uy0) / max(1, $uy1 - $uy0) * ($ay1 - $ay0))}]
+    } elseif {$y > $ay1 || $y < $ay0 || $x > $ax1 || $x < $ax0} {
+      # Outliers go into a strip 10 um deep inside the area's edge, spread
+      # by how far out they were.
+      set depth [expr {10 * $micron}]
+      if {$y > $ay1} {
+        set y [expr {$ay1 - round(double($y - $ay1) / max(1, $uy1 - $ay1) * $depth)}]
+      }
+      set x [expr {min(max($x, $ax0), $ax1)}]
+      set y [expr {min(max($y, $ay0), $ay1)}]
+    } else {
+      continue
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    incr moved
+  }
+  puts [format "Unit area %-14s %-5s %5d registers, %5d held, area (%.1f %.1f) to (%.1f %.1f) um" \
+          $prefix $kind [llength $insts] $moved \
+          [expr {double($ax0) / $micron}] [expr {double($ay0) / $micron}] \
+          [expr {double($ax1) / $micron}] [expr {double($ay1) / $micron}]]
+}
+
+set ::unit_held $held
