@@ -36,6 +36,15 @@ foreach inst [$block getInsts] {
   }
 }
 set margin [expr {2 * $micron}]
+
+# Slice channels, between each slice's way-0 macro (pins east) and its way-1
+# macro (pins west)
+foreach inst [$block getInsts] {
+  if {[regexp {u_data_w([01])_([0-3])\M} [$inst getName] -> way slice]} {
+    set box [$inst getBBox]
+    set edge($way,$slice) [expr {$way == 0 ? [$box xMax] : [$box xMin]}]
+  }
+}
 set band_mid [expr {($keepout_y1 + $row_y) / 2}]
 
 # ----------------------------------------------------------------------------
@@ -46,7 +55,7 @@ set band_mid [expr {($keepout_y1 + $row_y) / 2}]
 # register of the unit by mapping its box onto the area, "clamp" moves only
 # the registers outside the area to its nearest edge band.
 set rules {}
-set groups [expr {[info exists ::env(IVE_UNIT_REGIONS)] ? $::env(IVE_UNIT_REGIONS) : "north response"}]
+set groups [expr {[info exists ::env(IVE_UNIT_REGIONS)] ? $::env(IVE_UNIT_REGIONS) : "north slices response"}]
 
 # Register port, TAP and MBIST controller above the tag pair, under their
 # north pins and beside the lookup that reads the root and level bases.
@@ -56,6 +65,24 @@ if {"north" in $groups} {
   foreach prefix {u_regs. u_tap. u_mbist. u_rst_sync_} {
     lappend rules [list $prefix map $north]
   }
+}
+
+# Each slice in its own channel, beside the two macros it reads and writes.
+# In run flow-6d the placer had put all four slices in the channel of slice
+# 1 and the tag channel, so their macro buses ran along the row on M6.
+if {"slices" in $groups} {
+  foreach slice {0 1 2 3} {
+    lappend rules [list "g_slice\[$slice\]." map [list [expr {$edge(0,$slice) + $micron}] [expr {$row_y + $margin}] \
+                                                       [expr {$edge(1,$slice) - $micron}] [expr {[$core yMax] - $margin}]]]
+  }
+}
+
+# Lookup pipeline in the band above the keep-out, under the tag pair. It
+# exchanges the widest buses of the block with the response stage, the
+# fetch table and the register port.
+if {"lookup" in $groups} {
+  lappend rules [list u_mdc. map [list [expr {$keepout_x0 + $margin}] [expr {$keepout_y1 + $margin}] \
+                                     [expr {$keepout_x1 - $margin}] [expr {$row_y - $margin}]]]
 }
 
 # Response stage below the row, so that the fill bus reaches each slice up
@@ -85,7 +112,7 @@ foreach inst [$block getInsts] {
   if {![regexp {^(SDF|DFF|ASYNC_DFF)} [[$inst getMaster] getName]]} {
     continue
   }
-  set name [$inst getName]
+  set name [string map {\\ ""} [$inst getName]]
   foreach rule $rules {
     set prefix [lindex $rule 0]
     if {[string first $prefix $name] == 0} {
