@@ -317,6 +317,42 @@ floorplan-image:
 	LAYOUT_ODB=$(FLOORPLAN_ODB) LAYOUT_PNG=runs/ive_floorplan.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/floorplan_image.tcl
 
+# ----------------------------------------------------------------------------
+# Floorplan budget
+# ----------------------------------------------------------------------------
+
+# Unit sizes and flows come from a synthesis that keeps every module, in a
+# folder of its own. Track supply and placed demand are read from the
+# floorplan and placement of BUDGET_WORK, which the target does not build.
+BUDGET_WORK    ?= $(FLOW_WORK)
+BUDGET_NAME    ?= $(notdir $(BUDGET_WORK))
+BUDGET_HIER     = build/hier
+BUDGET_NETLIST  = $(BUDGET_HIER)/results/asap7/ive/base/1_2_yosys.v
+BUDGET_SOURCE   = a synthesis of the RTL at commit $(shell git log -1 --format=%h -- rtl design.json) \
+                  with the flow's settings and SYNTH_HIERARCHICAL=1, SYNTH_MINIMUM_KEEP_SIZE=0
+
+BUDGET_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+                WORK_HOME=$(BUDGET_HIER) \
+                NUM_CORES=$(NUM_CORES) \
+                DONT_USE_CELLS='$(DONT_USE)' \
+                SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0
+
+.PHONY: floorplan-budget
+
+$(BUDGET_NETLIST): $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+	$(BUDGET_ORFS) synth
+
+floorplan-budget: $(BUDGET_NETLIST)
+	scripts/floorplan_budget \
+	  --run $(BUDGET_WORK)/results/asap7/ive/base --run-name $(BUDGET_NAME) \
+	  --netlist $(BUDGET_NETLIST) --netlist-name "$(BUDGET_SOURCE)" \
+	  --hier-stat $(BUDGET_HIER)/reports/asap7/ive/base/synth_stat.txt \
+	  --flat-stat $(BUDGET_WORK)/reports/asap7/ive/base/synth_stat.txt \
+	  --congestion $(BUDGET_WORK)/reports/asap7/ive/base/congestion-15.rpt \
+	  --liberty $$($(BUDGET_ORFS) print-LIB_FILES | sed -n 's/^LIB_FILES: //p') \
+	  --out build/floorplan-budget --rst runs/floorplan-budget.rst
+
 clean-flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 include mk/netlist_test.mk
