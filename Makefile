@@ -304,20 +304,6 @@ check-reset: check-reset-rtl $(PLACED_NETLIST)
 	scripts/reset_x_sim --netlist $(PLACED_NETLIST)
 
 # ----------------------------------------------------------------------------
-# Pictures
-# ----------------------------------------------------------------------------
-
-layout-image:
-	LAYOUT_ODB=$(PLACED) LAYOUT_PNG=$(FLOW_WORK)/placed.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit scripts/layout_image.tcl
-
-# The README's picture: macros, keep-out, pins and the registers of each unit.
-FLOORPLAN_ODB ?= $(PLACED)
-floorplan-image:
-	LAYOUT_ODB=$(FLOORPLAN_ODB) LAYOUT_PNG=runs/ive_floorplan.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit scripts/floorplan_image.tcl
-
-# ----------------------------------------------------------------------------
 # Floorplan budget
 # ----------------------------------------------------------------------------
 
@@ -340,7 +326,7 @@ BUDGET_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: floorplan-budget
 
-$(BUDGET_NETLIST): $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+$(BUDGET_NETLIST): $(wildcard rtl/*.sv) design.json
 	$(BUDGET_ORFS) synth
 
 floorplan-budget: $(BUDGET_NETLIST)
@@ -352,6 +338,20 @@ floorplan-budget: $(BUDGET_NETLIST)
 	  --congestion $(BUDGET_WORK)/reports/asap7/ive/base/congestion-15.rpt \
 	  --liberty $$($(BUDGET_ORFS) print-LIB_FILES | sed -n 's/^LIB_FILES: //p') \
 	  --out build/floorplan-budget --rst runs/floorplan-budget.rst
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+layout-image:
+	LAYOUT_ODB=$(PLACED) LAYOUT_PNG=$(FLOW_WORK)/placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/layout_image.tcl
+
+# The README's picture: macros, keep-out, pins and the registers of each unit.
+FLOORPLAN_ODB ?= $(PLACED)
+floorplan-image:
+	LAYOUT_ODB=$(FLOORPLAN_ODB) LAYOUT_PNG=runs/ive_floorplan.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/floorplan_image.tcl
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
