@@ -40,20 +40,14 @@ SIGNOFF_CONFIG = signoff/ive.toml
 CI_FLOW_WORK = build/ci-flow
 CI_LOG       = build/ci
 
-# CI places the block in a folder of its own, because two of its settings
-# are not the flow's, to shorten the longest chain, and both change the
-# placement that the checks judge:
-#   ABC_AREA=1                ABC maps for area. Its speed script took 496 of
-#                             the 557 s of synthesis in run flow-5b; the area
-#                             script gives 9% more cells and 0.9% more area.
-#   GPL_ROUTABILITY_DRIVEN=0  global placement spreads cells by density and
-#                             timing alone. The routability iterations took
-#                             1,353 of its 1,717 iterations in run flow-5b.
-# The placer stays timing-driven as in the flow, which removes the synthesis
-# buffers only in that mode, and the scan stitching needs them gone. The
+# CI places the block in a folder of its own, with the settings of the
+# sign-off flow, so that its floorplan and scan checks judge the netlist that
+# is shipped. Against the area script and density-only placement that CI
+# used before, synthesis and global placement cost about 810 s more on its
+# longest chain (logs of flow-6d against the CI rehearsal of 1c87114). The
 # thread count is fixed, since the placer repeats a result only at the same
 # count.
-CI_FLOW = NUM_CORES=8 ABC_AREA=1 GPL_ROUTABILITY_DRIVEN=0
+CI_FLOW = NUM_CORES=8
 
 ci:
 	@mkdir -p $(CI_LOG) && rm -f $(CI_LOG)/times.txt

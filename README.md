@@ -78,7 +78,8 @@ final netlist and database of flow-5b.
 * Clock leaves split near their registers, which took the pins over the
   60 ps slew limit after the tree from 199 (flow-5b) to none (flow-6d).
 * CI (`make ci`) runs its items side by side, and the scan chains of its
-  placement hold the hop limit (24.89 um against 25.65 um).
+  placement hold the hop limit (24.89 um against 25.65 um, with the area
+  script and density-only placement that CI used before).
 
 ## Open
 
@@ -115,7 +116,12 @@ final netlist and database of flow-5b.
 * CI takes about 36 minutes against an aim of 20. A rehearsal in a clean
   clone of 1c87114 with an empty HOME passed in 2,139 s on this machine
   beside a flow run (3,508 s at the last landing), and its synthesis and
-  placement alone, the longest chain, took 1,808 s.
+  placement alone, the longest chain, took 1,808 s. CI now synthesizes and
+  places with the sign-off flow's settings, so that its floorplan, scan and
+  early sign-off checks judge the shipped netlist. From the step logs of
+  flow-6d against that rehearsal, this adds about 520 s to synthesis and
+  270 s to global placement, for an estimated 45 to 50 minutes in all. CI
+  has not yet run with these settings.
 * Items in signoff/pending. Own checks listed there run through
   `scripts/run_listed`, which passes a failing check only while its row
   stands.
