@@ -13,16 +13,21 @@ FLOW_WORK ?= build/flow
 # overwrites DONT_USE_CELLS, so the list is given on the command line.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# The ECO's targets also run on another design of the platform, named by
+# FLOW_CONFIG and FLOW_DESIGN, for the tests of scripts/eco_selftest.
+FLOW_CONFIG ?= $(CURDIR)/flow/config.mk
+FLOW_DESIGN ?= ive
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-         DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+         DESIGN_CONFIG=$(FLOW_CONFIG) \
          WORK_HOME=$(FLOW_WORK) \
          NUM_CORES=$(NUM_CORES) \
          DONT_USE_CELLS='$(DONT_USE)'
 
-RESULTS = $(FLOW_WORK)/results/asap7/ive/base
-REPORTS = $(FLOW_WORK)/reports/asap7/ive/base
+RESULTS = $(FLOW_WORK)/results/asap7/$(FLOW_DESIGN)/base
+REPORTS = $(FLOW_WORK)/reports/asap7/$(FLOW_DESIGN)/base
 
-.PHONY: synth floorplan place cts grt route final gds eco eco-repair eco-route views ci-place check-constraints check-placed check-faults layout-image floorplan-image clean-flow
+.PHONY: synth floorplan place cts grt route final gds eco eco-check eco-repair eco-route eco-final views ci-place check-constraints check-placed check-faults layout-image floorplan-image clean-flow
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -145,7 +150,21 @@ gds: grt
 
 # The repaired block is a variant of its own, so that the routed one stays.
 ECO_VARIANT = eco
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/ive/$(ECO_VARIANT)
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/$(FLOW_DESIGN)/$(ECO_VARIANT)
+ECO_LOGS    = $(FLOW_WORK)/logs/asap7/$(FLOW_DESIGN)/$(ECO_VARIANT)
+
+# The ECO repairs only a routed block that needs it. flow/eco_check.tcl reads
+# the routed block with its parasitics at both corners, one session a mode,
+# and writes a line for each thing to repair to 6_eco_check.txt. Without
+# one, each ECO target copies the routed block as the variant.
+ECO_CHECK       = $(ECO_RESULTS)/6_eco_check.txt
+ECO_CHECK_MODES = func shift capture mbist
+ECO_CHECK_SDCS  = $(CURDIR)/constraints
+ECO_SCRIPT      = $(CURDIR)/flow/eco.tcl
+eco_needed      = { [ -f $(ECO_CHECK) ] || { echo "no $(ECO_CHECK), from make eco-check"; exit 1; }; \
+                    grep -q '^repair ' $(ECO_CHECK); }
+eco_copied      = echo "$(1): nothing to repair on the routed block, copied as variant $(ECO_VARIANT)"; \
+                  [ -z "$$STAGE_NOTE" ] || echo "nothing to repair, routed block copied" > "$$STAGE_NOTE"
 
 # The ECO's router runs in a session of its own. Its first pass over the
 # routed block took 48 GB on 12 threads with the timing data of the repair
@@ -157,31 +176,67 @@ ECO_ROUTE_CORES ?= 12
 eco:
 	$(MAKE) --no-print-directory eco-repair
 	$(MAKE) --no-print-directory eco-route
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	$(MAKE) --no-print-directory eco-final
 
-eco-repair:
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE_DIR=$(CURDIR)/$(RESULTS) \
-	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco run
+eco-check:
+	@mkdir -p $(ECO_RESULTS)
+	@rm -f $(ECO_CHECK) $(ECO_CHECK).partial
+	@for mode in $(ECO_CHECK_MODES); do \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE_DIR=$(CURDIR)/$(RESULTS) ECO_CHECK_MODE=$$mode \
+	    ECO_CHECK_SDC=$(ECO_CHECK_SDCS)/$$mode.sdc ECO_CHECK_FILE=$(CURDIR)/$(ECO_CHECK).partial \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=6_eco_check_$$mode run || exit 1; \
+	  grep -q "^checked $$mode:" $(ECO_CHECK).partial || { echo "eco-check: no record of mode $$mode"; exit 1; }; \
+	done
+	@mv $(ECO_CHECK).partial $(ECO_CHECK)
+	@cat $(ECO_CHECK)
 
-# Each router attempt is a session of its own, since a session keeps the
-# memory of a router stopped by DRT-1231. An attempt after such a stop takes
-# the wires off the stopped cell's nets and changes the router's seed
-# (flow/eco_route.tcl). ECO_ROUTE_FIRST starts from a later attempt, whose
-# earlier stops are in 6_eco_route_stops.txt.
+eco-repair: eco-check
+	@rm -f $(addprefix $(ECO_RESULTS)/,6_eco_repaired.odb 6_eco_before.tsv 6_eco_before_nets.tsv 6_1_fill.sdc)
+	@if $(eco_needed); then \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE_DIR=$(CURDIR)/$(RESULTS) \
+	    RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco run; \
+	else \
+	  $(call eco_copied,eco-repair); \
+	  cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_repaired.odb && \
+	  cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
+	fi
+
+# Each router attempt is a session of its own. An attempt after a stop on
+# DRT-1231 or DRT-0206 also takes the wires off the nets of that stop and
+# changes the router's seed (flow/eco_route.tcl). ECO_ROUTE_FIRST starts from
+# a later attempt, whose earlier stops are in 6_eco_route_stops.txt.
 ECO_ROUTE_FIRST    ?= 1
 ECO_ROUTE_ATTEMPTS ?= 3
-ECO_LOGS            = $(FLOW_WORK)/logs/asap7/ive/$(ECO_VARIANT)
+ECO_ROUTE_STOPS     = $(ECO_RESULTS)/6_eco_route_stops.txt
 
 eco-route:
-	@for attempt in $$(seq $(ECO_ROUTE_FIRST) $(ECO_ROUTE_ATTEMPTS)); do \
+	@if ! $(eco_needed); then \
+	  $(call eco_copied,eco-route); \
+	  cp $(ECO_RESULTS)/6_eco_repaired.odb $(ECO_RESULTS)/6_1_fill.odb; exit; \
+	fi; \
+	for attempt in $$(seq $(ECO_ROUTE_FIRST) $(ECO_ROUTE_ATTEMPTS)); do \
 	  if $(ORFS) NUM_CORES=$(ECO_ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) ECO_ROUTE_ATTEMPT=$$attempt \
 	       RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$attempt run; then \
 	    exit 0; \
 	  fi; \
-	  grep -q "DRT-1231" $(ECO_LOGS)/6_eco_route_$$attempt.log || exit 1; \
-	  echo "eco-route: attempt $$attempt stopped on DRT-1231"; \
+	  grep -q -E "DRT-(1231|0206)" $(ECO_LOGS)/6_eco_route_$$attempt.log || exit 1; \
+	  if grep -q "	unread	" $(ECO_ROUTE_STOPS); then \
+	    echo "eco-route: attempt $$attempt stopped, and its log names no pin or net"; exit 1; \
+	  fi; \
+	  echo "eco-route: attempt $$attempt stopped:"; grep -E "DRT-(1231|0206)" $(ECO_LOGS)/6_eco_route_$$attempt.log; \
 	done; \
 	echo "eco-route: no attempt of $(ECO_ROUTE_ATTEMPTS) routed the block"; exit 1
+
+# The final report of the ECO writes no 6_final.sdc, which the views read, so
+# the repaired constraints are copied to it.
+eco-final:
+	@if $(eco_needed); then \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds && \
+	  cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc; \
+	else \
+	  $(call eco_copied,eco-final); \
+	  cp $(addprefix $(RESULTS)/6_final.,odb gds sdc spef) $(ECO_RESULTS)/; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Timing views and abstract

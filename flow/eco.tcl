@@ -9,6 +9,7 @@
 # legalized with every other cell held. eco_route.tcl routes the result.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file dirname [info script]]/eco_nets.tcl
 
 set source_dir $::env(ECO_SOURCE_DIR)
 set spef       $source_dir/6_final.spef
@@ -59,9 +60,17 @@ eco_timing "before the ECO"
 
 remove_fillers
 
+# Cells and signal nets as routed, so that eco_route.tcl takes the wires
+# off only what the ECO changed.
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before [$inst getName] [eco_inst_record $inst]
+}
+set before_nets {}
+foreach net [$block getNets] {
+  if {[eco_signal_net $net]} {
+    dict set before_nets [$net getName] [eco_net_pins $net]
+  }
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
@@ -242,6 +251,11 @@ eco_timing "after repair, before routing"
 set file [open $::env(RESULTS_DIR)/6_eco_before.tsv w]
 dict for {name record} $before {
   puts $file [join [list $name {*}$record] \t]
+}
+close $file
+set file [open $::env(RESULTS_DIR)/6_eco_before_nets.tsv w]
+dict for {name pins} $before_nets {
+  puts $file [join [list $name {*}$pins] \t]
 }
 close $file
 orfs_write_db  $::env(RESULTS_DIR)/6_eco_repaired.odb

@@ -3,96 +3,148 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file dirname [info script]]/eco_nets.tcl
 
 read_db $::env(RESULTS_DIR)/6_eco_repaired.odb
 set block [ord::get_db_block]
 
-proc eco_read_text {path} {
+proc eco_read_table {path} {
+  set table {}
   set file [open $path]
-  set text [read $file]
+  while {[gets $file line] >= 0} {
+    set fields [split $line \t]
+    dict set table [lindex $fields 0] [lrange $fields 1 end]
+  }
   close $file
-  return $text
+  if {![dict size $table]} {
+    utl::error FLW 942 "No rows in $path."
+  }
+  return $table
 }
 
 # ----------------------------------------------------------------------------
 # Changed nets
 # ----------------------------------------------------------------------------
 
-# A net changed where one of its cells is new, resized or moved since the
-# routed block.
-set before {}
-set file [open $::env(RESULTS_DIR)/6_eco_before.tsv]
-while {[gets $file line] >= 0} {
-  set fields [split $line \t]
-  dict set before [lindex $fields 0] [lrange $fields 1 end]
-}
-close $file
-if {![dict size $before]} {
-  utl::error FLW 942 "No cells in 6_eco_before.tsv."
-}
+# A net changed where one of its cells is new, resized, moved or turned, or
+# where its pins differ from those of the routed block (a net made or merged
+# by the repair).
+set before      [eco_read_table $::env(RESULTS_DIR)/6_eco_before.tsv]
+set before_nets [eco_read_table $::env(RESULTS_DIR)/6_eco_before_nets.tsv]
 
 set changed {}
+set changed_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [eco_inst_record $inst]} {
     continue
   }
+  incr changed_cells
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    if {$net ne "NULL" && [eco_signal_net $net]} {
       dict set changed [$net getName] $net
     }
   }
 }
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[eco_signal_net $net] && ![dict exists $changed $name]
+      && (![dict exists $before_nets $name] || [dict get $before_nets $name] ne [eco_net_pins $net])} {
+    dict set changed $name $net
+  }
+}
+puts "ECO: $changed_cells cells new, resized or moved, [dict size $changed] nets changed"
 
 # ----------------------------------------------------------------------------
-# Wires taken off
+# Nets of earlier stops
 # ----------------------------------------------------------------------------
 
-# ECO_ROUTE_SCOPE says which wires are taken off. With "all" (the default)
-# every signal net is routed again, globally and in detail, as in the route
-# stage. With "changed" only the changed nets lose their wires and the router
-# keeps all others; in run eco-5b that router stopped three times on wires
-# it kept (DRT-1231 twice in pass 2, a connectivity error, DRT-0206, after
-# pass 3), where the route stage of flow-5b, routing every net from nothing,
-# had not stopped.
+# The router can stop on nets that the ECO did not touch: on a pin without
+# an access point (DRT-1231), as at 70% of pass 2 in run eco-5b, or on wires
+# that no longer reach a pin (DRT-0206). A session does not free the
+# router's memory after such a stop (37 GB held in run eco-5b), so each
+# attempt is a session of its own (make eco-route). An attempt appends its
+# stop to 6_eco_route_stops.txt, and each later one also takes the wires off
+# the nets listed there and routes with another ordering seed, since with
+# the same input and seed the router takes the same path to the same stop.
+set stops_file $::env(RESULTS_DIR)/6_eco_route_stops.txt
+set attempt [expr {[info exists ::env(ECO_ROUTE_ATTEMPT)] ? $::env(ECO_ROUTE_ATTEMPT) : 1}]
+set stopped {}
+if {$attempt > 1} {
+  if {![file exists $stops_file]} {
+    utl::error FLW 943 "Attempt $attempt of the ECO router without $stops_file."
+  }
+  set file [open $stops_file]
+  while {[gets $file line] >= 0} {
+    lassign [split $line \t] code kind name
+    if {$kind eq "cell"} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        utl::error FLW 944 "No cell $name, listed in $stops_file."
+      }
+      set nets [lmap iterm [$inst getITerms] {$iterm getNet}]
+    } elseif {$kind eq "net"} {
+      set nets [list [$block findNet $name]]
+    } else {
+      utl::error FLW 946 "Line not understood in $stops_file: $line"
+    }
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        utl::error FLW 947 "No net of $name, listed in $stops_file."
+      }
+      if {[eco_signal_net $net]} {
+        dict set stopped [$net getName] $net
+      }
+    }
+  }
+  close $file
+  puts "ECO: [dict size $stopped] nets of earlier stops"
+} else {
+  file delete $stops_file
+}
+
+# ----------------------------------------------------------------------------
+# Wires taken off and global route
+# ----------------------------------------------------------------------------
+
+# With ECO_ROUTE_SCOPE "changed" (the default) only the changed nets and
+# those of earlier stops lose their wires. The global router takes a net
+# that still has wires as routed and leaves its guides as they are, so it
+# routes only the nets taken off, and every other net keeps its wires and
+# the route stage's guides for the detailed router. The global router counts
+# no usage for the nets that it leaves (5.4% in run eco-5b against 44.7% in
+# the route stage of flow-5b), so the new guides are those of an empty block
+# and the detailed router resolves the crowding. The incremental global
+# route (-start_incremental) routed no net in a session that did not edit
+# them, with or without the stored guides read back (grt::read_guides).
 #
-# The wires come off before the global route, because the global router
-# takes a net that still has wires as routed: it leaves that net's guides as
-# they were and counts none of its usage. In trial 11 of run eco-5b, with
-# the wires taken off after the global route, it routed 1,557 of 110,374
-# nets at a usage of 5.4% (44.7% in the route stage of flow-5b); the other
-# nets kept the route stage's guides, which do not reach the ECO's new and
-# moved cells, and the router left 7,568 violations after pass 7 (3,020 in
-# the route stage of flow-5b).
-set scope [expr {[info exists ::env(ECO_ROUTE_SCOPE)] ? $::env(ECO_ROUTE_SCOPE) : "all"}]
+# With "all" every signal net loses its wires and is routed globally and in
+# detail from nothing, as in the route stage (3 hours 21 minutes at 45.2 GB
+# in run eco-5b).
+set scope [expr {[info exists ::env(ECO_ROUTE_SCOPE)] ? $::env(ECO_ROUTE_SCOPE) : "changed"}]
 if {$scope ni {all changed}} {
   utl::error FLW 945 "ECO_ROUTE_SCOPE is $scope, not all or changed."
 }
+
 set rerouted 0
+set signal_nets 0
+set taken [dict merge $changed $stopped]
+set file [open $::env(RESULTS_DIR)/6_eco_route_nets.txt w]
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+  if {![eco_signal_net $net]} {
     continue
   }
-  if {$scope eq "changed" && ![dict exists $changed [$net getName]]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  incr signal_nets
+  if {($scope eq "all" || [dict exists $taken [$net getName]]) && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    puts $file [$net getName]
     incr rerouted
   }
 }
-puts "ECO: [dict size $changed] nets changed; wires of $rerouted nets taken off (scope $scope)"
+close $file
+puts "ECO: wires of $rerouted of $signal_nets signal nets taken off (scope $scope), listed in 6_eco_route_nets.txt"
 
-# ----------------------------------------------------------------------------
-# Global route
-# ----------------------------------------------------------------------------
-
-# The nets without wires are routed globally again, with the route stage's
-# capacities and arguments. The incremental global route would not serve: it
-# marks only nets that it routed in the same session, and the repair ran in
-# another.
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.20
@@ -113,49 +165,45 @@ if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 
-# The router can stop in its later passes on a pin without an access point
-# (DRT-1231), as it did at 70% of pass 2 in run eco-5b, on an untouched
-# register beside the ECO's cells. A session does not free the router's
-# memory after such a stop (37 GB held in trial 9), so each attempt is a
-# session of its own (make eco-route). This one writes the stopped pin's
-# cell to 6_eco_route_stops.txt; the next takes the wires off every net of
-# each cell listed there and routes with another ordering seed, since with
-# the same input and seed the router takes the same path to the same stop.
-set stops_file $::env(RESULTS_DIR)/6_eco_route_stops.txt
-set attempt [expr {[info exists ::env(ECO_ROUTE_ATTEMPT)] ? $::env(ECO_ROUTE_ATTEMPT) : 1}]
 if {$attempt > 1} {
-  if {![file exists $stops_file]} {
-    utl::error FLW 943 "Attempt $attempt of the ECO router without $stops_file."
-  }
-  foreach name [split [string trim [eco_read_text $stops_file]] \n] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      utl::error FLW 944 "No cell $name, listed in $stops_file."
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "ECO: wires of $name taken off after an earlier stop"
-  }
   lappend route_args -or_seed [expr {$attempt * 17}]
-} else {
-  file delete $stops_file
 }
 
+# A stop is written as its code, "cell" or "net" and a name, one a line,
+# tab-separated, since cell and net names hold backslashes. A stop whose
+# names cannot be read from the log is recorded as "unread", which ends the
+# attempts (make eco-route).
 if {[catch {detailed_route {*}$route_args} message]} {
-  if {[string match *DRT-1231* $message]} {
-    # The log may not yet hold the line when the error returns.
+  set code [lindex [regexp -inline {DRT-\d+} $message] 0]
+  if {$code in {DRT-1231 DRT-0206}} {
+    # The log may not yet hold the lines when the error returns.
     after 5000
     set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "6_eco_route"}]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [eco_read_text $::env(LOG_DIR)/$stem.log]]
-    if {[llength $pins]} {
-      set file [open $stops_file a]
-      puts $file [file dirname [lindex $pins end]]
-      close $file
+    set file [open $::env(LOG_DIR)/$stem.log]
+    set log [read $file]
+    close $file
+    set stops {}
+    if {$code eq "DRT-1231"} {
+      foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+        set stops [list [list cell [file dirname $pin]]]
+      }
+    } else {
+      foreach {line net} [regexp -all -inline {checkConnectivity break, net (\S+)} $log] {
+        lappend stops [list net $net]
+      }
+      foreach {line net} [regexp -all -inline -line {^Error: (\S+) \d+ pins? not visited} $log] {
+        lappend stops [list net $net]
+      }
     }
+    set file [open $stops_file a]
+    if {![llength $stops]} {
+      puts $file [join [list $code unread -] \t]
+    }
+    foreach stop [lsort -unique $stops] {
+      puts $file [join [list $code {*}$stop] \t]
+    }
+    close $file
+    puts "ECO: router stopped on $code, [llength [lsort -unique $stops]] names written to $stops_file"
   }
   error $message
 }

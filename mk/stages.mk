@@ -86,25 +86,27 @@ finish.results    = $(addprefix $(RESULTS)/6_final.,odb sdc spef gds)
 finish.inputs     = flow/final_pre.tcl flow/final_post.tcl
 finish.tools      = $(ORFS_TOOLS); klayout -v
 
+# The ECO stages run only where the routed block leaves something to repair
+# (6_eco_check.txt, written by eco-repair). Otherwise each copies the routed
+# block's results and leaves a note in stage_times.tsv. The check is part of
+# the first stage, so its outcome is in that stage's stamp and in every
+# later one.
 eco-repair.threads = $(NUM_CORES)
 eco-repair.run     = $(MAKE) --no-print-directory NUM_CORES=$(eco-repair.threads) eco-repair
-eco-repair.results = $(addprefix $(ECO_RESULTS)/,6_eco_repaired.odb 6_eco_before.tsv 6_1_fill.sdc)
-eco-repair.inputs  = flow/eco.tcl
+eco-repair.results = $(addprefix $(ECO_RESULTS)/,6_eco_check.txt 6_eco_repaired.odb 6_1_fill.sdc)
+eco-repair.inputs  = flow/eco_check.tcl flow/eco.tcl flow/eco_nets.tcl
 eco-repair.tools   = $(ORFS_TOOLS)
-eco-repair.vars    = ECO_VARIANT=$(ECO_VARIANT)
+eco-repair.vars    = ECO_VARIANT=$(ECO_VARIANT) ECO_CHECK_MODES=$(ECO_CHECK_MODES)
 
 eco-route.threads  = $(ECO_ROUTE_CORES)
 eco-route.run      = $(MAKE) --no-print-directory ECO_ROUTE_CORES=$(eco-route.threads) eco-route
 eco-route.results  = $(ECO_RESULTS)/6_1_fill.odb
-eco-route.inputs   = flow/eco_route.tcl
+eco-route.inputs   = flow/eco_route.tcl flow/eco_nets.tcl
 eco-route.tools    = $(ORFS_TOOLS)
 eco-route.vars     = ECO_VARIANT=$(ECO_VARIANT) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS)
 
-# The final report of the ECO writes no 6_final.sdc, which the views read, so
-# the repaired constraints are copied to it.
 eco-final.threads  = $(NUM_CORES)
-eco-final.run      = $(ORFS) NUM_CORES=$(eco-final.threads) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds && \
-                     cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+eco-final.run      = $(MAKE) --no-print-directory NUM_CORES=$(eco-final.threads) eco-final
 eco-final.results  = $(addprefix $(ECO_RESULTS)/6_final.,odb sdc spef gds)
 eco-final.inputs   = flow/final_pre.tcl flow/final_post.tcl
 eco-final.tools    = $(ORFS_TOOLS); klayout -v
