@@ -95,8 +95,16 @@ final netlist and database of flow-5b.
   synchronizer and state code are not yet confirmed there. The figures of
   flow-5b stand in signoff/pending.
 * `make signoff` has not run as one command from a clean checkout. Its
-  stages are stamped and resume after a stop, but the route and the ECO's
-  route take 2 to 3.5 hours each on this machine.
+  stages are stamped and resume after a stop. The route stage takes 2 to
+  3.5 hours on this machine. The ECO now runs only when the routed block
+  leaves something to repair, and its router takes the wires off only the
+  nets that the ECO changed, so the block is routed in full once. On the
+  platform's gcd design (`scripts/eco_selftest`) an ECO of 9 nets took the
+  wires off 8 of 469 signal nets, and the router rewired those, the ECO's
+  new net and three neighbours (two of them clock nets), leaving 457 nets
+  as they were.
+  The changed scope has not run on the IVE block, so its time and memory
+  there are not known.
 * Hold at the fetch table's compare flops (-30.5 ps after the tree in
   flow-6d) and port register skew (-69.1 to +70.1 ps from the mean at SS
   against 62.5 ps) need changes in the tree that have not been made.
@@ -160,7 +168,8 @@ protocol models.
 | `make netlist-tests` | TAP, MBIST (clean and with a stuck bit in a data and a tag macro), scan shift and one capture on the final netlist |
 | `make bench-cases` | bench cases beyond the twelve sign-off runs (`fill_burst`, `fill_traffic`, `fill_same_set`), each through `scripts/run_listed` |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages one at a time in build/flow; the router stages run on `ROUTE_CORES` (12) threads and must run alone on this machine (about 45 GB) |
-| `make eco` | the ECO on the routed block as variant `eco` (flow/eco.tcl, flow/eco_route.tcl) |
+| `make eco` | the ECO on the routed block as variant `eco`: a check of each mode at both corners (flow/eco_check.tcl), then the repair (flow/eco.tcl) and the route of the changed nets (flow/eco_route.tcl), or a copy of the routed block when nothing is to be repaired |
+| `scripts/eco_selftest` | the ECO's decision, its copy of the block and the nets it reroutes, on the platform's gcd design |
 | `make views` | the timing view of each corner, one session a corner |
 | `make model` | the Murphi models and their planted faults |
 
