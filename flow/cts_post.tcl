@@ -207,15 +207,147 @@ detailed_placement
 global_connect
 
 # ----------------------------------------------------------------------------
-# Constraints against the built tree
+# Arrivals on the built tree
 # ----------------------------------------------------------------------------
 
-set ::clock_tree_built 1
-source $::env(IVE_SDC_FILE)
+# The placement constraints stay loaded until the tuning below is done. The
+# port budgets take their reference pin from the arrivals when the
+# constraints are read again, and that must see the final tree.
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Arrivals midway between early and late, as the port budgets take them
+proc register_arrivals {} {
+  set arrivals {}
+  set times    {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set arrivals [[sta::sta_to_db_inst [$pin instance]] getName] $corners
+    dict for {corner time} $corners {
+      dict lappend times $corner $time
+    }
+  }
+  set means [dict map {corner values} $times {
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+  }]
+  return [list $arrivals $means]
+}
+
+proc corner_by_mean {means pick} {
+  set sorted [lsort -real -stride 2 -index 1 $means]
+  return [lindex $sorted [expr {$pick eq "slow" ? "end-1" : 0}]]
+}
+
+# Buffer chain from net to sinks
+proc clock_chain {net sinks count x y} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  for {set i 0} {$i < $count} {incr i} {
+    set index  [incr ::clock_tune_buffers]
+    set buffer [odb::dbInst_create $block $master clktune_$index]
+    set out    [odb::dbNet_create $block clktune_$index]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    set net $out
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc clock_pin_centre {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+set ::clock_tune_buffers 0
+
 # ----------------------------------------------------------------------------
-# Port register arrivals
+# Fetch table compare flops
+# ----------------------------------------------------------------------------
+
+# A slot's value entries sit behind the slot's clock gate and were clocked
+# 109 ps before its compare flop in the hold check at FF (run flow-6d). Hold
+# repair put delay cells into the compare logic until setup from the walk
+# stopped it at -30.5 ps (RSZ-0064). The compare flop loads in the cycles
+# where the entries hold, so it cannot take their gated clock, and moving
+# it earlier costs setup on the walk paths. The entries' branch is delayed
+# at the gate output instead, until the earliest entry lies within
+# compare_skew of the compare flop at the fast corner. The compare logic
+# (85 ps at FF) covers the rest. The entries are not moved further, since
+# each ps costs hold at their inputs from the response registers.
+set compare_skew 20e-12
+set stage_fast   11e-12
+
+# Slots
+array set compare_flops {}
+array set value_gates   {}
+array set value_entries {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_fetch\.compare_ok\[(\d+)\]} $name -> slot]} {
+    set compare_flops($slot) [$inst getName]
+  } elseif {[regexp {^u_fetch\.g_value\[(\d+)\]\.u_cg_value\.u_icg$} $name -> slot]} {
+    set value_gates($slot) $inst
+  } elseif {[regexp {^u_fetch\.g_value\[(\d+)\]\.value_q} $name -> slot]} {
+    lappend value_entries($slot) [$inst getName]
+  }
+}
+if {![array size compare_flops] || [array size compare_flops] != [array size value_gates]
+    || [array size compare_flops] != [array size value_entries]} {
+  utl::error FLW 932 "Fetch slots: [array size compare_flops] compare flops, [array size value_gates] value gates, [array size value_entries] value groups."
+}
+
+# Entry delay
+for {set pass 1} {$pass <= 3} {incr pass} {
+  lassign [register_arrivals] arrivals means
+  set fast    [corner_by_mean $means fast]
+  set delayed 0
+  set worst   -1.0
+  foreach slot [lsort -integer [array names compare_flops]] {
+    set first 1.0
+    foreach entry $value_entries($slot) {
+      set first [expr {min($first, [dict get $arrivals $entry $fast])}]
+    }
+    set skew  [expr {[dict get $arrivals $compare_flops($slot) $fast] - $first}]
+    set worst [expr {max($worst, $skew)}]
+    if {$skew <= $compare_skew + $stage_fast / 2} {
+      continue
+    }
+    set gate  $value_gates($slot)
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    set count [expr {max(1, round(($skew - $compare_skew) / $stage_fast))}]
+    lassign [[$gate findITerm GCLK] getAvgXY] found x y
+    clock_chain $gated $sinks $count $x $y
+    incr delayed $count
+  }
+  puts [format "Fetch compare, pass %d: worst skew %.1f ps at %s, %d buffers added" \
+          $pass [expr {$worst * 1e12}] $fast $delayed]
+  if {!$delayed} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Port registers
 # ----------------------------------------------------------------------------
 
 # Registers reached from an input port, or reaching an output port, through
@@ -265,6 +397,114 @@ proc port_registers {} {
 }
 
 set ports_reached [port_registers]
+
+# Port registers must lie within 62.5 ps of the mean arrival at every
+# corner. Those outside port_band at the slow corner are moved, in groups
+# by clock net. This follows the fetch table's entries, which move the mean.
+set port_band  35e-12
+set stage_slow 16e-12
+
+set hoisted {}
+set removed 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  lassign [register_arrivals] arrivals means
+  set slow [corner_by_mean $means slow]
+  set mean [dict get $means $slow]
+  set early {}
+  set late  {}
+  set low   0.0
+  set high  0.0
+  dict for {name corners} $arrivals {
+    if {![dict exists $ports_reached [string map {\\ {}} $name]]} {
+      continue
+    }
+    set offset [expr {[dict get $corners $slow] - $mean}]
+    set low    [expr {min($low, $offset)}]
+    set high   [expr {max($high, $offset)}]
+    set iterm  [[$block findInst $name] findITerm CLK]
+    if {$offset < -$port_band} {
+      dict lappend early [[$iterm getNet] getName] [list $iterm $offset]
+    } elseif {$offset > $port_band} {
+      dict lappend late [[$iterm getNet] getName] [list $iterm $offset]
+    }
+  }
+  puts [format "Port registers, pass %d: %+.1f to %+.1f ps at %s, %d early nets, %d late nets" \
+          $pass [expr {$low * 1e12}] [expr {$high * 1e12}] $slow [dict size $early] [dict size $late]]
+
+  # Early groups
+  set moves [dict size $early]
+  dict for {net_name items} $early {
+    set sinks  [lmap item $items {lindex $item 0}]
+    set offset [tcl::mathfunc::min {*}[lmap item $items {lindex $item 1}]]
+    set count  [expr {max(1, round(-$offset / $stage_slow))}]
+    clock_chain [$block findNet $net_name] $sinks $count {*}[clock_pin_centre $sinks]
+  }
+
+  # A late group is fed from the net above its driver's input, so that one
+  # new buffer takes the place of two. That net must be driven by a buffer,
+  # because a clock gate's output is too weak for another load and wire
+  # (each load added there made the whole gated branch later). A group is
+  # moved once only.
+  dict for {net_name items} $late {
+    if {[dict exists $hoisted $net_name]} {
+      continue
+    }
+    set net    [$block findNet $net_name]
+    set sinks  [lmap item $items {lindex $item 0}]
+    set driver [[net_driver $net] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      utl::warn FLW 933 "Late port registers on $net_name have no buffer to skip."
+      dict set hoisted $net_name 1
+      continue
+    }
+    set feed  [[$driver findITerm A] getNet]
+    set upper [net_driver $feed]
+    if {$upper ne "" && [string match BUF* [[[$upper getInst] getMaster] getName]]} {
+      set above [[[$upper getInst] findITerm A] getNet]
+      set top   [net_driver $above]
+      if {$top ne "" && [string match BUF* [[[$top getInst] getMaster] getName]]} {
+        set feed $above
+      }
+    }
+    set moved [clock_chain $feed $sinks 1 {*}[clock_pin_centre $sinks]]
+    dict set hoisted [$moved getName] 1
+    incr moves
+
+    # Empty split leaf buffer
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {!$loads} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  if {!$moves} {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts "Clock tuning buffers: $::clock_tune_buffers added, $removed leaf buffers removed"
+
+detailed_placement
+global_connect
+
+# ----------------------------------------------------------------------------
+# Constraints against the built tree
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source $::env(IVE_SDC_FILE)
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Port register arrivals
+# ----------------------------------------------------------------------------
+
 dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
   set sums {}
   dict for {pin corners} $pins {
