@@ -13,7 +13,9 @@ The clock tree stage ran alone on a copy of the placed database of flow-6d
 (3_place.odb and 3_place.sdc, commit 07627a5), in build/flow-t on 4
 threads, with the tree hook of commit ce8912c. It took 17 minutes 36
 seconds and peaked at 3.1 GB. The tree builder ran with the settings of
-flow-6d, and only the hook's work after it differs.
+flow-6d, and only the hook's work after it differs. The stage was run again
+with the same hook after the variant of section 3 and wrote the same
+database (the same checksum).
 
 The figures below were taken in one OpenROAD session for each corner, with
 that corner's Liberty only, the functional constraints (constraints/func.sdc)
@@ -90,6 +92,11 @@ went from +69.7 to +97.7, +175.9 and +235.4 ps at SS over four passes),
 because the gate's ICGx1 output took another load and wire each time. The
 hook now feeds a late group only from a net that a buffer drives.
 
+A later variant also fed the clock pin of ``u_mdc.u_cg_inv`` from one level
+higher once its registers were still late after their own move. It ran on
+the same placement up to the end of the port passes, left the late edge at
++57.9 ps at SS, and was stopped and not kept.
+
 4. Results
 ==========
 
@@ -136,8 +143,8 @@ The following were not met or not checked.
   flow-6d, while the functional constraints at SS alone read 15.9 ps better.
   The cause of the lower figure was not traced.
 * The invalidate address registers end 51 to 57 ps after the mean at SS,
-  inside the limit by 5.5 ps only. Their gate's clock pin sits on a leaf
-  of the upper tree, and moving that pin one level up was not tried.
+  inside the limit by 5.5 ps only. Moving their gate's clock pin one level
+  up gained nothing (section 3), and no other fix was tried.
 * Routing will change every arrival. No global route, routed extraction or
   sign-off run was made on this tree.
 * Only the functional constraints were timed in the sessions of their own.
