@@ -51,11 +51,10 @@ set band_mid [expr {($keepout_y1 + $row_y) / 2}]
 # Areas by unit
 # ----------------------------------------------------------------------------
 
-# Each rule: register name prefix, rule name, area box. "map" moves every
-# register of the unit by mapping its box onto the area, "clamp" moves only
-# the registers outside the area to its nearest edge band.
+# Each rule: register name prefix and area box. Every register of the unit
+# moves by mapping the unit's box onto the area.
 set rules {}
-set groups [expr {[info exists ::env(IVE_UNIT_REGIONS)] ? $::env(IVE_UNIT_REGIONS) : "north slices response"}]
+set groups [expr {[info exists ::env(IVE_UNIT_REGIONS)] ? $::env(IVE_UNIT_REGIONS) : "slices response"}]
 
 # Register port, TAP and MBIST controller above the tag pair, under their
 # north pins and beside the lookup that reads the root and level bases.
@@ -63,7 +62,7 @@ if {"north" in $groups} {
   set north [list [expr {$tag_x0 + $micron}] [expr {$tag_y1 + $micron}] \
                   [expr {$tag_x1 - $micron}] [expr {[$core yMax] - $micron}]]
   foreach prefix {u_regs. u_tap. u_mbist. u_rst_sync_} {
-    lappend rules [list $prefix map $north]
+    lappend rules [list $prefix $north]
   }
 }
 
@@ -72,7 +71,7 @@ if {"north" in $groups} {
 # 1 and the tag channel, so their macro buses ran along the row on M6.
 if {"slices" in $groups} {
   foreach slice {0 1 2 3} {
-    lappend rules [list "g_slice\[$slice\]." map [list [expr {$edge(0,$slice) + $micron}] [expr {$row_y + $margin}] \
+    lappend rules [list "g_slice\[$slice\]." [list [expr {$edge(0,$slice) + $micron}] [expr {$row_y + $margin}] \
                                                        [expr {$edge(1,$slice) - $micron}] [expr {[$core yMax] - $margin}]]]
   }
 }
@@ -81,23 +80,25 @@ if {"slices" in $groups} {
 # exchanges the widest buses of the block with the response stage, the
 # fetch table and the register port.
 if {"lookup" in $groups} {
-  lappend rules [list u_mdc. map [list [expr {$keepout_x0 + $margin}] [expr {$keepout_y1 + $margin}] \
+  lappend rules [list u_mdc. [list [expr {$keepout_x0 + $margin}] [expr {$keepout_y1 + $margin}] \
                                      [expr {$keepout_x1 - $margin}] [expr {$row_y - $margin}]]]
 }
 
-# Response stage below the row, so that the fill bus reaches each slice up
-# its own channel instead of over the macros on M6.
+# Response stage in the upper half of the west band, beside its pins and
+# under the west slices, so that the fill bus reaches each slice up its own
+# channel instead of over the macros on M6. Clamping only the registers in
+# the row (run flow-7c) left some east of the keep-out.
 if {"response" in $groups} {
-  lappend rules [list u_rsp. clamp [list [expr {[$core xMin] + $micron}] [expr {[$core yMin] + $micron}] \
-                                       [expr {[$core xMax] - $micron}] [expr {$row_y - $margin}]]]
+  lappend rules [list u_rsp. [list [expr {[$core xMin] + $micron}] $band_mid \
+                                     [expr {$keepout_x0 - $margin}] [expr {$row_y - $margin}]]]
 }
 
 # Skid buffers in the upper half of the band, beside their pins, so that the
 # forward bus does not run along the keep-out's north side.
 if {"forward" in $groups} {
-  lappend rules [list u_fwd.west_ map [list [expr {[$core xMin] + $micron}] $band_mid \
+  lappend rules [list u_fwd.west_ [list [expr {[$core xMin] + $micron}] $band_mid \
                                             [expr {$keepout_x0 - $margin}] [expr {$row_y - $margin}]]]
-  lappend rules [list u_fwd.east_ map [list [expr {$keepout_x1 + $margin}] $band_mid \
+  lappend rules [list u_fwd.east_ [list [expr {$keepout_x1 + $margin}] $band_mid \
                                             [expr {[$core xMax] - $micron}] [expr {$row_y - $margin}]]]
 }
 
@@ -128,7 +129,7 @@ foreach inst [$block getInsts] {
 
 set held {}
 foreach rule $rules {
-  lassign $rule prefix kind area
+  lassign $rule prefix area
   lassign [lmap value $area {expr {round($value)}}] ax0 ay0 ax1 ay1
   set insts $members($prefix)
   if {[llength $insts] == 0} {
@@ -145,31 +146,16 @@ foreach rule $rules {
     set ux1 [expr {max($ux1, $x)}]
     set uy1 [expr {max($uy1, $y)}]
   }
-  set moved 0
   foreach inst $insts {
     lassign [$inst getLocation] x y
-    if {$kind eq "map"} {
-      set x [expr {round($ax0 + double($x - $ux0) / max(1, $ux1 - $ux0) * ($ax1 - $ax0))}]
-      set y [expr {round($ay0 + double($y - $uy0) / max(1, $uy1 - $uy0) * ($ay1 - $ay0))}]
-    } elseif {$y > $ay1 || $y < $ay0 || $x > $ax1 || $x < $ax0} {
-      # Outliers go into a strip 10 um deep inside the area's edge, spread
-      # by how far out they were.
-      set depth [expr {10 * $micron}]
-      if {$y > $ay1} {
-        set y [expr {$ay1 - round(double($y - $ay1) / max(1, $uy1 - $ay1) * $depth)}]
-      }
-      set x [expr {min(max($x, $ax0), $ax1)}]
-      set y [expr {min(max($y, $ay0), $ay1)}]
-    } else {
-      continue
-    }
+    set x [expr {round($ax0 + double($x - $ux0) / max(1, $ux1 - $ux0) * ($ax1 - $ax0))}]
+    set y [expr {round($ay0 + double($y - $uy0) / max(1, $uy1 - $uy0) * ($ay1 - $ay0))}]
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     lappend held $inst
-    incr moved
   }
-  puts [format "Unit area %-14s %-5s %5d registers, %5d held, area (%.1f %.1f) to (%.1f %.1f) um" \
-          $prefix $kind [llength $insts] $moved \
+  puts [format "Unit area %-14s %5d registers held in (%.1f %.1f) to (%.1f %.1f) um" \
+          $prefix [llength $insts] \
           [expr {double($ax0) / $micron}] [expr {double($ay0) / $micron}] \
           [expr {double($ax1) / $micron}] [expr {double($ay1) / $micron}]]
 }
