@@ -58,26 +58,21 @@ set north_right [format %.3f [expr {double($tag_x1 + $data_width) / $micron}]]
 # ----------------------------------------------------------------------------
 
 # West and east pins stay below the macro row, which blocks M1 to M4. The
-# forward bus enters and leaves in the band between the keep-out and the row,
-# so that its wires need not cross the keep-out, which holds no wires on
-# M1 to M7. The other interfaces take the edges beside the keep-out.
-if {[info exists ::env(IVE_WEST_PINS)] && $::env(IVE_WEST_PINS) eq "response_high"} {
-  # The response bus enters next to the row, where the response stage feeds
-  # the fill bus and the lookup, and the forward bus on the keep-out's north
-  # side. Each takes a share of the band by its pin count.
-  set line_in_count [llength [port_names {line_in_*}]]
-  set md_rsp_count  [llength [port_names {md_rsp_*}]]
-  set split [format %.3f [expr {$band_bottom + ($side_top - $band_bottom) * \
-                                double($line_in_count) / ($line_in_count + $md_rsp_count)}]]
-  set_io_pin_constraint -region left:$band_bottom-$split -pin_names [port_names {line_in_*}]
-  set_io_pin_constraint -region left:$split-$side_top -pin_names [port_names {md_rsp_*}]
-  set_io_pin_constraint -region left:0-$band_bottom -pin_names [port_names {md_req_*}]
-} else {
-  set_io_pin_constraint -region left:$band_bottom-$side_top \
-    -pin_names [port_names {line_in_*}]
-  set_io_pin_constraint -region left:0-$band_bottom \
-    -pin_names [port_names {md_rsp_* md_req_*}]
-}
+# wide buses enter and leave in the band between the keep-out and the row,
+# so that their wires need not cross the keep-out, which holds no wires on
+# M1 to M7, and the narrow interfaces take the edges beside the keep-out. On
+# the west edge the response bus enters next to the row, where the response
+# stage feeds the fill bus and the lookup, and the forward bus below it, on
+# the keep-out's north side, each with a share of the band by its pin count.
+# With the response bus beside the keep-out (run flow-6d), its wires crossed
+# the forward bus and crowded the keep-out's north-west corner.
+set line_in_count [llength [port_names {line_in_*}]]
+set md_rsp_count  [llength [port_names {md_rsp_*}]]
+set split [format %.3f [expr {$band_bottom + ($side_top - $band_bottom) * \
+                              double($line_in_count) / ($line_in_count + $md_rsp_count)}]]
+set_io_pin_constraint -region left:$band_bottom-$split -pin_names [port_names {line_in_*}]
+set_io_pin_constraint -region left:$split-$side_top -pin_names [port_names {md_rsp_*}]
+set_io_pin_constraint -region left:0-$band_bottom -pin_names [port_names {md_req_*}]
 set_io_pin_constraint -region right:$band_bottom-$side_top \
   -pin_names [port_names {line_out_*}]
 set_io_pin_constraint -region right:0-$band_bottom \

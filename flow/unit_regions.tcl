@@ -20,22 +20,13 @@ set keepout_x0 [expr {[$die xMin] + round([$die dx] / 3.0)}]
 set keepout_x1 [expr {$keepout_x0 + round([$die dx] / 4.0)}]
 set keepout_y1 [expr {[$die yMin] + round([$die dy] / 5.0)}]
 set row_y      [$core yMax]
-set tag_x0     [$core xMax]
-set tag_x1     [$core xMin]
-set tag_y1     [$core yMin]
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set row_y [expr {min($row_y, [$box yMin])}]
-  if {[string match u_tag_* [$inst getName]]} {
-    set tag_x0 [expr {min($tag_x0, [$box xMin])}]
-    set tag_x1 [expr {max($tag_x1, [$box xMax])}]
-    set tag_y1 [expr {max($tag_y1, [$box yMax])}]
+  if {[[$inst getMaster] isBlock]} {
+    set row_y [expr {min($row_y, [[$inst getBBox] yMin])}]
   }
 }
-set margin [expr {2 * $micron}]
+set margin   [expr {2 * $micron}]
+set band_mid [expr {($keepout_y1 + $row_y) / 2}]
 
 # Slice channels, between each slice's way-0 macro (pins east) and its way-1
 # macro (pins west)
@@ -45,62 +36,33 @@ foreach inst [$block getInsts] {
     set edge($way,$slice) [expr {$way == 0 ? [$box xMax] : [$box xMin]}]
   }
 }
-set band_mid [expr {($keepout_y1 + $row_y) / 2}]
 
 # ----------------------------------------------------------------------------
 # Areas by unit
 # ----------------------------------------------------------------------------
 
 # Each rule: register name prefix and area box. Every register of the unit
-# moves by mapping the unit's box onto the area.
+# moves by mapping the unit's box onto the area. Holding the register port
+# above the tag pair (run flow-7c) or the lookup above the keep-out (run
+# flow-7e) pushed their logic over the macro row and multiplied the global
+# route's overflow, so both units are placed freely.
 set rules {}
-set groups [expr {[info exists ::env(IVE_UNIT_REGIONS)] ? $::env(IVE_UNIT_REGIONS) : "slices response"}]
-
-# Register port, TAP and MBIST controller above the tag pair, under their
-# north pins and beside the lookup that reads the root and level bases.
-if {"north" in $groups} {
-  set north [list [expr {$tag_x0 + $micron}] [expr {$tag_y1 + $micron}] \
-                  [expr {$tag_x1 - $micron}] [expr {[$core yMax] - $micron}]]
-  foreach prefix {u_regs. u_tap. u_mbist. u_rst_sync_} {
-    lappend rules [list $prefix $north]
-  }
-}
 
 # Each slice in its own channel, beside the two macros it reads and writes.
 # In run flow-6d the placer had put all four slices in the channel of slice
 # 1 and the tag channel, so their macro buses ran along the row on M6.
-if {"slices" in $groups} {
-  foreach slice {0 1 2 3} {
-    lappend rules [list "g_slice\[$slice\]." [list [expr {$edge(0,$slice) + $micron}] [expr {$row_y + $margin}] \
-                                                       [expr {$edge(1,$slice) - $micron}] [expr {[$core yMax] - $margin}]]]
-  }
-}
-
-# Lookup pipeline in the band above the keep-out, under the tag pair. It
-# exchanges the widest buses of the block with the response stage, the
-# fetch table and the register port.
-if {"lookup" in $groups} {
-  lappend rules [list u_mdc. [list [expr {$keepout_x0 + $margin}] [expr {$keepout_y1 + $margin}] \
-                                     [expr {$keepout_x1 - $margin}] [expr {$row_y - $margin}]]]
+foreach slice {0 1 2 3} {
+  lappend rules [list "g_slice\[$slice\]." \
+    [list [expr {$edge(0,$slice) + $micron}] [expr {$row_y + $margin}] \
+          [expr {$edge(1,$slice) - $micron}] [expr {[$core yMax] - $margin}]]]
 }
 
 # Response stage in the upper half of the west band, beside its pins and
 # under the west slices, so that the fill bus reaches each slice up its own
-# channel instead of over the macros on M6. Clamping only the registers in
-# the row (run flow-7c) left some east of the keep-out.
-if {"response" in $groups} {
-  lappend rules [list u_rsp. [list [expr {[$core xMin] + $micron}] $band_mid \
-                                     [expr {$keepout_x0 - $margin}] [expr {$row_y - $margin}]]]
-}
-
-# Skid buffers in the upper half of the band, beside their pins, so that the
-# forward bus does not run along the keep-out's north side.
-if {"forward" in $groups} {
-  lappend rules [list u_fwd.west_ [list [expr {[$core xMin] + $micron}] $band_mid \
-                                            [expr {$keepout_x0 - $margin}] [expr {$row_y - $margin}]]]
-  lappend rules [list u_fwd.east_ [list [expr {$keepout_x1 + $margin}] $band_mid \
-                                            [expr {[$core xMax] - $micron}] [expr {$row_y - $margin}]]]
-}
+# channel instead of over the macros on M6.
+lappend rules [list u_rsp. \
+  [list [expr {[$core xMin] + $micron}] $band_mid \
+        [expr {$keepout_x0 - $margin}] [expr {$row_y - $margin}]]]
 
 # ----------------------------------------------------------------------------
 # Registers by rule
