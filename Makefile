@@ -361,6 +361,7 @@ check-reset: check-reset-rtl $(PLACED_NETLIST)
 # floorplan and placement of BUDGET_WORK, which the target does not build.
 BUDGET_WORK    ?= $(FLOW_WORK)
 BUDGET_NAME    ?= $(notdir $(BUDGET_WORK))
+BUDGET_RST     ?= runs/floorplan-budget.rst
 BUDGET_HIER     = build/hier
 BUDGET_NETLIST  = $(BUDGET_HIER)/results/asap7/ive/base/1_2_yosys.v
 BUDGET_SOURCE   = a synthesis of the RTL at commit $(shell git log -1 --format=%h -- rtl design.json) \
@@ -386,7 +387,7 @@ floorplan-budget: $(BUDGET_NETLIST)
 	  --flat-stat $(BUDGET_WORK)/reports/asap7/ive/base/synth_stat.txt \
 	  --congestion $(BUDGET_WORK)/reports/asap7/ive/base/congestion-15.rpt \
 	  --liberty $$($(BUDGET_ORFS) print-LIB_FILES | sed -n 's/^LIB_FILES: //p') \
-	  --out build/floorplan-budget --rst runs/floorplan-budget.rst
+	  --out build/floorplan-budget --rst $(BUDGET_RST)
 
 # ----------------------------------------------------------------------------
 # Pictures
