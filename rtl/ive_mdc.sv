@@ -666,6 +666,20 @@ module ive_mdc (
     s1_index <= line_macro ? lq_addr[2:0] : walk_index;
   end
 
+  // The valid bits of the set are read in the issue cycle, so that the macro
+  // cycle starts its way hit from a flop. Nothing writes them at the end of
+  // a cycle that issues a lookup, a walk step or an invalidate: fills yield
+  // to all three, and no lookup or walk issues in an invalidate's update
+  // cycle. The selects come from flops, ahead of the late line decision.
+  logic [7:0] valid_set;
+  logic [1:0] s1_valid;
+
+  assign valid_set = inv_go ? inv_addr_q[7:0] : (walk_go ? walk_addr[7:0] : lq_addr[10:3]);
+
+  always_ff @(posedge clk) begin
+    s1_valid <= valid_bits[valid_set];
+  end
+
   logic l1_clk;
 
   ive_clock_gate u_cg_l1 (
@@ -721,7 +735,7 @@ module ive_mdc (
   assign fetch_inv_match = walk_match;
   logic [1:0]   ways_used;
 
-  assign set_valid = valid_bits[s1_set];
+  assign set_valid = s1_valid;
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
