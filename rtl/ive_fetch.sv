@@ -141,9 +141,14 @@ module ive_fetch (
   logic [15:0]       value_load;
   logic [15:0]       compare_now;
   logic [15:0][63:0] arriving;
+  logic [15:0][63:0] compared;
   logic [15:0]       arriving_equal;
   logic [15:0]       value_clk;
 
+  // A slot is allocated only while free, and a free slot has no response,
+  // walk step or parent line due, so an allocation never meets a compare.
+  // The compare therefore leaves the allocation out, which keeps the
+  // lookup's result off the path to compare_ok.
   always_comb begin
     for (int s = 0; s < 16; s++) begin
       rsp_now[s]    = fresh_valid && fresh_id == 4'(s);
@@ -151,12 +156,15 @@ module ive_fetch (
       parent_now[s] = fresh_valid && expected_wait[s] && parent_slot[s] == fresh_id;
       ctr_now[s]    = alloc_ctr_valid && alloc_ctr_slot == 4'(s);
 
-      arriving[s] = field_of(fresh_data, expected_index[s]) & {64{parent_now[s]}};
+      compared[s] = field_of(fresh_data, expected_index[s]) & {64{parent_now[s]}};
       if (rsp_now[s]) begin
-        arriving[s] = fresh_mac;
+        compared[s] = fresh_mac;
       end else if (child_now[s]) begin
-        arriving[s] = child_expected;
-      end else if (ctr_now[s]) begin
+        compared[s] = child_expected;
+      end
+
+      arriving[s] = compared[s];
+      if (ctr_now[s] && !rsp_now[s] && !child_now[s]) begin
         arriving[s] = alloc_ctr_expected;
       end
 
@@ -169,7 +177,7 @@ module ive_fetch (
 
   for (genvar s = 0; s < 16; s++) begin : g_value
     ive_mac_cmp u_cmp (
-      .mac_a (arriving[s]),
+      .mac_a (compared[s]),
       .mac_b ((rsp_now[s] && child_now[s]) ? child_expected : value[s]),
       .equal (arriving_equal[s])
     );
