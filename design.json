@@ -3,6 +3,7 @@
   "files": [
     "rtl/ive_sync.sv",
     "rtl/ive_reset_sync.sv",
+    "rtl/ive_reset_stage.sv",
     "rtl/ive_clock_gate.sv",
     "rtl/ive_sram_data.sv",
     "rtl/ive_sram_tag.sv",

@@ -71,28 +71,57 @@ module ive #(
   logic rst_reg_n;
   logic rst_tap_n;
 
+  logic rst_core_sync_n;
+
   ive_reset_sync u_rst_sync_core (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_core_n)
+    .clk        (clk),
+    .rst_in_n   (rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (rst_core_n),
+    .rst_sync_n (rst_core_sync_n)
   );
 
   ive_reset_sync u_rst_sync_reg (
-    .clk       (reg_clk),
-    .rst_in_n  (reg_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_reg_n)
+    .clk        (reg_clk),
+    .rst_in_n   (reg_rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (rst_reg_n),
+    .rst_sync_n ()
   );
 
   // trst_n asserts with tck stopped, through the synchronizer's asynchronous
   // clear, and is released on tck like the other resets
   ive_reset_sync u_rst_sync_tap (
-    .clk       (tck),
-    .rst_in_n  (trst_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_tap_n)
+    .clk        (tck),
+    .rst_in_n   (trst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (rst_tap_n),
+    .rst_sync_n ()
   );
+
+  // Core reset of each unit. In func the units take the synchronizer output
+  // itself, and in scan test a register stage beside each unit's flops.
+  localparam int UNIT_FWD    = 0;
+  localparam int UNIT_VQ     = 1;
+  localparam int UNIT_PTRACK = 2;
+  localparam int UNIT_FETCH  = 3;
+  localparam int UNIT_RSP    = 4;
+  localparam int UNIT_MDC    = 5;
+  localparam int UNIT_REGS   = 6;
+  localparam int UNIT_MBIST  = 7;
+  localparam int UNITS       = 8;
+
+  logic [UNITS-1:0] rst_unit_n;
+
+  for (genvar u = 0; u < UNITS; u++) begin : g_rst_stage
+    ive_reset_stage u_rst_stage (
+      .clk        (clk),
+      .rst_sync_n (rst_core_sync_n),
+      .rst_test_n (rst_core_n),
+      .test_mode  (test_mode),
+      .rst_out_n  (rst_unit_n[u])
+    );
+  end
 
   // Chains are stitched after placement
   assign scan_out = 16'd0;
@@ -260,7 +289,7 @@ module ive #(
 
   ive_fwd u_fwd (
     .clk            (clk),
-    .rst_n          (rst_core_n),
+    .rst_n          (rst_unit_n[UNIT_FWD]),
     .scan_en        (scan_en),
     .line_in_valid  (line_in_valid),
     .line_in_ready  (line_in_ready),
@@ -293,7 +322,7 @@ module ive #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_vq (
     .clk               (clk),
-    .rst_n             (rst_core_n),
+    .rst_n             (rst_unit_n[UNIT_VQ]),
     .scan_en           (scan_en),
     .accept            (accept),
     .accept_addr       (line_in_addr),
@@ -338,7 +367,7 @@ module ive #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_ptrack (
     .clk                  (clk),
-    .rst_n                (rst_core_n),
+    .rst_n                (rst_unit_n[UNIT_PTRACK]),
     .scan_en              (scan_en),
     .line_in_valid        (line_in_valid),
     .line_in_ready        (line_in_ready),
@@ -378,7 +407,7 @@ module ive #(
 
   ive_fetch u_fetch (
     .clk                  (clk),
-    .rst_n                (rst_core_n),
+    .rst_n                (rst_unit_n[UNIT_FETCH]),
     .scan_en              (scan_en),
     .alloc_mac_valid      (alloc_mac_valid),
     .alloc_mac_slot       (alloc_mac_slot),
@@ -430,7 +459,7 @@ module ive #(
 
   ive_rsp u_rsp (
     .clk                (clk),
-    .rst_n              (rst_core_n),
+    .rst_n              (rst_unit_n[UNIT_RSP]),
     .scan_en            (scan_en),
     .md_rsp_valid       (md_rsp_valid),
     .md_rsp_id          (md_rsp_id),
@@ -468,7 +497,7 @@ module ive #(
 
   ive_mdc u_mdc (
     .clk                  (clk),
-    .rst_n                (rst_core_n),
+    .rst_n                (rst_unit_n[UNIT_MDC]),
     .scan_en              (scan_en),
     .cfg_levels           (cfg_levels),
     .cfg_mac_base         (cfg_mac_base),
@@ -738,7 +767,7 @@ module ive #(
     .reg_ack            (reg_ack),
     .reg_rdata          (reg_rdata),
     .clk                (clk),
-    .rst_n              (rst_core_n),
+    .rst_n              (rst_unit_n[UNIT_REGS]),
     .cfg_levels         (cfg_levels),
     .cfg_mac_base       (cfg_mac_base),
     .cfg_level_base     (cfg_level_base),
@@ -761,7 +790,7 @@ module ive #(
 
   ive_mbist u_mbist (
     .clk          (clk),
-    .rst_n        (rst_core_n),
+    .rst_n        (rst_unit_n[UNIT_MBIST]),
     .start_async  (mbist_start),
     .groups_async (mbist_groups),
     .mbist_req    (mbist_req),

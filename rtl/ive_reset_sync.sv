@@ -6,7 +6,8 @@ module ive_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic rst_sync_n
 );
 
   logic meta;
@@ -23,6 +24,7 @@ module ive_reset_sync (
   end
 
   // Scan test drives the reset straight from the pin
-  assign rst_out_n = test_mode ? rst_in_n : stable;
+  assign rst_out_n  = test_mode ? rst_in_n : stable;
+  assign rst_sync_n = stable;
 
 endmodule
