@@ -77,14 +77,28 @@ module ive_rsp (
 
   // A response with no outstanding request is dropped at the port, so it
   // never displaces a held line.
-  assign arrive  = md_rsp_valid && slot_waiting[md_rsp_id];
   assign r0_keep = r0_valid && slot_keep_line[r0_id];
   assign r1_keep = r1_valid && slot_keep_line[r1_id];
 
   // When both held lines are still needed, a line that waits for its fill
   // outlives one that does not.
   assign r1_first = r1_keep && slot_fill_due[r1_id] && !slot_fill_due[r0_id];
-  assign shift    = arrive && r0_keep && !r1_first;
+
+  // The two gate enables select from per-slot vectors that depend on flops
+  // only, so md_rsp_id passes a 16-to-1 select and one AND on its way to the
+  // gates. Keep holds the vectors as nets, because synthesis does not know
+  // that md_rsp_id arrives late and would otherwise fold the select into
+  // the deeper logic behind them.
+  (* keep *)
+  logic [15:0] arrive_slots;
+  (* keep *)
+  logic [15:0] shift_slots;
+
+  assign arrive_slots = slot_waiting;
+  assign shift_slots  = slot_waiting & {16{r0_keep && !r1_first}};
+
+  assign arrive = md_rsp_valid && arrive_slots[md_rsp_id];
+  assign shift  = md_rsp_valid && shift_slots[md_rsp_id];
 
   assign lines_full = r0_keep && r1_keep;
 
