@@ -17,7 +17,11 @@ part of the IVE interface specification and the IVE design specification, and
 no requirement was eased. Rows T-1 to T-4 are structural setup paths of the
 routed layout of the frozen RTL (run flow-5b), as timed by sign-off run ive-5c
 at SS. Their fixes are RTL changes after the freeze that keep every cycle at
-the ports, and T-4 is still open. Row W-1 was found by reading the RTL while
+the ports, and T-4 is still open. Rows T-5 to T-8 are structural setup paths
+that remained after those fixes in run flow-6d, at SS on the parasitics of its
+global route before repair, and on the placement parasitics of its clock tree
+stage in the project's own OpenROAD session. Their fixes keep every cycle at
+the ports as well. Row W-1 was found by reading the RTL while
 those fixes were made. Testbench runs are named as in the testbench, and the
 two Murphi models are the message model and the pipeline model.
 
@@ -254,9 +258,9 @@ two Murphi models are the message model and the pipeline model.
        table, beside the response stage, has a copy that loads with the ID
        register itself. The fill data select is a flop, loaded with
        the next state of the first held line's match with the next fill
-       candidate. Paths from the lookup result (``u_mdc.done_line``) to the
-       queue's compare (-255.1 ps) and to the fetch table's compare flops
-       (-283.0 ps) are not changed.
+       candidate. The path from the lookup result (``u_mdc.done_line``) to
+       the queue's compare (-255.1 ps) is not changed, and the one to the
+       fetch table's compare flops (-283.0 ps) is taken out under T-7.
      - all testbench runs, with the copies and the select checked against
        the replaced logic in every cycle (a check of the development build,
        not kept); not yet timed, since no layout of this RTL exists
@@ -294,7 +298,8 @@ two Murphi models are the message model and the pipeline model.
        registered ahead without one more cycle of response latency. That
        would raise the engine's own stages from 8 to 9 cycles and lower the
        scheduler latency that sustains full rate from 16 to 15 cycles (IVE
-       design specification, section 10.2), so they are unchanged.
+       design specification, section 10.2), so they are not registered, and
+       their logic is shortened under T-8.
      - all testbench runs, with the new enables checked against the replaced
        ones in every cycle (a check of the development build, not kept); not
        yet timed, since no layout of this RTL exists
@@ -316,6 +321,77 @@ two Murphi models are the message model and the pipeline model.
        path, with the clock of an ungated flop, that leaves about 0.3 ns of
        slack at the write pins, an estimate and not a timing run.
      - not covered until a layout of this RTL is timed
+   * - T-5
+     - The way hit of the macro cycle took the set's valid bits through a
+       256-to-1 select from the set register ``u_mdc.s1_set``, and the hit
+       is the way select of the four slices. That select was the last input
+       to the hit, 544 ps after the set register's clock pin, and the path
+       ended at the lookup's field registers, worst at
+       ``u_mdc.w2_field[29]`` with -197.3 ps before repair.
+     - minor
+     - Fixed. The valid bits are read in the issue cycle, from the address
+       of the invalidate, the walk or the line as flops choose it, and the
+       macro cycle takes them from a register. Nothing writes the valid bits
+       at the end of a cycle that issues a lookup, a walk step or an
+       invalidate, so the register holds the bits that the macro cycle read
+       before.
+     - all testbench runs, with the register checked against the replaced
+       read in every cycle of the macro stage (a check of the development
+       build, not kept); not yet timed, since no layout of this RTL exists
+   * - T-6
+     - In ``capture`` the reset pin passes the test-mode multiplexer of
+       ``u_rst_sync_core`` into the reset tree of every synchronously reset
+       flop, with a bound of one core cycle from the pin that counts the
+       mean clock arrival at the pin but no latency at the flop. The worst
+       endpoint was ``u_mbist.mismatch[0]`` at -241.6 ps at the start of
+       repair, with ``u_mdc.lru`` and the other reset flops behind it. On
+       placement parasitics the same endpoint had 132.4 ps of slack from the
+       pin and 482.5 ps from the synchronizer's output in ``func``.
+     - minor
+     - Fixed. Each of the eight units that the core reset clears takes it
+       through a reset stage of its own. In ``func`` and ``mbist`` the stage
+       passes the synchronizer's output. In ``shift`` and ``capture`` it
+       passes a scan flop beside the unit that samples the multiplexer's
+       output, so the pin drives eight flops and each unit's tree starts at
+       a flop. ``rst_n`` then acts one ``clk`` edge after the pin in scan
+       test (IVE design specification, section 4.3). A constraint that
+       holds ``rst_n`` still in capture was not used, because a pattern may
+       assert it, and the flow's constraints time the path regardless.
+     - all testbench runs, with each unit's reset checked against the core
+       reset in every cycle (a check of the development build, not kept);
+       scan test not simulated on this RTL; not yet timed
+   * - T-7
+     - The 64-bit compare of each fetch slot took the value arriving in its
+       cycle, which included the expected MAC of a counter slot allocated in
+       that cycle, so the lookup result ran through the fetch-table match,
+       the retry decision and ``alloc_ctr_valid`` into every
+       ``u_fetch.compare_ok`` flop. After the tree the worst of them,
+       ``u_fetch.compare_ok[9]``, had 28.4 ps on placement parasitics, from
+       ``u_mdc.done_line[6]``.
+     - minor
+     - Fixed. A slot is allocated only while free, and a free slot has no
+       response, walk step or parent line due, so an allocation never meets
+       a compare. The compare takes its operand without the allocation, and
+       only the value register still loads it, which leaves the lookup
+       result out of the cone of ``compare_ok``.
+     - all testbench runs, with no allocation meeting a response, walk step,
+       parent line or compare of its slot in any cycle (a check of the
+       development build, not kept); not yet timed
+   * - T-8
+     - The response stage's two gate enables took ``slot_waiting`` at the
+       ``md_rsp_id`` pin and the shift decision, which synthesis merged into
+       eight levels behind the pin. After the tree the gate of the second
+       held line had 32.2 ps on placement parasitics, with 288 ps of logic
+       and wire between the pin's buffer and the gate.
+     - minor
+     - Changed. The enables select from two 16-bit vectors that depend on
+       flops only, the waiting slots and the waiting slots masked with the
+       shift decision, and the vectors are kept as nets, so that the pin
+       passes one 16-to-1 select and an AND. The functions are the same, so
+       the response latency stays as it is (T-3).
+     - all testbench runs, with both enables checked against the replaced
+       expressions in every cycle (a check of the development build, not
+       kept); not yet timed
    * - W-1
      - A response for a slot whose response arrived in the previous cycle (a
        duplicate from the scheduler) is taken as a response, because the slot

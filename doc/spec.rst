@@ -108,6 +108,9 @@ ive_sram_tag     u_tag_*       tag macro with the MBIST multiplexer on    small
                                its inputs
 ive_reset_sync   u_rst_sync_*  two-flop reset synchronizer, ``clk``,      small
                                ``reg_clk`` and ``tck`` domains
+ive_reset_stage  g_rst_stage   core reset of one unit, with its register  small
+                 [u]           stage for scan test
+                 .u_rst_stage
 ive_sync         (in users)    two-flop synchronizer                      small
 ive_clock_gate   (in users)    clock gate around ICGx1                    small
 ===============  ============  =========================================  ========
@@ -164,8 +167,9 @@ acceptance.
 =====  ==========================================  ==========================================
 Cycle  Forward path                                Verification
 =====  ==========================================  ==========================================
-0      line accepted into the west buffer, queue   set index sent to the ten macros, or the
-       entry and poison ID allocated               last MAC line register matched
+0      line accepted into the west buffer, queue   set index sent to the ten macros and the
+       entry and poison ID allocated               set's two valid flops read, or the last
+                                                   MAC line register matched
 1      line crosses to the east buffer             macro cycle: tag read, four 30-bit
                                                    compares (two ways, MAC and level-0 tags),
                                                    way select, field select, registered
@@ -339,7 +343,14 @@ through a reset synchronizer of two flops in its own domain
 All other registers use a synchronous reset from that synchronizer output,
 because no ASAP7 scan flop has an asynchronous reset. In ``shift`` and
 ``capture`` the synchronizer is bypassed by ``test_mode``, so the reset pins
-act directly. A ``rst_n`` released between two edges of ``clk`` leaves the
+act directly. The core reset reaches each unit (``u_fwd``, ``u_vq``,
+``u_ptrack``, ``u_fetch``, ``u_rsp``, ``u_mdc``, ``u_regs`` and ``u_mbist``)
+through an ``ive_reset_stage`` of its own. In ``func`` and ``mbist`` the
+stage passes the synchronizer output unchanged. In ``shift`` and ``capture``
+it passes a scan flop placed beside the unit that samples ``rst_n`` on every
+``clk`` edge, so ``rst_n`` acts on the core registers one edge after the pin
+and drives eight flops instead of the whole reset tree, and the reset of a
+unit can also be loaded by scan. A ``rst_n`` released between two edges of ``clk`` leaves the
 engine in reset for two or three more cycles, depending on whether the first
 synchronizer stage meets recovery. The engine opens one cycle later still:
 ``line_in_ready`` and ``inv_ready`` stay low for three or four cycles after
@@ -420,7 +431,11 @@ tag (address bits [37:8]) in bits [29:0], and bits [33:30] are written as zero.
 
 The 512 valid bits and the 256 LRU bits are flops, not macro bits. Reset
 clears the cache in one cycle, an invalidate costs no macro write, and MBIST
-can hold them cleared. A fill takes an invalid way if the set has one (way 0
+can hold them cleared. The valid bits of a set are read and registered in the
+cycle in which its lookup, walk step or invalidate is sent to the macros, so
+that the way hit of the macro cycle starts at a flop instead of a 256-to-1
+select. No fill, invalidate update or MBIST clear writes the valid bits at the
+end of such a cycle, so the registered bits are those of the macro cycle. A fill takes an invalid way if the set has one (way 0
 first), and otherwise the way that the LRU bit names. A hit and a fill make
 their way the most recent. When one lookup hits in both ways, with the MAC line
 in one and the level-0 line in the other, the LRU bit is left as it was.
