@@ -99,13 +99,15 @@ final netlist and database of flow-5b.
 * Hold at the fetch table's compare flops (-30.5 ps after the tree in
   flow-6d) and port register skew (-69.1 to +70.1 ps from the mean at SS
   against 62.5 ps) need changes in the tree that have not been made.
-* Structural setup paths not yet changed: the lookup's set to its field
+* Structural setup paths of flow-6d taken into the RTL but not yet into a
+  layout (design review findings T-5 to T-8): the lookup's set to its field
   registers (`u_mdc.w2_field`, -197.3 ps on the global route's parasitics
-  before repair in flow-6d), the capture-mode reset to `u_mbist.mismatch`,
-  the fill bus to the data macros (finding T-4), the response stage's two
-  clock gates and the lookup result's paths to the compare flops. The
-  stage's repair on those parasitics had reached -41.5 ps at
-  `u_mbist.mismatch` and was still running at this landing.
+  before repair), the capture-mode reset to `u_mbist.mismatch` (-241.6 ps at
+  the start of repair), the lookup result to the fetch table's compare flops
+  and the response stage's two clock gates. Still in the RTL are the fill
+  bus to the data macros (finding T-4) and the lookup result's path to the
+  queue's compare. The stage's repair on those parasitics had reached
+  -41.5 ps at `u_mbist.mismatch` and was still running at this landing.
 * `fill_same_set` fails after three attempts (limit in runs/status-5.rst);
   the TMS reset from power-up fails on the netlist of flow-5b (fixed in the
   RTL, not in a layout); the Liberty model of `make handoff` has no hold
@@ -134,6 +136,10 @@ a report, a review or a failing test, and is listed here with it.
 | a88b83c | the queue's clock gates enabled from flops registered a cycle ahead beside each entry | sign-off run ive-5c on the layout of flow-5b: slew up to 1.295 ns against 0.32 ns at SS at the write clock gate enables of the queue (IVE design review, finding T-3) |
 | 18f45f3 | the fetch table's copy of the response slot ID loads with the response stage's ID register | with the copy of 0627a63 the hand-chosen mutant `rsp_fresh_stray` survived all twelve bench runs (`make rtl-mutants`); the copy beside the response stage can load with the register itself |
 | 8c5b469 | the TAP state keeps its 4-bit code in synthesis (`fsm_encoding` none) | netlist test `netlist_tap_power_up` failed on the final netlist of flow-5b: synthesis had recoded the state one-hot, and from an all-ones power-up five TMS-high clocks did not reach Test-Logic-Reset, against IEEE 1149.1 |
+| 99e59bb | the valid bits of a set read in the issue cycle and registered for the macro cycle | run flow-6d, global route's parasitics at SS before repair: the 256-to-1 valid select from `u_mdc.s1_set` led the way hit to the lookup's field registers, -197.3 ps at `u_mdc.w2_field[29]` (IVE design review, finding T-5) |
+| 3816da1 | the fetch slot compare takes its operand without the counter allocation of the cycle | run flow-6d: the lookup result reached every `u_fetch.compare_ok` flop through `alloc_ctr_valid`, 28.4 ps of slack after the tree on placement parasitics at SS, -283.0 ps routed in flow-5b (IVE design review, finding T-7) |
+| c6717c4 | the core reset reaches each of eight units through a stage of its own, a scan flop beside the unit in scan test | run flow-6d, global route's parasitics at SS at the start of repair: in capture the reset pin reached `u_mbist.mismatch[0]` through the test-mode multiplexer and the whole reset tree, -241.6 ps (IVE design review, finding T-6) |
+| 9401bc3 | the response stage's gate enables select from per-slot vectors kept as nets | run flow-6d: the gate of the second held line had 32.2 ps of slack after the tree on placement parasitics at SS, with eight levels behind `md_rsp_id`, 189.1 ps over routed in flow-5b (IVE design review, finding T-8) |
 
 ## Tools
 
