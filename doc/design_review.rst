@@ -357,9 +357,12 @@ two Murphi models are the message model and the pipeline model.
        test (IVE design specification, section 4.3). A constraint that
        holds ``rst_n`` still in capture was not used, because a pattern may
        assert it, and the flow's constraints time the path regardless.
-     - all testbench runs, with each unit's reset checked against the core
-       reset in every cycle (a check of the development build, not kept);
-       scan test not simulated on this RTL; not yet timed
+     - resets (``rst_n`` in mid-traffic with ``test_mode`` high: ready low
+       from the first edge, the ports quiet from the second, the all-ones
+       pulse two cycles after the release), and all testbench runs with each
+       unit's reset checked against the core reset in every cycle with
+       ``test_mode`` low (a check of the development build, not kept); not
+       yet timed
    * - T-7
      - The 64-bit compare of each fetch slot took the value arriving in its
        cycle, which included the expected MAC of a counter slot allocated in

@@ -341,16 +341,11 @@ through a reset synchronizer of two flops in its own domain
 (``u_rst_sync_core`` for ``rst_n``, ``u_rst_sync_reg`` for ``reg_rst_n``,
 ``u_rst_sync_tap`` for ``trst_n``).
 All other registers use a synchronous reset from that synchronizer output,
-because no ASAP7 scan flop has an asynchronous reset. In ``shift`` and
-``capture`` the synchronizer is bypassed by ``test_mode``, so the reset pins
-act directly. The core reset reaches each unit (``u_fwd``, ``u_vq``,
-``u_ptrack``, ``u_fetch``, ``u_rsp``, ``u_mdc``, ``u_regs`` and ``u_mbist``)
-through an ``ive_reset_stage`` of its own. In ``func`` and ``mbist`` the
-stage passes the synchronizer output unchanged. In ``shift`` and ``capture``
-it passes a scan flop placed beside the unit that samples ``rst_n`` on every
-``clk`` edge, so ``rst_n`` acts on the core registers one edge after the pin
-and drives eight flops instead of the whole reset tree, and the reset of a
-unit can also be loaded by scan. A ``rst_n`` released between two edges of ``clk`` leaves the
+because no ASAP7 scan flop has an asynchronous reset. The core reset reaches
+each unit (``u_fwd``, ``u_vq``, ``u_ptrack``, ``u_fetch``, ``u_rsp``,
+``u_mdc``, ``u_regs`` and ``u_mbist``) through an ``ive_reset_stage`` of its
+own, which passes the synchronizer output unchanged in ``func`` and ``mbist``.
+A ``rst_n`` released between two edges of ``clk`` leaves the
 engine in reset for two or three more cycles, depending on whether the first
 synchronizer stage meets recovery. The engine opens one cycle later still:
 ``line_in_ready`` and ``inv_ready`` stay low for three or four cycles after
@@ -360,7 +355,7 @@ cycle in which they may be high.
 No port accepts a transfer while the logic behind it is in reset.
 ``line_in_ready`` and ``inv_ready`` are driven straight from their ready
 flops (``u_fwd.ready_q`` and ``u_mdc.inv_ready_q``), which are DFFASRHQNx1
-cleared asynchronously by the ``u_rst_sync_core`` output, so each falls as
+cleared asynchronously by their unit's core reset, so each falls as
 soon as ``rst_n`` is asserted and no reset path reaches the port through
 logic. ``reg_ack`` is gated by the ``u_rst_sync_reg`` output, which falls as
 soon as ``reg_rst_n`` is asserted. The TAP controller state, its instruction
@@ -371,6 +366,16 @@ by ``trst_n`` without a clock and release the TAP on the second rising edge of
 ``tck`` after ``trst_n`` rises. The TAP stays in Test-Logic-Reset until then,
 as it does anyway while ``tms`` is high. The minimum length of each reset is
 given in the IVE interface specification, section 9.
+
+In ``shift`` and ``capture`` the synchronizers are bypassed by ``test_mode``,
+so the reset pins act directly. For ``rst_n`` the reset stage of each unit
+then passes a scan flop placed beside the unit, which samples the pin on
+every ``clk`` edge. The pin thus drives eight flops instead of the whole
+reset tree, and the reset of a unit can also be loaded by scan. In these
+modes ``rst_n`` acts on the core registers, the ready flops included, at the
+first ``clk`` edge after the pin changes. ``line_in_ready`` and ``inv_ready``
+fall at that edge, and the all-ones ``poison_fault`` pulse comes two cycles
+after ``rst_n`` rises.
 
 4.4 Modes
 ---------

@@ -728,10 +728,13 @@ module ive_tb;
       in_reset        = 1'b1;
       release_pending = 1'b0;
       reset_edges++;
-      if (line_in_ready || inv_ready)
+      // In scan test mode rst_n reaches the core registers, ready flops
+      // included, one clk edge after the pin (IVE design specification,
+      // section 4.3)
+      if ((line_in_ready || inv_ready) && (!test_mode || reset_edges >= 2))
         fail("ready high while rst_n is asserted");
       // Registers clear on the first edge in reset, so outputs are judged from the second
-      if (reset_edges < 2)
+      if (reset_edges < (test_mode ? 3 : 2))
         return;
       if (line_out_valid)
         fail("line_out_valid high while rst_n is asserted");
@@ -756,7 +759,10 @@ module ive_tb;
         release_pending    = 1'b0;
         pulse_now          = 1'b1;
         // Sampled at the edge after the pulse cycle, so three or four cycles read as 4 or 5
-        if (release_wait < 4 || release_wait > 5)
+        if (test_mode && release_wait != 3)
+          fail($sformatf("poison_fault pulse %0d cycles after the release of rst_n in scan test mode, expected 2",
+                         release_wait - 1));
+        if (!test_mode && (release_wait < 4 || release_wait > 5))
           fail($sformatf("poison_fault pulse %0d cycles after the release of rst_n, expected 3 or 4",
                          release_wait - 1));
       end else if (poison_fault != '0 || poison_clear != '0) begin
@@ -990,7 +996,7 @@ module ive_tb;
   // Ready and acknowledge outputs fall as their reset asserts
   always @(negedge rst_n) begin
     #(0.002);
-    if (checks_on && (line_in_ready !== 1'b0 || inv_ready !== 1'b0))
+    if (checks_on && !test_mode && (line_in_ready !== 1'b0 || inv_ready !== 1'b0))
       fail("line_in_ready or inv_ready did not fall at once with rst_n");
   end
 
@@ -3250,6 +3256,20 @@ module ive_tb;
       wait_quiet();
       core_reset_after_invalidate(delay);
     end
+
+    // rst_n in mid-traffic in scan test mode with scan_en low, where it
+    // reaches the core registers through the reset stage of each unit
+    configure(3);
+    test_mode = 1'b1;
+    stream(38'h200, 300);
+    wait_clk(120);
+    core_reset(8);
+    wait_quiet();
+    configure(3);
+    stream(38'h200, 128);
+    wait_quiet();
+    test_mode = 1'b0;
+    core_reset(8);
 
     // Traffic after all of it
     configure(3);
