@@ -337,7 +337,10 @@ two Murphi models are the message model and the pipeline model.
        before.
      - all testbench runs, with the register checked against the replaced
        read in every cycle of the macro stage (a check of the development
-       build, not kept); not yet timed, since no layout of this RTL exists
+       build, not kept). Timed only on the synthesized netlists of 07627a5
+       and 161d912 (``make synth``, SS, no wires), where the worst path to
+       the field registers now starts at a tag macro instead of the set
+       register
    * - T-6
      - In ``capture`` the reset pin passes the test-mode multiplexer of
        ``u_rst_sync_core`` into the reset tree of every synchronously reset
@@ -361,8 +364,9 @@ two Murphi models are the message model and the pipeline model.
        from the first edge, the ports quiet from the second, the all-ones
        pulse two cycles after the release), and all testbench runs with each
        unit's reset checked against the core reset in every cycle with
-       ``test_mode`` low (a check of the development build, not kept); not
-       yet timed
+       ``test_mode`` low (a check of the development build, not kept). In
+       the synthesized netlist of 161d912 the pin reaches only the eight
+       stages and the synchronizer; no layout timed
    * - T-7
      - The 64-bit compare of each fetch slot took the value arriving in its
        cycle, which included the expected MAC of a counter slot allocated in
@@ -379,7 +383,9 @@ two Murphi models are the message model and the pipeline model.
        result out of the cone of ``compare_ok``.
      - all testbench runs, with no allocation meeting a response, walk step,
        parent line or compare of its slot in any cycle (a check of the
-       development build, not kept); not yet timed
+       development build, not kept). In the synthesized netlist of 161d912
+       no path runs from ``u_mdc.done_line`` to ``compare_ok``; no layout
+       timed
    * - T-8
      - The response stage's two gate enables took ``slot_waiting`` at the
        ``md_rsp_id`` pin and the shift decision, which synthesis merged into
@@ -394,7 +400,9 @@ two Murphi models are the message model and the pipeline model.
        the response latency stays as it is (T-3).
      - all testbench runs, with both enables checked against the replaced
        expressions in every cycle (a check of the development build, not
-       kept); not yet timed
+       kept). On the synthesized netlists of 07627a5 and 161d912 (SS, no
+       wires) the logic from the pin to the second gate fell from 274 ps in
+       ten cells to 253 ps in eight, a small gain; no layout timed
    * - W-1
      - A response for a slot whose response arrived in the previous cycle (a
        duplicate from the scheduler) is taken as a response, because the slot
