@@ -1787,6 +1787,63 @@ module ive_tb;
       miss_trial(latency, rate, residence);
 
     failed_fetch_high_slot();
+    fill_keeps_recent_way();
+  endtask
+
+  // A fill into a full set replaces the way that the LRU bit names and keeps
+  // the other (IVE design specification, section 5.3). Two reads of a group
+  // leave its MAC line and its level-0 line in their set, the level-0 line
+  // filled last, since on a cold walk it can leave the response stage
+  // before it resolves and is then filled by the second read. A read of
+  // another group then walks through a level-1 line of that set, and its
+  // fill must replace the MAC line alone, so a third read of the first group
+  // fetches the MAC line again but never the level-0 line.
+  task automatic fill_keeps_recent_way();
+    addr_t first;
+    addr_t walker;
+    addr_t mac;
+    addr_t kept;
+    addr_t intruder;
+    longint mark;
+
+    core_reset();
+    configure(3);
+    latency_min = 20;
+    latency_max = 20;
+    first    = 38'h108;
+    walker   = 38'h840;
+    mac      = memory.mac_line(first);
+    kept     = memory.counter_line(0, first);
+    intruder = memory.counter_line(1, walker);
+    if (mac[7:0] != kept[7:0] || intruder[7:0] != kept[7:0]
+        || memory.mac_line(walker)[7:0] == kept[7:0] || memory.counter_line(2, walker)[7:0] == kept[7:0]
+        || memory.counter_line(1, first)[7:0] == kept[7:0] || memory.counter_line(2, first)[7:0] == kept[7:0])
+      fail("fill_keeps_recent_way: the lines do not meet in one set as planned");
+
+    push_line(first);
+    wait_directed("first read of the group", 400);
+    directed_clear();
+    wait_quiet();
+    push_line(first + 2);
+    wait_directed("second read of the group", 400);
+    directed_clear();
+    wait_quiet();
+    push_line(walker);
+    wait_directed("read of the group that walks through the set", 400);
+    directed_clear();
+    wait_quiet();
+
+    mark = cycle;
+    push_line(first + 1);
+    wait_directed("third read of the first group", 400);
+    directed_clear();
+    wait_quiet();
+    if (!request_cycle_of.exists(mac) || request_cycle_of[mac] <= mark)
+      fail($sformatf("fill_keeps_recent_way: MAC line %010x was not fetched again, so the level-1 line %010x never replaced it",
+                     mac, intruder));
+    if (request_cycle_of.exists(kept) && request_cycle_of[kept] > mark)
+      fail($sformatf("level-0 line %010x, the most recent of its set, was fetched again after one fill of level-1 line %010x into the set",
+                     kept, intruder));
   endtask
 
   // A failed fetch on a high slot of the fetch table. Slots are taken lowest
