@@ -1805,6 +1805,7 @@ module ive_tb;
     addr_t kept;
     addr_t intruder;
     longint mark;
+    longint last;
 
     core_reset();
     configure(3);
@@ -1844,6 +1845,38 @@ module ive_tb;
     if (request_cycle_of.exists(kept) && request_cycle_of[kept] > mark)
       fail($sformatf("level-0 line %010x, the most recent of its set, was fetched again after one fill of level-1 line %010x into the set",
                      kept, intruder));
+
+    // The same set filled the other way round: the level-1 line first, then
+    // the MAC line into the free way, and then the level-0 line, fetched by
+    // a read on which the MAC line hits and becomes the most recent. That
+    // fill must replace the level-1 line, so the MAC line is never fetched
+    // again and a last read of the group makes no request for either line.
+    core_reset();
+    configure(3);
+    push_line(walker);
+    wait_directed("read of the group that walks through the set", 400);
+    directed_clear();
+    wait_quiet();
+    push_line(first);
+    wait_directed("first read of the group", 400);
+    directed_clear();
+    wait_quiet();
+    mark = cycle;
+    push_line(first + 2);
+    wait_directed("second read of the group", 400);
+    directed_clear();
+    wait_quiet();
+    last = cycle;
+    push_line(first + 4);
+    wait_directed("third read of the group", 400);
+    directed_clear();
+    wait_quiet();
+    if (request_cycle_of.exists(mac) && request_cycle_of[mac] > mark)
+      fail($sformatf("MAC line %010x, the most recent of its set, was fetched again after the level-0 line %010x was filled into the set",
+                     mac, kept));
+    if (request_cycle_of.exists(kept) && request_cycle_of[kept] > last)
+      fail($sformatf("level-0 line %010x was fetched again by a read after its fill, with only its MAC line beside it",
+                     kept));
   endtask
 
   // A failed fetch on a high slot of the fetch table. Slots are taken lowest
