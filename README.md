@@ -31,8 +31,8 @@ Routed figures come from the layout of run flow-5b (frozen RTL eb614e6)
 and sign-off run ive-5c on it, which ran from a side branch holding that
 RTL (runs/ive-5c.rst). Figures of the clock tree and the global route on
 the current RTL come from run flow-6d, the flow of 69dc374 (runs/flow-6.rst). The
-function figures come from `make function` on the RTL of the setup changes
-(18f45f3) and on the bench of 3afbec2, and the netlist tests and hand-off views from the
+function figures come from the checks of `make function` on the RTL and
+bench of 748dacf, and the netlist tests and hand-off views from the
 final netlist and database of flow-5b.
 
 | Target | Specification | Measured | Run | Commit |
@@ -40,9 +40,9 @@ final netlist and database of flow-5b.
 | Core clock at SS | 800 MHz (1.25 ns) | routed: WNS -296.3 ps, TNS -217.9 ns (flow-5b, no repair after global route); after the tree on the current RTL: +26.6 ps (flow-6d) | ive-5c; flow-6d | eb614e6 (layout); 69dc374 |
 | Hold at FF | no violation | routed: -91.2 ps (flow-5b); after the tree on the current RTL: -30.5 ps at the fetch table's compare flops (flow-6d; +4.0 ps in flow-6c) | ive-5c; flow-6d | eb614e6 (layout); 69dc374 |
 | Modes closed at SS and FF | func, shift, capture, mbist | not closed: 16 of 84 slack items fail on flow-5b; shift-mode crossing hold now excepted (constraints/shift.sdc), not yet judged | ive-5c | eb614e6 (layout) |
-| Forwarding rate | 51.2 GB/s | 51.2 GB/s | bench run `workload` | 18f45f3 |
-| Forward latency | at most 4 cycles | 2 cycles | bench | 18f45f3 |
-| Queue depth, round trip | 24 to 48; 32 cycles at 32 entries | 24; 24 cycles at 24 entries (scheduler latency 16, engine 8) | bench run `miss` | 18f45f3 |
+| Forwarding rate | 51.2 GB/s | 51.2 GB/s | bench run `workload` | 748dacf |
+| Forward latency | at most 4 cycles | 2 cycles | bench | 748dacf |
+| Queue depth, round trip | 24 to 48; 32 cycles at 32 entries | 24; 24 cycles at 24 entries (scheduler latency 16, engine 8) | bench run `miss` | 748dacf |
 | Instances | about 100,000 (corrected plan); ceiling 144,000 | 104,911 after synthesis | flow-6d | 69dc374 |
 | Outline | die at most 48,050 um2, fixed | 249.91 x 192.24 um (48,043 um2), utilization 54.64% at floorplan | flow-6d | 69dc374 |
 | Keep-out | south edge, W/4 by H/5 at W/3; no cells or signal wires | no cells; 29 nets routed through it | flow-5b, check_placed | eb614e6 |
@@ -52,8 +52,8 @@ final netlist and database of flow-5b.
 | Routing | no overflow on M1 to M7, no router violation | flow-5b: global route overflow 1,949 after five passes and 1,214 after ten, 3,020 router violations after pass 7; current RTL: 1,211 after five passes and 811 after fifteen, not routed in detail | flow-5b; flow-6d | eb614e6; 69dc374 |
 | IR drop | 2.4% at the workload (3% at 1.25 times it) | 1.21% on VDD, 1.48% on VSS | ive-5c | eb614e6 (layout) |
 | DRC and LVS | clean | 12 DRC markers; 104 shorts | ive-5c | eb614e6 (layout) |
-| RTL coverage | 90% lines and branches | 100% lines, 99.57% branches | `make function` | 3afbec2 |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 20 of 20 | `make function` | 3afbec2 |
+| RTL coverage | 90% lines and branches | 100% lines, 99.79% branches (474 of 475) | `make function` | 748dacf |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 20 of 20 | `make function` | 748dacf |
 | Hand-chosen mutants | caught | 24 of 24 | `make rtl-mutants` in the CI rehearsal | 69dc374 |
 | TAP and MBIST on the final netlist | reset, IDCODE, BYPASS, MBIST per group with the failing address | all pass, each check seen to fail on a bad input; TMS reset from an all-ones power-up fails (one-hot state, fixed in 8c5b469, not in a layout) | `make netlist-tests` on flow-5b | c2a707c |
 | Hand-off views | each built and read back | GDS, LEF, Liberty SS and FF, netlist with chains, SPEF, SDC of four modes; all read back | `make handoff` on flow-5b | a623ba4 |
