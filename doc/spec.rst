@@ -108,6 +108,9 @@ ive_sram_tag     u_tag_*       tag macro with the MBIST multiplexer on    small
                                its inputs
 ive_reset_sync   u_rst_sync_*  two-flop reset synchronizer, ``clk``,      small
                                ``reg_clk`` and ``tck`` domains
+ive_reset_stage  g_rst_stage   core reset of one unit, with its register  small
+                 [u]           stage for scan test
+                 .u_rst_stage
 ive_sync         (in users)    two-flop synchronizer                      small
 ive_clock_gate   (in users)    clock gate around ICGx1                    small
 ===============  ============  =========================================  ========
@@ -164,8 +167,9 @@ acceptance.
 =====  ==========================================  ==========================================
 Cycle  Forward path                                Verification
 =====  ==========================================  ==========================================
-0      line accepted into the west buffer, queue   set index sent to the ten macros, or the
-       entry and poison ID allocated               last MAC line register matched
+0      line accepted into the west buffer, queue   set index sent to the ten macros and the
+       entry and poison ID allocated               set's two valid flops read, or the last
+                                                   MAC line register matched
 1      line crosses to the east buffer             macro cycle: tag read, four 30-bit
                                                    compares (two ways, MAC and level-0 tags),
                                                    way select, field select, registered
@@ -337,9 +341,11 @@ through a reset synchronizer of two flops in its own domain
 (``u_rst_sync_core`` for ``rst_n``, ``u_rst_sync_reg`` for ``reg_rst_n``,
 ``u_rst_sync_tap`` for ``trst_n``).
 All other registers use a synchronous reset from that synchronizer output,
-because no ASAP7 scan flop has an asynchronous reset. In ``shift`` and
-``capture`` the synchronizer is bypassed by ``test_mode``, so the reset pins
-act directly. A ``rst_n`` released between two edges of ``clk`` leaves the
+because no ASAP7 scan flop has an asynchronous reset. The core reset reaches
+each unit (``u_fwd``, ``u_vq``, ``u_ptrack``, ``u_fetch``, ``u_rsp``,
+``u_mdc``, ``u_regs`` and ``u_mbist``) through an ``ive_reset_stage`` of its
+own, which passes the synchronizer output unchanged in ``func`` and ``mbist``.
+A ``rst_n`` released between two edges of ``clk`` leaves the
 engine in reset for two or three more cycles, depending on whether the first
 synchronizer stage meets recovery. The engine opens one cycle later still:
 ``line_in_ready`` and ``inv_ready`` stay low for three or four cycles after
@@ -349,7 +355,7 @@ cycle in which they may be high.
 No port accepts a transfer while the logic behind it is in reset.
 ``line_in_ready`` and ``inv_ready`` are driven straight from their ready
 flops (``u_fwd.ready_q`` and ``u_mdc.inv_ready_q``), which are DFFASRHQNx1
-cleared asynchronously by the ``u_rst_sync_core`` output, so each falls as
+cleared asynchronously by their unit's core reset, so each falls as
 soon as ``rst_n`` is asserted and no reset path reaches the port through
 logic. ``reg_ack`` is gated by the ``u_rst_sync_reg`` output, which falls as
 soon as ``reg_rst_n`` is asserted. The TAP controller state, its instruction
@@ -360,6 +366,16 @@ by ``trst_n`` without a clock and release the TAP on the second rising edge of
 ``tck`` after ``trst_n`` rises. The TAP stays in Test-Logic-Reset until then,
 as it does anyway while ``tms`` is high. The minimum length of each reset is
 given in the IVE interface specification, section 9.
+
+In ``shift`` and ``capture`` the synchronizers are bypassed by ``test_mode``,
+so the reset pins act directly. For ``rst_n`` the reset stage of each unit
+then passes a scan flop placed beside the unit, which samples the pin on
+every ``clk`` edge. The pin thus drives eight flops instead of the whole
+reset tree, and the reset of a unit can also be loaded by scan. In these
+modes ``rst_n`` acts on the core registers, the ready flops included, at the
+first ``clk`` edge after the pin changes. ``line_in_ready`` and ``inv_ready``
+fall at that edge, and the all-ones ``poison_fault`` pulse comes two cycles
+after ``rst_n`` rises.
 
 4.4 Modes
 ---------
@@ -420,7 +436,11 @@ tag (address bits [37:8]) in bits [29:0], and bits [33:30] are written as zero.
 
 The 512 valid bits and the 256 LRU bits are flops, not macro bits. Reset
 clears the cache in one cycle, an invalidate costs no macro write, and MBIST
-can hold them cleared. A fill takes an invalid way if the set has one (way 0
+can hold them cleared. The valid bits of a set are read and registered in the
+cycle in which its lookup, walk step or invalidate is sent to the macros, so
+that the way hit of the macro cycle starts at a flop instead of a 256-to-1
+select. No fill, invalidate update or MBIST clear writes the valid bits at the
+end of such a cycle, so the registered bits are those of the macro cycle. A fill takes an invalid way if the set has one (way 0
 first), and otherwise the way that the LRU bit names. A hit and a fill make
 their way the most recent. When one lookup hits in both ways, with the MAC line
 in one and the level-0 line in the other, the LRU bit is left as it was.

@@ -728,10 +728,13 @@ module ive_tb;
       in_reset        = 1'b1;
       release_pending = 1'b0;
       reset_edges++;
-      if (line_in_ready || inv_ready)
+      // In scan test mode rst_n reaches the core registers, ready flops
+      // included, one clk edge after the pin (IVE design specification,
+      // section 4.3)
+      if ((line_in_ready || inv_ready) && (!test_mode || reset_edges >= 2))
         fail("ready high while rst_n is asserted");
       // Registers clear on the first edge in reset, so outputs are judged from the second
-      if (reset_edges < 2)
+      if (reset_edges < (test_mode ? 3 : 2))
         return;
       if (line_out_valid)
         fail("line_out_valid high while rst_n is asserted");
@@ -756,7 +759,10 @@ module ive_tb;
         release_pending    = 1'b0;
         pulse_now          = 1'b1;
         // Sampled at the edge after the pulse cycle, so three or four cycles read as 4 or 5
-        if (release_wait < 4 || release_wait > 5)
+        if (test_mode && release_wait != 3)
+          fail($sformatf("poison_fault pulse %0d cycles after the release of rst_n in scan test mode, expected 2",
+                         release_wait - 1));
+        if (!test_mode && (release_wait < 4 || release_wait > 5))
           fail($sformatf("poison_fault pulse %0d cycles after the release of rst_n, expected 3 or 4",
                          release_wait - 1));
       end else if (poison_fault != '0 || poison_clear != '0) begin
@@ -990,7 +996,7 @@ module ive_tb;
   // Ready and acknowledge outputs fall as their reset asserts
   always @(negedge rst_n) begin
     #(0.002);
-    if (checks_on && (line_in_ready !== 1'b0 || inv_ready !== 1'b0))
+    if (checks_on && !test_mode && (line_in_ready !== 1'b0 || inv_ready !== 1'b0))
       fail("line_in_ready or inv_ready did not fall at once with rst_n");
   end
 
@@ -1781,6 +1787,96 @@ module ive_tb;
       miss_trial(latency, rate, residence);
 
     failed_fetch_high_slot();
+    fill_keeps_recent_way();
+  endtask
+
+  // A fill into a full set replaces the way that the LRU bit names and keeps
+  // the other (IVE design specification, section 5.3). Two reads of a group
+  // leave its MAC line and its level-0 line in their set, the level-0 line
+  // filled last, since on a cold walk it can leave the response stage
+  // before it resolves and is then filled by the second read. A read of
+  // another group then walks through a level-1 line of that set, and its
+  // fill must replace the MAC line alone, so a third read of the first group
+  // fetches the MAC line again but never the level-0 line.
+  task automatic fill_keeps_recent_way();
+    addr_t first;
+    addr_t walker;
+    addr_t mac;
+    addr_t kept;
+    addr_t intruder;
+    longint mark;
+    longint last;
+
+    core_reset();
+    configure(3);
+    latency_min = 20;
+    latency_max = 20;
+    first    = 38'h108;
+    walker   = 38'h840;
+    mac      = memory.mac_line(first);
+    kept     = memory.counter_line(0, first);
+    intruder = memory.counter_line(1, walker);
+    if (mac[7:0] != kept[7:0] || intruder[7:0] != kept[7:0]
+        || memory.mac_line(walker)[7:0] == kept[7:0] || memory.counter_line(2, walker)[7:0] == kept[7:0]
+        || memory.counter_line(1, first)[7:0] == kept[7:0] || memory.counter_line(2, first)[7:0] == kept[7:0])
+      fail("fill_keeps_recent_way: the lines do not meet in one set as planned");
+
+    push_line(first);
+    wait_directed("first read of the group", 400);
+    directed_clear();
+    wait_quiet();
+    push_line(first + 2);
+    wait_directed("second read of the group", 400);
+    directed_clear();
+    wait_quiet();
+    push_line(walker);
+    wait_directed("read of the group that walks through the set", 400);
+    directed_clear();
+    wait_quiet();
+
+    mark = cycle;
+    push_line(first + 1);
+    wait_directed("third read of the first group", 400);
+    directed_clear();
+    wait_quiet();
+    if (!request_cycle_of.exists(mac) || request_cycle_of[mac] <= mark)
+      fail($sformatf("fill_keeps_recent_way: MAC line %010x was not fetched again, so the level-1 line %010x never replaced it",
+                     mac, intruder));
+    if (request_cycle_of.exists(kept) && request_cycle_of[kept] > mark)
+      fail($sformatf("level-0 line %010x, the most recent of its set, was fetched again after one fill of level-1 line %010x into the set",
+                     kept, intruder));
+
+    // The same set filled the other way round: the level-1 line first, then
+    // the MAC line into the free way, and then the level-0 line, fetched by
+    // a read on which the MAC line hits and becomes the most recent. That
+    // fill must replace the level-1 line, so the MAC line is never fetched
+    // again and a last read of the group makes no request for either line.
+    core_reset();
+    configure(3);
+    push_line(walker);
+    wait_directed("read of the group that walks through the set", 400);
+    directed_clear();
+    wait_quiet();
+    push_line(first);
+    wait_directed("first read of the group", 400);
+    directed_clear();
+    wait_quiet();
+    mark = cycle;
+    push_line(first + 2);
+    wait_directed("second read of the group", 400);
+    directed_clear();
+    wait_quiet();
+    last = cycle;
+    push_line(first + 4);
+    wait_directed("third read of the group", 400);
+    directed_clear();
+    wait_quiet();
+    if (request_cycle_of.exists(mac) && request_cycle_of[mac] > mark)
+      fail($sformatf("MAC line %010x, the most recent of its set, was fetched again after the level-0 line %010x was filled into the set",
+                     mac, kept));
+    if (request_cycle_of.exists(kept) && request_cycle_of[kept] > last)
+      fail($sformatf("level-0 line %010x was fetched again by a read after its fill, with only its MAC line beside it",
+                     kept));
   endtask
 
   // A failed fetch on a high slot of the fetch table. Slots are taken lowest
@@ -3250,6 +3346,20 @@ module ive_tb;
       wait_quiet();
       core_reset_after_invalidate(delay);
     end
+
+    // rst_n in mid-traffic in scan test mode with scan_en low, where it
+    // reaches the core registers through the reset stage of each unit
+    configure(3);
+    test_mode = 1'b1;
+    stream(38'h200, 300);
+    wait_clk(120);
+    core_reset(8);
+    wait_quiet();
+    configure(3);
+    stream(38'h200, 128);
+    wait_quiet();
+    test_mode = 1'b0;
+    core_reset(8);
 
     // Traffic after all of it
     configure(3);

@@ -31,8 +31,8 @@ Routed figures come from the layout of run flow-5b (frozen RTL eb614e6)
 and sign-off run ive-5c on it, which ran from a side branch holding that
 RTL (runs/ive-5c.rst). Figures of the clock tree and the global route on
 the current RTL come from run flow-6d, the flow of 69dc374 (runs/flow-6.rst). The
-function figures come from `make function` on the RTL of the setup changes
-(18f45f3) and on the bench of 3afbec2, and the netlist tests and hand-off views from the
+function figures come from the checks of `make function` on the RTL and
+bench of 748dacf, and the netlist tests and hand-off views from the
 final netlist and database of flow-5b.
 
 | Target | Specification | Measured | Run | Commit |
@@ -40,9 +40,9 @@ final netlist and database of flow-5b.
 | Core clock at SS | 800 MHz (1.25 ns) | routed: WNS -296.3 ps, TNS -217.9 ns (flow-5b, no repair after global route); after the tree on the current RTL: +26.6 ps (flow-6d) | ive-5c; flow-6d | eb614e6 (layout); 69dc374 |
 | Hold at FF | no violation | routed: -91.2 ps (flow-5b); after the tree on the current RTL: -30.5 ps at the fetch table's compare flops (flow-6d; +4.0 ps in flow-6c) | ive-5c; flow-6d | eb614e6 (layout); 69dc374 |
 | Modes closed at SS and FF | func, shift, capture, mbist | not closed: 16 of 84 slack items fail on flow-5b; shift-mode crossing hold now excepted (constraints/shift.sdc), not yet judged | ive-5c | eb614e6 (layout) |
-| Forwarding rate | 51.2 GB/s | 51.2 GB/s | bench run `workload` | 18f45f3 |
-| Forward latency | at most 4 cycles | 2 cycles | bench | 18f45f3 |
-| Queue depth, round trip | 24 to 48; 32 cycles at 32 entries | 24; 24 cycles at 24 entries (scheduler latency 16, engine 8) | bench run `miss` | 18f45f3 |
+| Forwarding rate | 51.2 GB/s | 51.2 GB/s | bench run `workload` | 748dacf |
+| Forward latency | at most 4 cycles | 2 cycles | bench | 748dacf |
+| Queue depth, round trip | 24 to 48; 32 cycles at 32 entries | 24; 24 cycles at 24 entries (scheduler latency 16, engine 8) | bench run `miss` | 748dacf |
 | Instances | about 100,000 (corrected plan); ceiling 144,000 | 104,911 after synthesis | flow-6d | 69dc374 |
 | Outline | die at most 48,050 um2, fixed | 249.91 x 192.24 um (48,043 um2), utilization 54.64% at floorplan | flow-6d | 69dc374 |
 | Keep-out | south edge, W/4 by H/5 at W/3; no cells or signal wires | no cells; 29 nets routed through it | flow-5b, check_placed | eb614e6 |
@@ -52,8 +52,8 @@ final netlist and database of flow-5b.
 | Routing | no overflow on M1 to M7, no router violation | flow-5b: global route overflow 1,949 after five passes and 1,214 after ten, 3,020 router violations after pass 7; current RTL: 1,211 after five passes and 811 after fifteen, not routed in detail | flow-5b; flow-6d | eb614e6; 69dc374 |
 | IR drop | 2.4% at the workload (3% at 1.25 times it) | 1.21% on VDD, 1.48% on VSS | ive-5c | eb614e6 (layout) |
 | DRC and LVS | clean | 12 DRC markers; 104 shorts | ive-5c | eb614e6 (layout) |
-| RTL coverage | 90% lines and branches | 100% lines, 99.57% branches | `make function` | 3afbec2 |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 20 of 20 | `make function` | 3afbec2 |
+| RTL coverage | 90% lines and branches | 100% lines, 99.79% branches (474 of 475) | `make function` | 748dacf |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 20 of 20 | `make function` | 748dacf |
 | Hand-chosen mutants | caught | 24 of 24 | `make rtl-mutants` in the CI rehearsal | 69dc374 |
 | TAP and MBIST on the final netlist | reset, IDCODE, BYPASS, MBIST per group with the failing address | all pass, each check seen to fail on a bad input; TMS reset from an all-ones power-up fails (one-hot state, fixed in 8c5b469, not in a layout) | `make netlist-tests` on flow-5b | c2a707c |
 | Hand-off views | each built and read back | GDS, LEF, Liberty SS and FF, netlist with chains, SPEF, SDC of four modes; all read back | `make handoff` on flow-5b | a623ba4 |
@@ -108,13 +108,15 @@ final netlist and database of flow-5b.
 * Hold at the fetch table's compare flops (-30.5 ps after the tree in
   flow-6d) and port register skew (-69.1 to +70.1 ps from the mean at SS
   against 62.5 ps) need changes in the tree that have not been made.
-* Structural setup paths not yet changed: the lookup's set to its field
+* Structural setup paths of flow-6d taken into the RTL but not yet into a
+  layout (design review findings T-5 to T-8): the lookup's set to its field
   registers (`u_mdc.w2_field`, -197.3 ps on the global route's parasitics
-  before repair in flow-6d), the capture-mode reset to `u_mbist.mismatch`,
-  the fill bus to the data macros (finding T-4), the response stage's two
-  clock gates and the lookup result's paths to the compare flops. The
-  stage's repair on those parasitics had reached -41.5 ps at
-  `u_mbist.mismatch` and was still running at this landing.
+  before repair), the capture-mode reset to `u_mbist.mismatch` (-241.6 ps at
+  the start of repair), the lookup result to the fetch table's compare flops
+  and the response stage's two clock gates. Still in the RTL are the fill
+  bus to the data macros (finding T-4) and the lookup result's path to the
+  queue's compare. The stage's repair on those parasitics had reached
+  -41.5 ps at `u_mbist.mismatch` and was still running at this landing.
 * `fill_same_set` fails after three attempts (limit in runs/status-5.rst);
   the TMS reset from power-up fails on the netlist of flow-5b (fixed in the
   RTL, not in a layout); the Liberty model of `make handoff` has no hold
@@ -148,6 +150,10 @@ a report, a review or a failing test, and is listed here with it.
 | a88b83c | the queue's clock gates enabled from flops registered a cycle ahead beside each entry | sign-off run ive-5c on the layout of flow-5b: slew up to 1.295 ns against 0.32 ns at SS at the write clock gate enables of the queue (IVE design review, finding T-3) |
 | 18f45f3 | the fetch table's copy of the response slot ID loads with the response stage's ID register | with the copy of 0627a63 the hand-chosen mutant `rsp_fresh_stray` survived all twelve bench runs (`make rtl-mutants`); the copy beside the response stage can load with the register itself |
 | 8c5b469 | the TAP state keeps its 4-bit code in synthesis (`fsm_encoding` none) | netlist test `netlist_tap_power_up` failed on the final netlist of flow-5b: synthesis had recoded the state one-hot, and from an all-ones power-up five TMS-high clocks did not reach Test-Logic-Reset, against IEEE 1149.1 |
+| 99e59bb | the valid bits of a set read in the issue cycle and registered for the macro cycle | run flow-6d, global route's parasitics at SS before repair: the 256-to-1 valid select from `u_mdc.s1_set` led the way hit to the lookup's field registers, -197.3 ps at `u_mdc.w2_field[29]` (IVE design review, finding T-5) |
+| 3816da1 | the fetch slot compare takes its operand without the counter allocation of the cycle | run flow-6d: the lookup result reached every `u_fetch.compare_ok` flop through `alloc_ctr_valid`, 28.4 ps of slack after the tree on placement parasitics at SS, -283.0 ps routed in flow-5b (IVE design review, finding T-7) |
+| c6717c4 | the core reset reaches each of eight units through a stage of its own, a scan flop beside the unit in scan test | run flow-6d, global route's parasitics at SS at the start of repair: in capture the reset pin reached `u_mbist.mismatch[0]` through the test-mode multiplexer and the whole reset tree, -241.6 ps (IVE design review, finding T-6) |
+| 9401bc3 | the response stage's gate enables select from per-slot vectors kept as nets | run flow-6d: the gate of the second held line had 32.2 ps of slack after the tree on placement parasitics at SS, with eight levels behind `md_rsp_id`, 189.1 ps over routed in flow-5b (IVE design review, finding T-8) |
 
 ## Tools
 
