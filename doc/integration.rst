@@ -31,13 +31,14 @@ and the final layout will replace its figures.
 Each interface has one edge. West and east pins lie on the horizontal layers M4
 and M6, and north pins on the vertical layers M5 and M7, each on a track and at
 least one track from the next pin. The following table gives the pins of each
-edge and the span that they take in the layout of flow-5b, in die coordinates.
+edge and the span that the flow gives them (run flow-7f), in die coordinates.
 
 =====  ===============================================  =====  ======  ===================
 Edge   Interfaces (pins)                                Pins   Layers  Span (um)
 =====  ===============================================  =====  ======  ===================
-west   ``line_in_`` (626)                               626    M4, M6  y = 39.45 to 105.08
-west   ``md_rsp_`` (581), ``md_req_`` (44)              625    M4, M6  y = 0 to 39.45
+west   ``md_rsp_`` (581)                                581    M4, M6  y = 73.49 to 105.08
+west   ``line_in_`` (626)                               626    M4, M6  y = 39.45 to 73.49
+west   ``md_req_`` (44)                                 44     M4, M6  y = 0 to 39.45
 east   ``line_out_`` (530)                              530    M4, M6  y = 39.45 to 105.08
 east   ``poison_`` (128), ``commit_`` (47)              175    M4, M6  y = 0 to 39.45
 north  ``inv_`` (40), ``reg_`` (79), ``test_mode``,     162    M5, M7  x = 89.91 to 160.00
@@ -47,13 +48,14 @@ north  ``inv_`` (40), ``reg_`` (79), ``test_mode``,     162    M5, M7  x = 89.91
 south  none                                             0
 =====  ===============================================  =====  ======  ===================
 
-The forward buses enter and leave in the band between the keep-out and the
-macro row, and the other west and east interfaces use the edge beside the
-keep-out, so that no signal needs to cross the keep-out. The north span reaches
+The forward buses and the response bus enter and leave in the band between the
+keep-out and the macro row, the response bus next to the row, and the narrow
+west and east interfaces use the edge beside the keep-out, so that no signal
+needs to cross the keep-out. The north span reaches
 over the tag pair and the data macro on each side of it, where the register
 port, the invalidate stage, the TAP and the MBIST controller are placed. The
-block has 2,118 pins, and the final database of flow-5b has 1,251 on the west
-edge, 705 on the east, 162 on the north and none on the south.
+block has 2,118 pins: 1,251 on the west edge, 705 on the east, 162 on the
+north and none on the south.
 
 2.2 Port budgets
 ----------------
@@ -141,9 +143,10 @@ the bases and roots after it. ``rst_n`` clears the registers. The chip must
 assert ``trst_n`` at power-up, or hold it low in mission mode. The MBIST START
 bit is cleared only by ``trst_n``, not by Test-Logic-Reset reached with ``tms``,
 so a START that powers up at 1 would otherwise let MBIST take the macros. When
-``test_mode`` is high the reset synchronizers are bypassed, and the reset pins
-act directly on the registers, so the tester controls them like any other
-input.
+``test_mode`` is high the reset synchronizers are bypassed. ``reg_rst_n`` and
+``trst_n`` then act directly on their registers, and ``rst_n`` acts through a
+scan flop beside each unit, one ``clk`` edge after the pin, so the tester
+controls all three like any other input.
 
 4. Floorplan and power
 ======================
@@ -446,8 +449,9 @@ capture    1            0          ``clk`` 1.25 ns, ``reg_clk`` 10 ns, ``tck``
 =========  ===========  =========  ==============================================
 
 ``test_mode`` is held high for the whole test. It bypasses the reset
-synchronizers, so the reset pins act directly on their registers and are inputs
-of the pattern, and they are held high while a pattern shifts. ``scan_en``
+synchronizers, so the reset pins are inputs of the pattern, and they are held
+high while a pattern shifts. ``rst_n`` reaches the core registers through the
+reset stage of each unit, a scan flop that takes it at the next ``clk`` edge. ``scan_en``
 enables every clock gate, so the gated registers shift with the others. One
 load of the longest chain takes 839 cycles, 8.39 us at 10 ns.
 
