@@ -537,7 +537,7 @@ and is fixed from then on: a die of 249.91 um by 192.24 um (48,043 um2) with
 a core of 245.59 um by 187.92 um. The sign-off goal holds the die area to at
 most 48,050 um2. Cells added by later RTL changes raise the utilization above
 the 54% of the frozen netlist, and the outline does not move. The figures
-below are in die coordinates for the planned outline and scale with it.
+below are in die coordinates of the fixed die.
 
 7.2 Keep-out
 ------------
@@ -545,132 +545,186 @@ below are in die coordinates for the planned outline and scale with it.
 The chip places its key-fuse bank inside the block's outline to keep the key
 wiring short. The keep-out lies on the south edge, a quarter of the die width
 wide and a fifth of its height deep, with its west side a third of the way
-along the edge. With the planned outline it runs from x = 72.9 um to 127.6 um
-and from y = 0 to 33.6 um (1,840 um2, of which 1,722 um2 lies in the core). It
-holds no cells, no rows and no signal wires on M1 to M7. Supply wires on M8 and
-M9 may cross it.
+along the edge. In the fixed die it runs from x = 83.3 um to 145.8 um and from
+y = 0 to 38.4 um (2,400 um2, of which 2,263 um2 lies in the core). It holds no
+cells, no rows and no signal wires on M1 to M7. Supply wires on M8 and M9 may
+cross it.
 
-The keep-out sits across the straight west-to-east route of the 512-bit buses.
-The forward bus passes north of it, between its north side and the macro row,
-in a band 48.4 um tall. That band has 1,008 M4 and 756 M6 tracks, and the
-forward path with the MAC, address and tag of the line (624 bits) takes 35% of
-them.
+The keep-out sits across the straight west-to-east route of every bus that
+enters on the west edge and is used in the east band. These pass north of it,
+in the band between its north side and the macro row, which is 67.7 um tall.
+A net whose pins all lie south of the keep-out's north side, on both sides of
+it, has no route round it inside its own box, so each such net gets a buffer
+just north of the keep-out before global routing.
 
 7.3 Macro row and channels
 --------------------------
 
 The data macros form one row along the north edge of the core, 84 um deep,
-from y = 82.1 um to 166.1 um. The row holds four slices and the tag pair, from
+from y = 106.1 um to 190.1 um. The row holds four slices and the tag pair, from
 west to east: slice 0, slice 1, the tag pair, slice 2 and slice 3. In a slice,
 the way-0 macro is mirrored (MY) so that its M4 pins face east, and the way-1
 macro is R0 with its pins facing west, across a channel that holds the slice's
-write and read multiplexers, its part of the last MAC line register and its
-two MBIST comparators. The two tag macros sit at the centre of the row, flush
-with its south edge, facing each other across the compare channel. Macros that
-meet back to back abut, since neither has pins on that side, and the width
-left over is shared equally by the five channels. With the planned core each
-channel is
+field select, its part of the last MAC line register and its two MBIST
+comparators. The two tag macros sit at the centre of the row, flush with its
+south edge, facing each other across the compare channel. Macros that meet
+back to back abut, since neither has pins on that side, and the width left
+over is shared equally by the five channels:
 
-    (214.4 um - 8 x 16.72 um - 2 x 8.93 um) / 5 = 12.6 um.
+    (245.59 um - 8 x 16.72 um - 2 x 8.93 um) / 5 = 18.8 um.
 
-The following table gives the planned placement along the row.
+The following table gives the placement along the row.
 
 ============================  =================  ===========================
 Object                        x (um)             Channel (um)
 ============================  =================  ===========================
-u_data_w0_0, u_data_w1_0      2.2 to 48.2        18.9 to 31.4
-u_data_w0_1, u_data_w1_1      48.2 to 94.2       64.9 to 77.4
-u_tag_w0, u_tag_w1            94.2 to 124.6      103.1 to 115.7, tags at
-                                                 y = 82.1 to 124.1
-u_data_w0_2, u_data_w1_2      124.6 to 170.6     141.3 to 153.9
-u_data_w0_3, u_data_w1_3      170.6 to 216.6     187.3 to 199.9
+u_data_w0_0, u_data_w1_0      2.2 to 54.4        18.9 to 37.7
+u_data_w0_1, u_data_w1_1      54.4 to 106.6      71.1 to 89.9
+u_tag_w0, u_tag_w1            106.6 to 143.3     115.6 to 134.4, tags at
+                                                 y = 106.1 to 148.1
+u_data_w0_2, u_data_w1_2      143.3 to 195.5     160.0 to 178.8
+u_data_w0_3, u_data_w1_3      195.5 to 247.8     212.2 to 231.0
 ============================  =================  ===========================
 
-The tag pair lies directly above the keep-out, so the lookup pipeline in the
-band between them is close to both the tags and the forward path. The row fits
-while each channel is at least 5 um wide, that is while the core is at least
-176.6 um wide, and the floorplan script stops with an error below that. Each
-macro input pin has room for about five hold buffers in its channel. The
-macros obstruct M1 to M4 only, so the 512-bit fill bus runs from the response
-stage to the slices over the row on M6, where it takes 39% of the 1,312
-tracks. The read data pins are in the south half of each data macro, so the
-64-bit field of each slice leaves toward the bands below.
+The macros obstruct M1 to M4, so over a macro M6 is the only horizontal signal
+layer. It carries the grid's M6 straps as well, and a vertical cut through the
+row over a macro crosses 1,132 usable M6 tracks of 1,312, or 1,019 after the
+global router's reserve. A channel adds M2 and M4 to that. The row is
+therefore no path for buses along its length. Each slice's logic lies in its
+own channel, and the fill data, the lookup's set address and the MBIST
+patterns reach a slice from the band below and up its channel. The read data
+pins are in the south half of each data macro, so the 64-bit field of each
+slice leaves downward as well. Each macro input pin has room for about five
+hold buffers in its channel, and the row fits while each channel is at least
+5 um wide.
 
 7.4 Regions
 -----------
 
-The regions follow the data flow from west to east. The next table gives each
-region's area in the planned core and its planned density. The density is the
-planned cell count of its units at the average of 0.146 um2 an instance, over
-the region's area. The flop-heavy units of the west and east bands will run
-denser than this average suggests, and the first placement gives the measured
-figures.
+The regions follow the data flow from west to east, and are sized from the
+measured design. The next table gives each region's area in the fixed core,
+the cell area of the units planned there from a synthesis that keeps every
+module (with the area that the scan flops add), and the resulting density.
+The unit areas are those of the IVE floorplan budget record (runs folder),
+which scripts/floorplan_budget generates from the synthesis and from a
+placed run.
 
-=============  ==========  ===========================================  ========
-Region         Area (um2)  Place and contents                           Planned
-                                                                        density
-=============  ==========  ===========================================  ========
-west band      5,653       below the row, west of the keep-out. West    31%
-                           buffer, response stage, fetch table,
-                           request issue
-centre band    2,648       above the keep-out, under the tag channel.   22%
-                           Lookup pipeline, valid and LRU flops, fill
-                           and invalidate
-east band      7,109       below the row, east of the keep-out. Queue   51%
-                           entries beside their matrix rows, ID table,
-                           commit lanes, east buffer
-row channels   6,026       slice channels, compare channel and the      20%
-                           area above the tags. Slice multiplexers,
-                           MBIST comparators, register port,
-                           invalidate stage, TAP, MBIST controller
-=============  ==========  ===========================================  ========
+=============  ==========  ============================================  =========  =======
+Region         Area (um2)  Place and units                               Cells      Density
+                                                                         (um2)
+=============  ==========  ============================================  =========  =======
+west band      8,426       below the row, west of the keep-out           4,074      48%
+                           (x = 2.2 to 83.3 um). Response stage, fetch
+                           table, west skid buffer
+centre band    4,231       above the keep-out, under the tag pair.       2,271      54%
+                           Lookup pipeline, valid and LRU flops
+east band      10,598      below the row, east of the keep-out. Queue,   5,438      51%
+                           tracker, east skid buffer and poison stamp
+tag area       2,331       tag channel and the area above the tags.      1,262      54%
+                           Register port, TAP, MBIST controller
+slice          6,317       the four slice channels. Slice field          669        11%
+channels                   select, macro wrappers
+=============  ==========  ============================================  =========  =======
 
-The placeable area is 21,436 um2 (core less macros and keep-out), so the
-planned 7,000 um2 of cells is 33% of it on average. The queue entries are
-placed beside their rows of the dependency matrix in the east band, because
-each slot resolution fans out to all rows and each row feeds its own entry.
+The placeable area is 31,903 um2 and the design's 14,128 um2 of cells fill 44%
+of it on average. The budget's model of the bit flows between the units shows
+that the plan cannot hold every unit in its region: with the response stage
+and fetch table in the west band and the lookup in the centre band, the flows
+across the band above the keep-out and the row over slice 1 (5,286 bits)
+exceed the 4,012 tracks that cross there. Two placements that held the
+register port above the tags or the lookup above the keep-out (runs flow-7c
+and flow-7e) overflowed the global route 28 and 41 times as often as the free
+placement. The flow therefore holds only what the budget ties to one place,
+and lets the placer spread the rest:
+
+* the registers of each slice in its own channel, since its logic reads and
+  writes its two macros and nothing else crosses the row for it, and
+* the registers of the response stage in the upper half of the west band,
+  beside the response pins, so that the fill bus leaves it for each slice
+  through the band and up that slice's channel.
+
+The other units settle where their buses are shortest. In run flow-7f the
+queue spread over the lower part of the band from the west edge to the east
+edge, the fetch table took the centre band, and the register port, TAP and
+MBIST controller took the channel of slice 2 and the row's south edge east of
+the tags.
 
 7.5 Pins
 --------
 
 Each interface has one edge, and the south edge has no pins. West and east pins
 use the horizontal layers M4 and M6, and north pins the vertical layers M5 and
-M7. The following table gives the pin count of each edge against the tracks of
-its span.
+M7. West and east pins lie below the macro row, from the south corner to 1 um
+below the row's south edge. The wide buses enter in the band between the
+keep-out's north side and the row, so that none of their wires has to cross
+the keep-out, and the narrow interfaces beside the keep-out. The next table
+gives each interface's span and its use of the M4 (0.048 um) and M6
+(0.064 um) tracks there.
 
-=====  ==============================================  =====  ======  ======  ====
-Edge   Interfaces (pins)                               Pins   Span    Tracks  Use
-                                                              (um)
-=====  ==============================================  =====  ======  ======  ====
-west   ``line_in_`` (626), ``md_rsp_`` (581),          1,251  81.1    2,954   42%
-       ``md_req_`` (44)
-east   ``line_out_`` (530), ``poison_`` (128),         705    81.1    2,954   24%
-       ``commit_`` (47)
-north  ``inv_`` (40), ``reg_`` (79), test and scan     162    30.4    1,109   15%
-       (34), TAP (5), clocks and resets (4)
-south  none                                            0
-=====  ==============================================  =====  ======  ======  ====
+=====  ==================================  =====  =================  ======  ====
+Edge   Interface                           Pins   Span (um)          Tracks  Use
+=====  ==================================  =====  =================  ======  ====
+west   ``md_rsp_``                         581    y = 73.5 to 105.1  1,152   50%
+west   ``line_in_``                        626    y = 39.4 to 73.5   1,242   50%
+west   ``md_req_``                         44     y = 0 to 39.4      1,435   3%
+east   ``line_out_``                       530    y = 39.4 to 105.1  2,395   22%
+east   ``poison_``, ``commit_``            175    y = 0 to 39.4      1,435   12%
+north  ``inv_``, ``reg_``, test and scan,  162    x = 89.9 to 160.0  2,555   6%
+       TAP, clocks and resets
+=====  ==================================  =====  =================  ======  ====
 
-West and east pins lie below the macro row, from the south corner to 1 um
-below the row's south edge, which gives 1,688 M4 tracks (0.048 um pitch) and
-1,266 M6 tracks (0.064 um pitch). The 1,251 west pins would take 74% of the M4
-tracks alone, which leaves no room for the wires that turn from the pins into
-the band, so they are spread over both layers. Within each edge the forward
-bus (``line_in_`` on the west, ``line_out_`` on the east) takes the span
-between the keep-out's north side and the row, and the other interfaces the
-span beside the keep-out, because a trial global route (run grt-1) found
-28,854 of its 29,979 overflow inside the keep-out, where forward-bus wires
-from pins south of it crossed. The track use of each span is then higher than
-the table gives for the whole edge. North pins lie over the tag
-pair, where the register port, the invalidate stage, the TAP and the MBIST
-controller sit, and reach them on M5 and M7 over the macros. The block has
-2,118 pins in all.
+On the west edge the response bus enters next to the row, where the response
+stage writes the fill bus into the slices and the lookup reads it, and the
+forward bus enters below it, on the keep-out's north side, each with a share of
+the band by its pin count. The budget's model puts 314 bits across the
+keep-out's north side from the west strip when the response bus enters beside
+the keep-out, and 22 with this order, and the response wires no longer cross
+the forward bus. North pins lie over the tag pair and reach the register port,
+the invalidate stage, the TAP and the MBIST controller on M5 and M7 over the
+macros. The block has 2,118 pins in all.
 
 7.6 Routing layers
 ------------------
 
 Signals route on M1 to M7. M8 and M9 carry only the power grid, which also
 uses straps on M5, M6 and M7.
+
+7.7 Track budget
+----------------
+
+The next table gives the horizontal tracks that cross the busiest vertical
+cuts, after the grid's straps and the global router's reserve (M2 30%, M3 and
+M4 to M7 20%, M6 10%), against the nets of the placement whose box spans the
+cut (a lower bound on the crossings). The figures are from the floorplan
+budget records of runs flow-6d and flow-7f.
+
+=====================  ==========  ========  ============  ============
+Cut                    Segment     Tracks    flow-6d       flow-7f
+=====================  ==========  ========  ============  ============
+x = 83.3 um, keep-out  band        2,988     2,318 (78%)   1,961 (66%)
+west edge
+x = 98.3 um, over      band        2,993     2,298 (77%)   2,344 (78%)
+slice 1
+x = 98.3 um, over      macro row   1,019     958 (94%)     1,071 (105%)
+slice 1
+x = 145.8 um,          macro row   1,019     897 (88%)     1,188 (117%)
+keep-out east edge
+y = 38.4 um, keep-out  west strip  3,831     1,601 (42%)   1,126 (29%)
+north side
+=====================  ==========  ========  ============  ============
+
+With the response bus next to the row and the response stage beside it, the
+crossings at the keep-out's north-west corner fell by 15% and those of its
+north side by 30%, and the global route of flow-7f left 8 overflows inside
+the keep-out after ten passes, against 261 for flow-6d. The macro row is now
+the limit. Over a macro it offers only M6, and the lookup, the register port
+and the MBIST controller, which the placer puts in and beside the tag
+channel and in the east channels, reach the west slices along it. After
+fifteen passes the global route of flow-7f ended at 934 overflows, 609 of
+them on M6 over the row, against 811 for flow-6d with 336 on M6 and most of
+the rest at the keep-out. The detailed router, which may use the 10% of M6
+that the global router keeps in reserve, decides between the two (IVE
+implementation runs, run flow-7f).
 
 8. Power grid and bumps
 =======================
