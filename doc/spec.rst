@@ -552,7 +552,7 @@ cross it.
 
 The keep-out sits across the straight west-to-east route of every bus that
 enters on the west edge and is used in the east band. These pass north of it,
-in the band between its north side and the macro row, which is 67.7 um tall.
+in the band between its north side and the macro row, which is 67.6 um tall.
 A net whose pins all lie south of the keep-out's north side, on both sides of
 it, has no route round it inside its own box, so each such net gets a buffer
 just north of the keep-out before global routing.
@@ -616,7 +616,7 @@ Region         Area (um2)  Place and units                               Cells  
 west band      8,426       below the row, west of the keep-out           4,074      48%
                            (x = 2.2 to 83.3 um). Response stage, fetch
                            table, west skid buffer
-centre band    4,231       above the keep-out, under the tag pair.       2,271      54%
+centre band    4,231       above the keep-out, under the tag pair.       2,684      63%
                            Lookup pipeline, valid and LRU flops
 east band      10,598      below the row, east of the keep-out. Queue,   5,438      51%
                            tracker, east skid buffer and poison stamp
@@ -631,11 +631,13 @@ of it on average. The budget's model of the bit flows between the units shows
 that the plan cannot hold every unit in its region: with the response stage
 and fetch table in the west band and the lookup in the centre band, the flows
 across the band above the keep-out and the row over slice 1 (5,286 bits)
-exceed the 4,012 tracks that cross there. Two placements that held the
-register port above the tags or the lookup above the keep-out (runs flow-7c
-and flow-7e) overflowed the global route 28 and 41 times as often as the free
-placement. The flow therefore holds only what the budget ties to one place,
-and lets the placer spread the rest:
+exceed the 4,012 tracks that cross there. Run flow-7c held the register
+port, TAP and MBIST controller above the tags, and run flow-7e held the
+lookup above the keep-out as well. Both also held the slices and clamped the
+registers of the response stage below the row, and after five passes they
+overflowed the global route 28 and 41 times as often as run flow-6d, which
+held no unit. The flow therefore holds only what the budget ties to one
+place, and lets the placer spread the rest:
 
 * the registers of each slice in its own channel, since its logic reads and
   writes its two macros and nothing else crosses the row for it, and
@@ -679,9 +681,12 @@ forward bus enters below it, on the keep-out's north side, each with a share of
 the band by its pin count. The budget's model puts 314 bits across the
 keep-out's north side from the west strip when the response bus enters beside
 the keep-out, and 22 with this order, and the response wires no longer cross
-the forward bus. North pins lie over the tag pair and reach the register port,
-the invalidate stage, the TAP and the MBIST controller on M5 and M7 over the
-macros. The block has 2,118 pins in all.
+the forward bus. North pins may lie over the tag pair and over the data macro
+on each side of it, and reach the register port, the invalidate stage, the TAP
+and the MBIST controller on M5 and M7 over the macros. In runs flow-6d and
+flow-7f the pin placer put 99 of them within x = 89.9 to 92.5 um and the other
+63 within x = 123 to 160 um, none over the tag macros. The block has 2,118
+pins in all.
 
 7.6 Routing layers
 ------------------
@@ -693,9 +698,9 @@ uses straps on M5, M6 and M7.
 ----------------
 
 The next table gives the horizontal tracks that cross the busiest vertical
-cuts, after the grid's straps and the global router's reserve (M2 30%, M3 and
-M4 to M7 20%, M6 10%), against the nets of the placement whose box spans the
-cut (a lower bound on the crossings). The figures are from the floorplan
+cuts, after the grid's straps and the global router's reserve (M2 30%,
+M3 25%, M4, M5 and M7 20%, M6 10%), against the nets of the placement whose
+box spans the cut (a lower bound on the crossings). The figures are from the floorplan
 budget records of runs flow-6d and flow-7f.
 
 =====================  ==========  ========  ============  ============
@@ -719,12 +724,17 @@ north side by 30%, and the global route of flow-7f left 8 overflows inside
 the keep-out after ten passes, against 261 for flow-6d. The macro row is now
 the limit. Over a macro it offers only M6, and the lookup, the register port
 and the MBIST controller, which the placer puts in and beside the tag
-channel and in the east channels, reach the west slices along it. After
+channel and in the east channels, reach the west slices along it. The
+global route of flow-7f also carries the write data of slices 2 and 3 along
+the row from the west, since no hook holds the macros' input multiplexers in
+their channels (IVE design review, section 1, row F-1). After
 fifteen passes the global route of flow-7f ended at 934 overflows, 609 of
-them on M6 over the row, against 811 for flow-6d with 336 on M6 and most of
-the rest at the keep-out. The detailed router, which may use the 10% of M6
-that the global router keeps in reserve, decides between the two (IVE
-implementation runs, run flow-7f).
+them on M6, against 811 for flow-6d with 336 on M6 and most of the rest at
+the keep-out. The congestion report of that route lists 727 of its 843
+overflows over the row, 562 of them over u_data_w1_1. No detailed route of
+flow-7f is recorded. The flow's settings call for a global route without
+overflow before detailed routing, because the detailed route of flow-5b,
+started from 1,214 overflows, stopped after pass 7 with 3,020 violations.
 
 8. Power grid and bumps
 =======================
