@@ -22,8 +22,12 @@ that remained after those fixes in run flow-6d, at SS on the parasitics of its
 global route before repair, and on the placement parasitics of its clock tree
 stage in the project's own OpenROAD session. Their fixes keep every cycle at
 the ports as well. Row W-1 was found by reading the RTL while
-those fixes were made. Testbench runs are named as in the testbench, and the
-two Murphi models are the message model and the pipeline model.
+those fixes were made. Rows F-1 to F-8 are faults found in the floorplan of
+the IVE design specification, section 7, as it was re-derived from the
+measured design, by working cases through it against the records of runs
+flow-6d, flow-7c, flow-7e and flow-7f. They are open. Testbench runs are named
+as in the testbench, and the two Murphi models are the message model and the
+pipeline model.
 
 .. list-table::
    :header-rows: 1
@@ -417,3 +421,141 @@ two Murphi models are the message model and the pipeline model.
        made without a failing test.
      - not covered: the testbench sends stray responses only for slots
        without a request
+   * - F-1
+     - The fill data leaves the response stage in the west band, and each data
+       macro takes it through the MBIST multiplexer of its wrapper. The
+       placement hook ``unit_regions.tcl`` holds only registers, so those
+       multiplexers are free, and in flow-7f the placer put the ones of slices
+       1 to 3 in the west, toward their source (median west end of the
+       ``ram_wdata`` nets at x = 32.5, 83.8 and 75.8 um). In its global route
+       158 ``ram_wdata`` nets of slices 2 and 3 cross x = 98.3 um on M6 over
+       u_data_w1_1, and the congestion report after fifteen passes names 79 of
+       slice 3 and 67 of slice 2 among the sources of its overflow, mostly at
+       the height of the macros' write pins (y = 145 to 182 um).
+     - serious
+     - Open. The wrapper multiplexers of each macro must be held in their slice
+       channel with the slice's registers, which needs a rule by instance name
+       rather than by register, or the fill data must be registered in each
+       channel, at the cost discussed under T-4. A run must then show the
+       overflow over u_data_w1_1 falling.
+     - run flow-7f (global route guides, congestion report after fifteen
+       passes)
+   * - F-2
+     - The north span runs from x = 89.9 to 160.0 um, over the tag pair and the
+       data macro on each side of it. In runs flow-6d and flow-7f the pin
+       placer put 99 of the 162 north pins (the 81 of the register port,
+       ``inv_valid``, ``inv_ready`` and the 16 ``scan_out``) within x = 89.9 to
+       92.5 um, above u_data_w1_1, and none above the tag macros. ``reg_rdata``
+       and ``scan_out`` nets are among the sources of the overflow at y = 180
+       to 190 um over that macro, which holds 557 of the 716 overflows listed
+       after fifteen passes in flow-7f (422 of 769 in flow-6d), while the
+       register port's registers centre at (185.9, 119.8) um.
+     - serious
+     - Open. Each north group needs a span of its own beside the unit that it
+       serves (the register port and ``inv_`` over the tag pair, with the
+       register port held there, and the scan pins spread), or the span must be
+       limited to the tag pair. The IVE design specification, section 7.5, now
+       states where the pins were put.
+     - runs flow-6d and flow-7f (pin placement, congestion reports)
+   * - F-3
+     - The adopted floorplan does not close over the row. Its track budget has
+       1,071 placed nets across the row at x = 98.3 um and 1,188 at x = 145.8
+       um against 1,019 tracks (105% and 117%), and the second exceeds even the
+       1,132 usable M6 tracks. After fifteen passes the global route of flow-7f
+       ends at 934 overflows, more than the 811 of flow-6d. The IVE design
+       specification, section 7.7, left the outcome to the detailed router and
+       cited the implementation runs for it, which hold no entry for flow-7f.
+       The flow's settings call for a global route without overflow before the
+       detailed router starts, but nothing in the flow enforces that.
+     - serious
+     - Open. The nets along the row must be reduced (F-1, F-2, F-4, F-7) until
+       the global route ends without overflow, or a detailed route of flow-7f
+       without violations must be recorded, before the floorplan is taken as
+       closed. A check that stops the flow on global route overflow would
+       enforce the rule. The citation is taken out of that section.
+     - run flow-7f (global route log, floorplan budget record of flow-7f)
+   * - F-4
+     - The IVE design specification, section 7.3, puts each slice's two MBIST
+       comparators in its channel and brings the MBIST patterns up each
+       channel. The comparators are part of ``u_mbist`` (an AND and an OR of
+       each macro's 128 read bits), and no hook holds ``u_mbist`` or the
+       macros' input multiplexers. In flow-7f the 142 registers of ``u_mbist``
+       centre at (175.4, 166.6) um in channel 2, across the tag pair from
+       slices 0 and 1, with 4% of them inside their planned area. Nothing keeps
+       the compare of the 1,024 read bits of the eight data macros, or the
+       138-bit pattern, address and enable broadcast to all eight, in the slice
+       channels.
+     - minor
+     - Open. Each macro's compare must be held in its slice channel (a rule by
+       instance name, or the compare moved into the slice), and the pattern
+       broadcast must enter each channel from the band.
+     - not covered: the routes of these buses were not traced, since the
+       buffered nets keep no name that the router's reports show; only the
+       placement of the registers is recorded (floorplan budget record of
+       flow-7f, section 6)
+   * - F-5
+     - The lookup pipeline planned above the keep-out has 2,568.9 um2 of cells
+       and 115.1 um2 of scan growth, 2,684 um2 in the centre band's 4,231 um2
+       (63%), over the target density of the placement of flow-7f (58.7%,
+       raised to 62.2% by its timing-driven passes). The IVE design
+       specification, section 7.4, gave 2,271 um2 (54%), the unit less the four
+       slices, which are units of their own. The soft blockage of 30% in the 10
+       um strips along the keep-out's west, north and east sides (625 um2 of
+       the centre band) is in neither the section nor the region areas.
+     - minor
+     - Open. That section now gives 2,684 um2 and 63%. The region areas must
+       allow for the blockage, and the plan needs a centre band whose units fit
+       at the placer's density.
+     - floorplan budget record of flow-7f (unit sizes), global placement log of
+       flow-7f
+   * - F-6
+     - The IVE design specification, section 7.2, gives a buffer north of the
+       keep-out to every net whose pins lie on both sides of it and south of
+       its north side. The hook ``global_route_pre.tcl`` leaves out clock nets
+       and every net with a pin on the block's edge. In flow-7f two gated clock
+       nets of the queue
+       (``clknet_1_0_0_u_vq.g_fields[16].u_cg_write.gated_clk`` and its
+       ``[19]`` twin) have global route guides on M4 and M5 inside the
+       keep-out, and they are the sources of 9 of the 12 entries in the 9
+       keep-out cells that still overflow after fifteen passes.
+     - minor
+     - Open. The detour must take clock nets too, or the tree builder must keep
+       each branch on one side of the keep-out, and nets with an edge pin below
+       the keep-out's north side must be handled as well. A check of the route
+       guides against the keep-out would show it.
+     - run flow-7f (global route guides, congestion report after fifteen
+       passes)
+   * - F-7
+     - The IVE design specification, section 7, has no rule for the clock of
+       the slice and tag channels. In flow-7f the leaf net
+       ``clknet_5_10__leaf_clk_regs`` spans x = 20.5 to 118.6 um and y = 124.3
+       to 192.2 um, from channel 0 across three data macros to the tag channel,
+       and the branch ``clknet_4_5_0_clk_regs`` spans x = 73.0 to 118.6 um.
+       With ``clknet_leaf_18_clk_regs`` they have 74 entries among the
+       overflowing cells over the row after fifteen passes. The flow takes the
+       double spacing off clock nets before the global route, so they compete
+       for the plain M6 tracks over the macros.
+     - minor
+     - Open. Each channel needs a clock branch of its own that enters from the
+       band up the channel, for example by clustering the sinks by channel or
+       placing a clock buffer at each channel's south end, so that no leaf
+       crosses a macro.
+     - run flow-7f (global route guides, congestion report after fifteen
+       passes)
+   * - F-8
+     - The IVE design specification, section 7.4, blamed the 28-fold and
+       41-fold overflow of flow-7c and flow-7e on holding the register port
+       above the tags or the lookup above the keep-out. Both runs also held the
+       four slices and clamped the response stage's registers into the whole
+       area below the row, holding 876 of its 1,101 registers. Run flow-7c had
+       the response pins beside the keep-out, and flow-7e held the register
+       port, TAP and MBIST controller as well as the lookup. The base, flow-6d,
+       held nothing. No run changed one hold alone, so the records do not show
+       which hold caused the overflow.
+     - minor
+     - Open. Two runs on the settings of flow-7f, one that also holds the
+       register port above the tags and one that also holds the lookup above
+       the keep-out, would settle it. That section now names what each run
+       held.
+     - runs flow-6d, flow-7c and flow-7e (placement and global route logs,
+       congestion reports after five passes)

@@ -700,8 +700,8 @@ uses straps on M5, M6 and M7.
 The next table gives the horizontal tracks that cross the busiest vertical
 cuts, after the grid's straps and the global router's reserve (M2 30%,
 M3 25%, M4, M5 and M7 20%, M6 10%), against the nets of the placement whose
-box spans the cut (a lower bound on the crossings). The figures are from the floorplan
-budget records of runs flow-6d and flow-7f.
+box spans the cut (a lower bound on the crossings). The figures are from the
+floorplan budget records of runs flow-6d and flow-7f.
 
 =====================  ==========  ========  ============  ============
 Cut                    Segment     Tracks    flow-6d       flow-7f
