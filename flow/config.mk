@@ -114,8 +114,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
 
 # Global route goes on with what overflow is left after its passes, so that
-# the stage reports it, and the detailed router starts only from a global
-# route without overflow. The stage then repairs design and timing on the
+# the stage reports it, and the detailed router then decides: it may use the
+# tracks that the global router keeps in reserve, and runs to its own end. The stage then repairs design and timing on the
 # global route's parasitics. In run flow-4 that repair stopped on an
 # incremental route closed without -allow_congestion (GRT-0116) and on
 # antenna repair without a diode (EST-0005); global_route_pre.tcl closes
@@ -129,9 +129,9 @@ export GLOBAL_ROUTE_ARGS      = -congestion_iterations 15 -congestion_report_ite
 export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
-# The detailed router runs to its own end. It starts only from a global
-# route without overflow: in run flow-5b, started from 1,214 overflows, it
-# was stopped after pass 7 with 3,020 violations left.
+# The detailed router runs to its own end. In run flow-5b, started from
+# 1,214 overflows and stopped after pass 7, it had 3,020 violations left and
+# was still reducing them.
 
 
 # ----------------------------------------------------------------------------
