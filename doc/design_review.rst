@@ -25,7 +25,9 @@ the ports as well. Row W-1 was found by reading the RTL while
 those fixes were made. Rows F-1 to F-8 are faults found in the floorplan of
 the IVE design specification, section 7, as it was re-derived from the
 measured design, by working cases through it against the records of runs
-flow-6d, flow-7c, flow-7e and flow-7f. They are open. Testbench runs are named
+flow-6d, flow-7c, flow-7e and flow-7f. They are open. Rows C-1 to C-9 are the
+findings of the second closure round, from reading the records of flow-6d,
+with the change or measurement that answers each. Testbench runs are named
 as in the testbench, and the two Murphi models are the message model and the
 pipeline model.
 
@@ -559,3 +561,99 @@ pipeline model.
        held.
      - runs flow-6d, flow-7c and flow-7e (placement and global route logs,
        congestion reports after five passes)
+   * - C-1
+     - The floorplan of the IVE design specification, section 7, sized its
+       regions, densities, channels and track budgets from the planned
+       outline and 7,000 um2 of cells. The design has 14,128 um2 with its
+       scan flops, and at that size the east band's planned contents fill
+       about two thirds of it. The placer of run flow-6d spread the fetch
+       table and the queue over the keep-out's band and put all four
+       slices in one channel.
+     - serious
+     - Changed. Section 7 is re-derived from the unit areas and bit flows of
+       a synthesis that keeps every module and from the track supply of each
+       cut (floorplan budget records of flow-6d and flow-7f,
+       scripts/floorplan_budget). The budget shows that not every unit can
+       be held in its planned region, and the flow holds only each slice in
+       its channel and the response stage in the upper west band (commit
+       5868cda). Two trials that held more units overflowed 28 and 41 times
+       as often.
+     - runs flow-7c, flow-7e and flow-7f (IVE implementation runs, flow-7)
+   * - C-2
+     - The response bus entered beside the keep-out and crossed the forward
+       bus to reach the response stage and the fill path, and the fill bus,
+       the lookup's addresses and the MBIST wiring ran along the macro row,
+       where M6 is the only horizontal layer. The two places held most of
+       flow-6d's 811 global route overflows.
+     - serious
+     - Partly fixed. The response bus enters next to the row and the
+       forward bus below it, the response stage sits beside its pins and
+       each slice in its channel. The keep-out's overflow fell from 261 to 8
+       after ten passes. What runs along the row from the lookup, the
+       register port and the MBIST controller to the west slices is not
+       moved, and M6 over the row holds 609 of flow-7f's 934 overflows.
+     - run flow-7f
+   * - C-3
+     - The three trials of run flow-6 changed the keep-out's edges only,
+       and were no redesign of the floorplan.
+     - minor
+     - Agreed. The trials of the redesign are flow-7c, flow-7e and flow-7f,
+       each judged at global route with its congestion read.
+     - IVE implementation runs, flow-7
+   * - C-4
+     - About 220 ps of setup was lost between the tree stage's estimate
+       and the global route's parasitics, against a margin of 30 ps.
+     - serious
+     - Measured and moved. The routes are 1.6 times the placement's wire
+       length, and the loss sits on nets that detour along the row (a stage
+       of 434 ps against 118 ps on flow-7f), from a few picoseconds to over
+       500 ps, so no uniform margin fits. The flow repairs setup on the
+       global route's parasitics to no margin (commit 4b2394c).
+     - IVE implementation runs, flow-7, section 1
+   * - C-5
+     - The structural paths left in the RTL by flow-6d: the lookup's set to
+       its field registers, the capture-mode reset, the response stage's
+       gate enables and the lookup result to the fetch compare flops.
+     - serious
+     - Changed in the RTL (rows T-5 to T-8). Not yet in a layout.
+     - rows T-5 to T-8; `make function` on 748dacf
+   * - C-6
+     - Hold at the fetch table's compare flops (-30.5 ps at FF) and port
+       register skew (-69.1 to +70.1 ps from the mean at SS, against
+       62.5 ps) follow the tree.
+     - serious
+     - Changed in the tree hook (flow/cts_post.tcl): each fetch slot's gated
+       branch is delayed to within 20 ps of its compare flops, and port
+       registers more than 35 ps from the mean are moved. On flow-6d's
+       placement the compare flops hold +6.8 ps at FF and the port
+       registers lie within -35.0 to +57.1 ps at SS. Not yet on a routed
+       layout.
+     - run cts-2
+   * - C-7
+     - One ``make signoff`` routed the block twice, since the ECO's router
+       took every wire off.
+     - serious
+     - Changed. The ECO runs only when the routed block leaves something
+       to repair, and its router takes the wires off the nets that the ECO
+       changed and those of a stopped attempt's DRT-1231 and DRT-0206 nets.
+       Tested on the platform's gcd design, not yet on this block.
+     - run eco-6, scripts/eco_selftest
+   * - C-8
+     - The detailed router was recorded at 45 GB of 47 GB on 12 threads,
+       which left the machine idle beside it for hours.
+     - minor
+     - Measured on 8 threads in the route of flow-7f. Its first attempt
+       reached 39.3 GB at 70% of the first pass, against 38.0 GB at the end
+       of that pass on 12 threads in flow-5b, and the kernel stopped it when
+       CI items were run beside it. The thread count does not set the peak,
+       so no count leaves room for a placement beside the router, and the
+       route stage runs alone.
+     - run flow-7f
+   * - C-9
+     - CI placed a netlist synthesized and placed with other settings than
+       the sign-off flow, so its floorplan and scan checks did not judge the
+       shipped netlist.
+     - minor
+     - Changed. CI synthesizes and places with the sign-off flow's settings
+       (commit 94d08fe).
+     - not yet run in CI
