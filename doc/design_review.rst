@@ -470,11 +470,14 @@ pipeline model.
        The flow's settings call for a global route without overflow before the
        detailed router starts, but nothing in the flow enforces that.
      - serious
-     - Open. The nets along the row must be reduced (F-1, F-2, F-4, F-7) until
-       the global route ends without overflow, or a detailed route of flow-7f
-       without violations must be recorded, before the floorplan is taken as
-       closed. A check that stops the flow on global route overflow would
-       enforce the rule. The citation is taken out of that section.
+     - Open. The nets along the row must be reduced (F-1, F-2, F-4, F-7), or
+       a detailed route of flow-7f without violations must be recorded,
+       before the floorplan is taken as closed. The flow's settings now let
+       the detailed router start from the overflow that is left and run to
+       its own end, and the route of flow-7f fell from 84,561 violations to
+       between 6 and 43 from pass 13 on, but was stopped before its end (IVE
+       implementation runs, flow-7, section 3). A pin span over the tag pair
+       alone (F-2) is prepared and not yet judged.
      - run flow-7f (global route log, floorplan budget record of flow-7f)
    * - F-4
      - The IVE design specification, section 7.3, puts each slice's two MBIST

@@ -731,10 +731,10 @@ their channels (IVE design review, section 1, row F-1). After
 fifteen passes the global route of flow-7f ended at 934 overflows, 609 of
 them on M6, against 811 for flow-6d with 336 on M6 and most of the rest at
 the keep-out. The congestion report of that route lists 727 of its 843
-overflows over the row, 562 of them over u_data_w1_1. No detailed route of
-flow-7f is recorded. The flow's settings call for a global route without
-overflow before detailed routing, because the detailed route of flow-5b,
-started from 1,214 overflows, stopped after pass 7 with 3,020 violations.
+overflows over the row, 562 of them over u_data_w1_1. The detailed route of
+flow-7f, which the router may run on the 10% of M6 that the global router
+keeps in reserve, fell from 84,561 violations after its first pass to between
+6 and 43 from its thirteenth pass on (IVE implementation runs, flow-7).
 
 8. Power grid and bumps
 =======================

@@ -40,7 +40,7 @@ flow-7a  2026-12-27  3c9c6c8  clock tree, stopped      n/a       n/a       n/a  
 flow-7b  2026-12-27  3c9c6c8  clock tree, stopped      n/a       n/a       n/a            n/a       n/a     n/a
 flow-7c  2026-12-27  d429db9  global route, stopped    -10.3     -0.01     +5.0           34,004    n/a     n/a
 flow-7e  2026-12-27  722a930  global route, stopped    -43.4     n/a       +4.7           50,190    n/a     n/a
-flow-7f  2026-12-27  96eb56f  global route             +29.0     0.00      +3.2           934       n/a     n/a
+flow-7f  2026-12-27  96eb56f  detailed route, stopped  +29.0     0.00      +3.2           934       6       n/a
 =======  ==========  =======  =======================  ========  ========  =============  ========  ======  ==========
 
 Area is the synthesized cell area with the macros (place-2), or the standard
@@ -62,6 +62,8 @@ sum after five (flow-7c, flow-7e). Run g6d2 is the global route of flow-6d's
 tree with the stage's repair, and its timing is the repair's final figure on
 the route's parasitics. Run cts-2 is the tree stage on flow-6d's placement
 with the hook of ce8912c, timed by the stage's own report at both corners.
+The DRC figure of flow-7f is the detailed router's count after pass 42, when
+it was stopped before its end.
 Runs flow-7a to flow-7f build the RTL of 07627a5 with the flow files of
 their commits.
 The figures of eco-5b are those of trial 11, its only complete route:

@@ -8,53 +8,62 @@ outcome of each ID on a broadcast and four commit query lanes. The block is
 built in ASAP7 at 800 MHz with OpenROAD-flow-scripts and the project's own Tcl
 hooks, with ten SRAM macros, full scan, MBIST and an IEEE 1149.1 TAP.
 
-![Placement of run flow-6d (make floorplan-image), registers by unit: fetch table green, queue yellow, tracker cyan, lookup slices magenta, lookup pipeline red, response stage dark green, forward path purple, register port, TAP and MBIST blue; data macro row on the north edge, the key-fuse keep-out the empty area on the south edge](runs/ive_floorplan.png)
+![Placement of run flow-7f (make floorplan-image), registers by unit: fetch table green, queue yellow, tracker cyan, lookup slices magenta, lookup pipeline red, response stage dark green, forward path purple, register port, TAP and MBIST blue; data macro row on the north edge, the key-fuse keep-out the empty area on the south edge](runs/ive_floorplan.png)
 
-**The block is not signed off.** The layout that sign-off last judged is that of run flow-5b, built from
-the RTL frozen at eb614e6: sign-off run ive-5c found it open on routing,
-timing, clocks, electrical, DRC, LVS and crossings, each listed in
-signoff/pending (runs/status-5.rst). Since then the RTL has taken the
-structural setup paths of that layout and a TAP fix, and the flow repairs
-every setup endpoint to a margin and splits wide clock leaves, and the
-shift-mode constraints drop the hold check of crossings into core D pins. On the current RTL and flow (run flow-6d) the
-clock tree stage meets setup on every endpoint, misses hold by 30.5 ps at
-the fetch table's compare flops, a conflict with skew that follows the
-placement, and leaves no register clock pin over the 60 ps slew limit. The
-global route of the current RTL ends at 811 overflows after fifteen
-passes (flow-5b: 1,214 after ten), still at the keep-out's north-west
-corner and over the macro row, so no layout of the current RTL has been
-routed in detail or judged by sign-off (runs/flow-6.rst).
+**The block is not signed off.** The layout that sign-off last judged is that
+of run flow-5b, built from the RTL frozen at eb614e6, which sign-off run ive-5c
+found open on routing, timing, clocks, electrical, DRC, LVS and crossings,
+each listed in signoff/pending (runs/status-5.rst). No layout of the current
+RTL has been judged by sign-off, and `make signoff` has not run as one command
+from a clean checkout, so release 1.0 is not made.
+
+Since then the floorplan has been re-derived from the measured design (IVE
+design specification, section 7, with the floorplan budget records in runs/):
+the response bus enters the west edge next to the macro row, the response
+stage sits beside it, and each lookup slice in its own channel. On that
+floorplan (run flow-7f, RTL of 07627a5) the tree meets setup (+29.0 ps) and
+hold (+3.2 ps), and the global route leaves almost nothing in the keep-out (8
+overflows after ten passes, against 261 for flow-6d) but ends at 934 after
+fifteen, mostly on M6 over the macro row. Its detailed route, the first of
+the current floorplan, fell from 84,561 violations after the first pass to
+99 after the twelfth and to between 6 and 43 in the passes after that (flow-5b:
+3,020 after its seventh), and was stopped after its 43rd pass with 6 left,
+before the router's own end, so no routed database of it was written. The RTL has
+since taken four more structural setup paths (design review rows T-5 to T-8)
+and the tree hook fixes hold at the fetch compare flops and the port register
+skew (run cts-2); neither is in a routed layout yet.
 
 ## Targets and results
 
-Routed figures come from the layout of run flow-5b (frozen RTL eb614e6)
-and sign-off run ive-5c on it, which ran from a side branch holding that
-RTL (runs/ive-5c.rst). Figures of the clock tree and the global route on
-the current RTL come from run flow-6d, the flow of 69dc374 (runs/flow-6.rst). The
-function figures come from the checks of `make function` on the RTL and
-bench of 748dacf, and the netlist tests and hand-off views from the
-final netlist and database of flow-5b.
+Routed figures come from the layout of run flow-5b (frozen RTL eb614e6) and
+sign-off run ive-5c on it (runs/ive-5c.rst). Figures of the tree and the
+global route come from run flow-7f (RTL of 07627a5, flow files of 96eb56f,
+runs/flow-7.rst) and run cts-2 (the tree hook of ce8912c on flow-6d's
+placement, runs/cts-2.rst). The function figures come from `make function`
+on the RTL and bench of 748dacf, and the netlist tests and hand-off views
+from the final netlist and database of flow-5b.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS | 800 MHz (1.25 ns) | routed: WNS -296.3 ps, TNS -217.9 ns (flow-5b, no repair after global route); after the tree on the current RTL: +26.6 ps (flow-6d) | ive-5c; flow-6d | eb614e6 (layout); 69dc374 |
-| Hold at FF | no violation | routed: -91.2 ps (flow-5b); after the tree on the current RTL: -30.5 ps at the fetch table's compare flops (flow-6d; +4.0 ps in flow-6c) | ive-5c; flow-6d | eb614e6 (layout); 69dc374 |
-| Modes closed at SS and FF | func, shift, capture, mbist | not closed: 16 of 84 slack items fail on flow-5b; shift-mode crossing hold now excepted (constraints/shift.sdc), not yet judged | ive-5c | eb614e6 (layout) |
+| Core clock at SS | 800 MHz (1.25 ns) | routed: WNS -296.3 ps (flow-5b, no repair after global route); after the tree: +29.0 ps (flow-7f); on the global route's parasitics before repair: -579.3 ps (flow-7f) | ive-5c; flow-7f | eb614e6 (layout); 96eb56f |
+| Hold at FF | no violation | routed: -91.2 ps (flow-5b); after the tree: +3.2 ps (flow-7f), and +6.8 ps at the fetch compare flops with the tree hook's fix (cts-2) | ive-5c; flow-7f; cts-2 | eb614e6 (layout); 96eb56f; ce8912c |
+| Port register skew | within 62.5 ps of the mean | routed: 83.7 ps (flow-5b); after the tree: -35.0 to +57.1 ps at SS (cts-2) | ive-5c; cts-2 | eb614e6 (layout); ce8912c |
+| Modes closed at SS and FF | func, shift, capture, mbist | not closed: 16 of 84 slack items fail on flow-5b | ive-5c | eb614e6 (layout) |
 | Forwarding rate | 51.2 GB/s | 51.2 GB/s | bench run `workload` | 748dacf |
 | Forward latency | at most 4 cycles | 2 cycles | bench | 748dacf |
 | Queue depth, round trip | 24 to 48; 32 cycles at 32 entries | 24; 24 cycles at 24 entries (scheduler latency 16, engine 8) | bench run `miss` | 748dacf |
-| Instances | about 100,000 (corrected plan); ceiling 144,000 | 104,911 after synthesis | flow-6d | 69dc374 |
-| Outline | die at most 48,050 um2, fixed | 249.91 x 192.24 um (48,043 um2), utilization 54.64% at floorplan | flow-6d | 69dc374 |
-| Keep-out | south edge, W/4 by H/5 at W/3; no cells or signal wires | no cells; 29 nets routed through it | flow-5b, check_placed | eb614e6 |
+| Instances | about 100,000 (corrected plan); ceiling 144,000 | 100,030 after synthesis | synthesis of the CI rehearsal | cdb61c4 |
+| Outline | die at most 48,050 um2, fixed | 249.91 x 192.24 um (48,043 um2) | flow-7f | 96eb56f |
+| Keep-out | south edge, W/4 by H/5 at W/3; no cells or signal wires | no cells; 29 nets routed through it (flow-5b); 30 global route overflows left in it (flow-7f) | check_placed on flow-5b; flow-7f | eb614e6; 96eb56f |
 | Pin edges | W, E, N; no south pins | 1,251 W, 705 E, 162 N, 0 S | check_placed | eb614e6 |
 | Scan | 16 chains within one flop, lockups at clock changes, no long hops | 16 chains of 838 and 839 flops, 11 lockups, longest hop 23.65 um (limit 25.65) | check_scan, scan_shift_sim on flow-5b | eb614e6 |
-| Clock slew at TT | at most 60 ps at register clock pins | routed: 251 pins over, worst 409 ps (flow-5b); after the tree on the current RTL: none over (placement parasitics, own report) | ive-5c; flow-6d | eb614e6 (layout); 69dc374 |
-| Routing | no overflow on M1 to M7, no router violation | flow-5b: global route overflow 1,949 after five passes and 1,214 after ten, 3,020 router violations after pass 7; current RTL: 1,211 after five passes and 811 after fifteen, not routed in detail | flow-5b; flow-6d | eb614e6; 69dc374 |
+| Clock slew at TT | at most 60 ps at register clock pins | routed: 251 pins over, worst 409 ps (flow-5b); after the tree: none over (cts-2, placement parasitics, own report) | ive-5c; cts-2 | eb614e6 (layout); ce8912c |
+| Routing | no overflow on M1 to M7, no router violation | flow-5b: 3,020 router violations after pass 7; flow-7f: global route 934 overflows after fifteen passes (609 on M6), detailed route 6 violations after 43 passes, stopped before its end | flow-5b; flow-7f | eb614e6; 96eb56f |
 | IR drop | 2.4% at the workload (3% at 1.25 times it) | 1.21% on VDD, 1.48% on VSS | ive-5c | eb614e6 (layout) |
 | DRC and LVS | clean | 12 DRC markers; 104 shorts | ive-5c | eb614e6 (layout) |
 | RTL coverage | 90% lines and branches | 100% lines, 99.79% branches (474 of 475) | `make function` | 748dacf |
 | Mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 20 of 20 | `make function` | 748dacf |
-| Hand-chosen mutants | caught | 24 of 24 | `make rtl-mutants` in the CI rehearsal | 69dc374 |
+| Hand-chosen mutants | caught | 24 of 24 | `make rtl-mutants` in the CI rehearsal | cdb61c4 |
 | TAP and MBIST on the final netlist | reset, IDCODE, BYPASS, MBIST per group with the failing address | all pass, each check seen to fail on a bad input; TMS reset from an all-ones power-up fails (one-hot state, fixed in 8c5b469, not in a layout) | `make netlist-tests` on flow-5b | c2a707c |
 | Hand-off views | each built and read back | GDS, LEF, Liberty SS and FF, netlist with chains, SPEF, SDC of four modes; all read back | `make handoff` on flow-5b | a623ba4 |
 
@@ -67,71 +76,60 @@ final netlist and database of flow-5b.
 * The RTL at full size with a self-checking testbench of twelve sign-off
   runs and three further cases, coverage above target, and every mutant of
   the sign-off check caught (30 of 30), in CI.
-* The structural setup paths of flow-5b taken into the RTL (design review
-  findings T-1 to T-3): on the current RTL the tree stage meets setup at
-  every endpoint (flow-6d).
+* The structural setup paths of flow-5b and flow-6d taken into the RTL
+  (design review rows T-1 to T-3 and T-5 to T-8).
+* The floorplan re-derived from the measured design (IVE design
+  specification, section 7, generated floorplan budgets in runs/), with
+  three placement trials judged at global route (runs/flow-7.rst).
 * The flow from synthesis to GDS with stamped, resumable stages (`make
-  signoff`), its own checks of the final database, and the hand-off views
-  with their read-back checks (`make handoff`).
+  signoff`), an ECO that runs only when the routed block needs it and
+  reroutes only the nets it changed, its own checks of the final database,
+  and the hand-off views with their read-back checks (`make handoff`).
 * TAP, MBIST, scan shift and capture on the final netlist (`make
   netlist-tests`), run on the netlist of flow-5b.
-* Clock leaves split near their registers, which took the pins over the
-  60 ps slew limit after the tree from 199 (flow-5b) to none (flow-6d).
-* CI (`make ci`) runs its items side by side, and the scan chains of its
-  placement hold the hop limit (24.89 um against 25.65 um, with the area
-  script and density-only placement that CI used before).
+* CI (`make ci`) synthesizes and places with the sign-off flow's settings,
+  so its floorplan, scan and early sign-off checks judge the shipped
+  netlist.
 
 ## Open
 
-* Routing: the global route overflows at the keep-out's north-west corner
-  and over the macro row. Of three changes at the keep-out (runs flow-6a
-  and flow-6c), the buffers north of it were kept; with them and the
-  current RTL the overflow fell from 1,949 (flow-5b) to 1,211 (flow-6d)
-  after five passes and ended at 811 after fifteen, not zero, so the
-  detailed router has not run on a layout of the current RTL. The band between the keep-out and the 1,251
-  west pins, shared by the fetch table and the response stage, limits it.
-* No layout of the current RTL has been judged by sign-off, so the setup
-  changes, the clock leaves, the shift exception and the TAP's reset
-  synchronizer and state code are not yet confirmed there. The figures of
-  flow-5b stand in signoff/pending.
-* `make signoff` has not run as one command from a clean checkout. Its
-  stages are stamped and resume after a stop. The route stage takes 2 to
-  3.5 hours on this machine. The ECO now runs only when the routed block
-  leaves something to repair, and its router takes the wires off only the
-  nets that the ECO changed, so the block is routed in full once. On the
-  platform's gcd design (`scripts/eco_selftest`) an ECO of 9 nets took the
-  wires off 8 of 469 signal nets, and the router rewired those, the ECO's
-  new net and three neighbours (two of them clock nets), leaving 457 nets
-  as they were.
-  The changed scope has not run on the IVE block, so its time and memory
-  there are not known.
-* Hold at the fetch table's compare flops (-30.5 ps after the tree in
-  flow-6d) and port register skew (-69.1 to +70.1 ps from the mean at SS
-  against 62.5 ps) need changes in the tree that have not been made.
-* Structural setup paths of flow-6d taken into the RTL but not yet into a
-  layout (design review findings T-5 to T-8): the lookup's set to its field
-  registers (`u_mdc.w2_field`, -197.3 ps on the global route's parasitics
-  before repair), the capture-mode reset to `u_mbist.mismatch` (-241.6 ps at
-  the start of repair), the lookup result to the fetch table's compare flops
-  and the response stage's two clock gates. Still in the RTL are the fill
-  bus to the data macros (finding T-4) and the lookup result's path to the
-  queue's compare. The stage's repair on those parasitics had reached
-  -41.5 ps at `u_mbist.mismatch` and was still running at this landing.
+* Routing: on the re-derived floorplan the global route ends at 934
+  overflows, 609 of them on M6 over the macro row (flow-7f). Design review
+  rows F-1 to F-8 give the causes, chief among them the north pins, which
+  the pin placer put over u_data_w1_1 (F-2), and the macros' write
+  multiplexers, which no hook holds in their channels (F-1).
+  The detailed route of flow-7f came down to 6 violations (43 passes, about
+  3.5 hours on eight threads alone) but was stopped before the router's own
+  end of 64 passes. The north pin span over the tag pair alone (F-2) is
+  prepared on a branch and not yet judged.
+* No layout of the current RTL has been judged by sign-off, so `make
+  signoff` has not run as one command from a clean checkout and release 1.0
+  is not made. The figures of flow-5b stand in signoff/pending.
+* The detailed router peaks at 43.4 GB on eight threads (flow-7f) as on
+  twelve, so the route stage runs alone on this machine.
+* The global route stage's setup repair does not keep to its bound of 400
+  iterations, and the flow's constraints time the free `scan_en` into the
+  clock gate enables, where the repair ended at -130.0 ps on flow-6d (run
+  g6d2); sign-off holds `scan_en` constant in every mode.
+* Setup lost from the tree's estimate to the global route: median 172 ps,
+  worst over 500 ps on nets that run along the row (flow-7f); no uniform
+  margin fits it, and it is repaired on the route's parasitics.
+* Still in the RTL: the fill bus to the data macros (finding T-4) and the
+  lookup result's path to the queue's compare.
 * `fill_same_set` fails after three attempts (limit in runs/status-5.rst);
   the TMS reset from power-up fails on the netlist of flow-5b (fixed in the
   RTL, not in a layout); the Liberty model of `make handoff` has no hold
   arcs at the outputs (optimistic by up to 175 ps at SS); weakness W-1 of
   the design review (a duplicate response in the next cycle is not counted
   as stray) is listed.
-* CI takes about 36 minutes against an aim of 20. A rehearsal in a clean
-  clone of 1c87114 with an empty HOME passed in 2,139 s on this machine
-  beside a flow run (3,508 s at the last landing), and its synthesis and
-  placement alone, the longest chain, took 1,808 s. CI now synthesizes and
-  places with the sign-off flow's settings, so that its floorplan, scan and
-  early sign-off checks judge the shipped netlist. From the step logs of
-  flow-6d against that rehearsal, this adds about 520 s to synthesis and
-  270 s to global placement, for an estimated 45 to 50 minutes in all. CI
-  has not yet run with these settings.
+* CI has not run on these commits. In a rehearsal in a clean clone of
+  cdb61c4 with an empty HOME, every item of `make ci` passed, run one at a
+  time beside the detailed route rather than side by side by `make ci`:
+  synthesis and placement with the sign-off settings in 1,156 s (100,030
+  cells), the placed-design, scan (longest hop 14.90 um against 25.65 um)
+  and constraint checks, early sign-off, bench, coverage and mutants,
+  listed bench cases, reset simulation, the 24 hand-chosen mutants and the
+  scan shift simulation of 16 chains.
 * Items in signoff/pending. Own checks listed there run through
   `scripts/run_listed`, which passes a failing check only while its row
   stands.
