@@ -648,9 +648,10 @@ pipeline model.
      - Measured on 8 threads in the route of flow-7f. Its first attempt
        reached 39.3 GB at 70% of the first pass, against 38.0 GB at the end
        of that pass on 12 threads in flow-5b, and the kernel stopped it when
-       CI items were run beside it. The thread count does not set the peak,
-       so no count leaves room for a placement beside the router, and the
-       route stage runs alone.
+       CI items were run beside it. Alone, the second attempt peaked at
+       43.4 GB in pass 1 (flow-5b: 44.1 GB). The thread count does not set
+       the peak, so no count leaves room for a placement beside the router,
+       and the route stage runs alone; ROUTE_CORES stays at 12.
      - run flow-7f
    * - C-9
      - CI placed a netlist synthesized and placed with other settings than
@@ -659,4 +660,5 @@ pipeline model.
      - minor
      - Changed. CI synthesizes and places with the sign-off flow's settings
        (commit 94d08fe).
-     - not yet run in CI
+     - CI rehearsal of every item of ``make ci`` in a clean clone of cdb61c4
+       (longest scan hop 14.90 um against 25.65 um)
