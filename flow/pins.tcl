@@ -21,16 +21,12 @@ proc port_names {patterns} {
 set row_y   [$die yMax]
 set tag_x0  [$die xMax]
 set tag_x1  [$die xMin]
-set data_width 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
   set row_y [expr {min($row_y, [$box yMin])}]
-  if {[regexp {u_data_w[01]_[0-3]\M} [$inst getName]]} {
-    set data_width [expr {max($data_width, [$box xMax] - [$box xMin])}]
-  }
   if {[regexp {u_tag_w[01]\M} [$inst getName]]} {
     set tag_x0 [expr {min($tag_x0, [$box xMin])}]
     set tag_x1 [expr {max($tag_x1, [$box xMax])}]
@@ -46,12 +42,14 @@ foreach blockage [$block getBlockages] {
   }
 }
 set band_bottom [format %.3f [expr {double($keepout_y + $micron) / $micron}]]
-# The north span reaches over the data macro on each side of the tag pair.
-# The pins are on M5 and M7, which cross the macros, whose obstructions end
-# at M4. In run flow-3 the pins over the tag pair alone left the area north
-# of the tags overflowed in every pass of global routing.
-set north_left  [format %.3f [expr {double($tag_x0 - $data_width) / $micron}]]
-set north_right [format %.3f [expr {double($tag_x1 + $data_width) / $micron}]]
+# The north span lies over the tag pair, whose area north of the tags holds
+# cells, so that north pins reach the logic on M5 and M7 without crossing a
+# data macro. With the span over the neighbouring data macros as well (runs
+# flow-6d and flow-7f), the pin placer put 99 of the 162 pins over
+# u_data_w1_1, and their wires ran along the row on M6, the only horizontal
+# layer there.
+set north_left  [format %.3f [expr {double($tag_x0) / $micron + 1.0}]]
+set north_right [format %.3f [expr {double($tag_x1) / $micron - 1.0}]]
 
 # ----------------------------------------------------------------------------
 # Edges
@@ -78,7 +76,6 @@ set_io_pin_constraint -region right:$band_bottom-$side_top \
 set_io_pin_constraint -region right:0-$band_bottom \
   -pin_names [port_names {poison_* commit_*}]
 
-# North pins sit over the tag pair and its neighbours, where the register
-# port, TAP and MBIST controller are placed.
+# North pins sit over the tag pair.
 set_io_pin_constraint -region top:$north_left-$north_right \
   -pin_names [port_names {inv_* reg_* test_mode scan_* tck tms tdi tdo trst_n clk rst_n}]
