@@ -27,14 +27,16 @@ set_max_delay -ignore_clock_latency $register_period -from [get_ports test_mode]
 set_false_path -hold -from [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
-# Scan enable into the register-port and TAP domains
+# Scan enable
 # ----------------------------------------------------------------------------
 
-# scan_en is referenced to clk, so the one-period bound of the clk crossings
-# above would time it to the reg_clk and tck registers with the tree latency
-# of clk at launch and none at capture. scan_en reaches those registers only
-# as a shift enable, and the shift mode times it against its own 10 ns shift
-# clock. Here it keeps the shift bound of the shift mode's budget (40% of the
-# period), which the flow repairs to.
+# scan_en changes only while the chains shift. The capture, function and
+# MBIST modes hold it at 0 by case analysis, and the shift mode times it
+# against its own 10 ns shift clock with the shift budget of 40% of that
+# period at the port. No mode times it against the 1,250 ps period of clk.
+# Here it keeps that shift bound to the registers and clock gates of every
+# clock, which the flow repairs to. With the clk period as its bound (run
+# g6d2), the global route's repair ended at a clock gate's SE pin, -130.0 ps,
+# a path that no mode times. Hold stays checked.
 set_max_delay -ignore_clock_latency 4000 -from [get_ports scan_en] \
-  -to [get_clocks {reg_clk tck}]
+  -to [get_clocks {clk reg_clk tck}]
