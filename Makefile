@@ -157,6 +157,10 @@ ECO_LOGS    = $(FLOW_WORK)/logs/asap7/$(FLOW_DESIGN)/$(ECO_VARIANT)
 # the routed block with its parasitics at both corners, one session a mode,
 # and writes a line for each thing to repair to 6_eco_check.txt. Without
 # one, each ECO target copies the routed block as the variant.
+# The ECO starts from a copy of the routed block in which no net shares an
+# instance's name, with its parasitics extracted again (flow/eco_names.tcl).
+ECO_NAMES_DIR   = $(ECO_RESULTS)/named
+ECO_SOURCE      = $(CURDIR)/$(ECO_NAMES_DIR)
 ECO_CHECK       = $(ECO_RESULTS)/6_eco_check.txt
 ECO_CHECK_MODES = func shift capture mbist
 ECO_CHECK_SDCS  = $(CURDIR)/constraints
@@ -178,11 +182,20 @@ eco:
 	$(MAKE) --no-print-directory eco-route
 	$(MAKE) --no-print-directory eco-final
 
-eco-check:
+eco-names:
+	@mkdir -p $(ECO_RESULTS)
+	@rm -rf $(ECO_NAMES_DIR)
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE_DIR=$(CURDIR)/$(RESULTS) ECO_NAMES_DIR=$(ECO_SOURCE) \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_names.tcl RUN_LOG_NAME_STEM=6_eco_names run
+	@for file in odb spef sdc gds; do \
+	  [ -s $(ECO_NAMES_DIR)/6_final.$$file ] || { echo "eco-names: no $(ECO_NAMES_DIR)/6_final.$$file"; exit 1; }; \
+	done
+
+eco-check: eco-names
 	@mkdir -p $(ECO_RESULTS)
 	@rm -f $(ECO_CHECK) $(ECO_CHECK).partial
 	@for mode in $(ECO_CHECK_MODES); do \
-	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE_DIR=$(CURDIR)/$(RESULTS) ECO_CHECK_MODE=$$mode \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE_DIR=$(ECO_SOURCE) ECO_CHECK_MODE=$$mode \
 	    ECO_CHECK_SDC=$(ECO_CHECK_SDCS)/$$mode.sdc ECO_CHECK_FILE=$(CURDIR)/$(ECO_CHECK).partial \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl RUN_LOG_NAME_STEM=6_eco_check_$$mode run || exit 1; \
 	  grep -q "^checked $$mode:" $(ECO_CHECK).partial || { echo "eco-check: no record of mode $$mode"; exit 1; }; \
@@ -193,12 +206,12 @@ eco-check:
 eco-repair: eco-check
 	@rm -f $(addprefix $(ECO_RESULTS)/,6_eco_repaired.odb 6_eco_before.tsv 6_eco_before_nets.tsv 6_1_fill.sdc)
 	@if $(eco_needed); then \
-	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE_DIR=$(CURDIR)/$(RESULTS) \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE_DIR=$(ECO_SOURCE) \
 	    RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco run; \
 	else \
 	  $(call eco_copied,eco-repair); \
-	  cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_repaired.odb && \
-	  cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
+	  cp $(ECO_NAMES_DIR)/6_final.odb $(ECO_RESULTS)/6_eco_repaired.odb && \
+	  cp $(ECO_NAMES_DIR)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
 	fi
 
 # Each router attempt is a session of its own. An attempt after a stop on
@@ -235,7 +248,7 @@ eco-final:
 	  cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc; \
 	else \
 	  $(call eco_copied,eco-final); \
-	  cp $(addprefix $(RESULTS)/6_final.,odb gds sdc spef) $(ECO_RESULTS)/; \
+	  cp $(addprefix $(ECO_NAMES_DIR)/6_final.,odb gds sdc spef) $(ECO_RESULTS)/; \
 	fi
 
 # ----------------------------------------------------------------------------
@@ -267,7 +280,7 @@ SIGNOFF_CORES = 14
 
 include mk/stages.mk
 
-.PHONY: signoff signoff-run signoff-checks check-final check-scan-final check-shift-final check-reset-final bump-sources
+.PHONY: eco-names signoff signoff-run signoff-checks check-final check-scan-final check-shift-final check-reset-final bump-sources
 
 signoff:
 	$(MAKE) --no-print-directory stage-views
