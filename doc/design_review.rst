@@ -453,11 +453,13 @@ pipeline model.
        after fifteen passes in flow-7f (422 of 769 in flow-6d), while the
        register port's registers centre at (185.9, 119.8) um.
      - serious
-     - Open. Each north group needs a span of its own beside the unit that it
-       serves (the register port and ``inv_`` over the tag pair, with the
-       register port held there, and the scan pins spread), or the span must be
-       limited to the tag pair. The IVE design specification, section 7.5, now
-       states where the pins were put.
+     - Fixed in 87dd044: the north span is limited to the tag pair (x from
+       1 um inside the west edge of u_tag_w0 to 1 um inside the east edge of
+       u_tag_w1). In run rel-1 (clean checkout of 87dd044, which also holds
+       rows T-5 to T-8 and the tree hook of ce8912c) the global route ends
+       at 69 overflows after fifteen passes, 22 of them on M6, against 934
+       and 609 in flow-7f (IVE implementation runs, rel-1, section 3).
+       Since the RTL changed too, the fall is not laid to the pins alone.
      - runs flow-6d and flow-7f (pin placement, congestion reports)
    * - F-3
      - The adopted floorplan does not close over the row. Its track budget has
@@ -476,8 +478,12 @@ pipeline model.
        the detailed router start from the overflow that is left and run to
        its own end, and the route of flow-7f fell from 84,561 violations to
        between 6 and 43 from pass 13 on, but was stopped before its end (IVE
-       implementation runs, flow-7, section 3). A pin span over the tag pair
-       alone (F-2) is prepared and not yet judged.
+       implementation runs, flow-7, section 3). With the north pins over the
+       tag pair (F-2), run rel-1 (clean checkout of 87dd044) ends its global
+       route at 69 overflows and its detailed route with no violation after
+       pass 27; sign-off's DRC on 100 windows and its LVS trace find nothing
+       on that block before the ECO (IVE implementation runs, rel-1). F-1 and
+       F-4 stay open.
      - run flow-7f (global route log, floorplan budget record of flow-7f)
    * - F-4
      - The IVE design specification, section 7.3, puts each slice's two MBIST

@@ -41,7 +41,7 @@ west   ``line_in_`` (626)                               626    M4, M6  y = 39.45
 west   ``md_req_`` (44)                                 44     M4, M6  y = 0 to 39.45
 east   ``line_out_`` (530)                              530    M4, M6  y = 39.45 to 105.08
 east   ``poison_`` (128), ``commit_`` (47)              175    M4, M6  y = 0 to 39.45
-north  ``inv_`` (40), ``reg_`` (79), ``test_mode``,     162    M5, M7  x = 89.91 to 160.00
+north  ``inv_`` (40), ``reg_`` (79), ``test_mode``,     162    M5, M7  x = 107.6 to 142.3
        ``scan_en``, ``scan_in`` and ``scan_out`` (34),
        TAP (5), ``clk``, ``rst_n``, ``reg_clk``,
        ``reg_rst_n`` (4)
@@ -51,9 +51,10 @@ south  none                                             0
 The forward buses and the response bus enter and leave in the band between the
 keep-out and the macro row, the response bus next to the row, and the narrow
 west and east interfaces use the edge beside the keep-out, so that no signal
-needs to cross the keep-out. The north span reaches
-over the tag pair and the data macro on each side of it, where the register
-port, the invalidate stage, the TAP and the MBIST controller are placed. The
+needs to cross the keep-out. The north span lies over
+the tag pair, 1 um inside its outer edges, and its wires reach the register
+port, the invalidate stage, the TAP and the MBIST controller without crossing
+a data macro. In run rel-1 the pins lie from x = 107.68 to 142.24 um. The
 block has 2,118 pins: 1,251 on the west edge, 705 on the east, 162 on the
 north and none on the south.
 

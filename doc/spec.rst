@@ -671,7 +671,7 @@ west   ``line_in_``                        626    y = 39.4 to 73.5   1,242   50%
 west   ``md_req_``                         44     y = 0 to 39.4      1,435   3%
 east   ``line_out_``                       530    y = 39.4 to 105.1  2,395   22%
 east   ``poison_``, ``commit_``            175    y = 0 to 39.4      1,435   12%
-north  ``inv_``, ``reg_``, test and scan,  162    x = 89.9 to 160.0  2,555   6%
+north  ``inv_``, ``reg_``, test and scan,  162    x = 107.6 to 142.3 1,265   13%
        TAP, clocks and resets
 =====  ==================================  =====  =================  ======  ====
 
@@ -681,12 +681,16 @@ forward bus enters below it, on the keep-out's north side, each with a share of
 the band by its pin count. The budget's model puts 314 bits across the
 keep-out's north side from the west strip when the response bus enters beside
 the keep-out, and 22 with this order, and the response wires no longer cross
-the forward bus. North pins may lie over the tag pair and over the data macro
-on each side of it, and reach the register port, the invalidate stage, the TAP
-and the MBIST controller on M5 and M7 over the macros. In runs flow-6d and
-flow-7f the pin placer put 99 of them within x = 89.9 to 92.5 um and the other
-63 within x = 123 to 160 um, none over the tag macros. The block has 2,118
-pins in all.
+the forward bus. North pins lie over the tag pair, from 1 um inside its west
+edge to 1 um inside its east edge, and reach the register port, the
+invalidate stage, the TAP and the MBIST controller on M5 and M7 through the
+tag channel and the band below it, without crossing a data macro. With the
+span over the data macro on each side as well (runs flow-6d and flow-7f), the
+pin placer put 99 of them within x = 89.9 to 92.5 um, over u_data_w1_1, whose
+wires then ran along the row on M6, and the other 63 within x = 123 to 160
+um. The track figure of the north row counts the M5 and M7 tracks of the span
+at the ratio of the former span (2,555 tracks over 70.1 um). The block has
+2,118 pins in all.
 
 7.6 Routing layers
 ------------------

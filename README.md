@@ -8,59 +8,74 @@ outcome of each ID on a broadcast and four commit query lanes. The block is
 built in ASAP7 at 800 MHz with OpenROAD-flow-scripts and the project's own Tcl
 hooks, with ten SRAM macros, full scan, MBIST and an IEEE 1149.1 TAP.
 
-![Placement of run flow-7f (make floorplan-image), registers by unit: fetch table green, queue yellow, tracker cyan, lookup slices magenta, lookup pipeline red, response stage dark green, forward path purple, register port, TAP and MBIST blue; data macro row on the north edge, the key-fuse keep-out the empty area on the south edge](runs/ive_floorplan.png)
+![Placement of run rel-1 (make floorplan-image), registers by unit: fetch table green, queue yellow, tracker cyan, lookup slices magenta, lookup pipeline red, response stage dark green, forward path purple, register port, TAP and MBIST blue; data macro row on the north edge, the key-fuse keep-out the empty area on the south edge](runs/ive_floorplan.png)
 
 **The block is not signed off.** The layout that sign-off last judged is that
 of run flow-5b, built from the RTL frozen at eb614e6, which sign-off run ive-5c
 found open on routing, timing, clocks, electrical, DRC, LVS and crossings,
-each listed in signoff/pending (runs/status-5.rst). No layout of the current
-RTL has been judged by sign-off, and `make signoff` has not run as one command
-from a clean checkout, so release 1.0 is not made.
+each listed in signoff/pending (runs/status-5.rst). Release 1.0 is not made.
 
-Since then the floorplan has been re-derived from the measured design (IVE
-design specification, section 7, with the floorplan budget records in runs/):
-the response bus enters the west edge next to the macro row, the response
-stage sits beside it, and each lookup slice in its own channel. On that
-floorplan (run flow-7f, RTL of 07627a5) the tree meets setup (+29.0 ps) and
-hold (+3.2 ps), and the global route leaves almost nothing in the keep-out (8
-overflows after ten passes, against 261 for flow-6d) but ends at 934 after
-fifteen, mostly on M6 over the macro row. Its detailed route, the first of
-the current floorplan, fell from 84,561 violations after the first pass to
-99 after the twelfth and to between 6 and 43 in the passes after that (flow-5b:
-3,020 after its seventh), and was stopped after its 43rd pass with 6 left,
-before the router's own end, so no routed database of it was written. The RTL has
-since taken four more structural setup paths (design review rows T-5 to T-8)
-and the tree hook fixes hold at the fetch compare flops and the port register
-skew (run cts-2); neither is in a routed layout yet.
+The release build, run rel-1, is `make signoff` in a clean checkout of
+87dd044 (runs/rel-1.rst). It holds the current RTL, the floorplan re-derived
+from the measured design (IVE design specification, section 7), the tree
+hook of run cts-2, the north pins over the tag pair only (design review
+F-2) and the shift bound on `scan_en` in the flow's constraints. Its stages
+are stamped, so the same command goes on from the first stage not done.
+The build went through synthesis, placement, the tree, the global route
+(69 overflows after fifteen passes, against 934 for flow-7f), the detailed
+route (no violation left after pass 27, 2 h 24 min on twelve threads) and
+the final report. It was stopped in the ECO's check: the final netlist did
+not read into Yosys, since the tree hook names each tuning buffer and its
+output net alike, and the SPEF left those nets without parasitics. The ECO
+now starts from a copy of the routed block with those 307 nets renamed and
+the parasitics extracted again (`make eco-names`, 01021dc).
+
+Sign-off judged the routed block before the ECO (runs rel1-base, and
+rel1-named and rel1-named2 on the renamed copy, runs/rel-1.rst, section 6):
+
+* pass: bench (17 of 17), coverage, mutants, design, size, placement, grid, macros and corners;
+* pass on the renamed copy: rtl, structure, equiv, gatesim (24 of 24), parasitics, power (66.6 mW) and IR drop (1.35% against 2.4%);
+* DRC: no marker in sign-off's check (100 windows of 500). LVS: no short in its trace. Crossings: no finding on the renamed copy. The pending rows of flow-5b for these three were removed;
+* open, for the ECO to repair: slack (func setup -88.9 ps at SS; hold from the `line_in_` pins down to -124.6 ps at FF) and electrical (slew at 1,201 pins at SS);
+* routing, exceptions, constrained, sdc and goals pass (the router's own count is 0, and the pending row of flow-5b was removed);
+* open: clocks, because the routed clock reaches the forward path's west registers about 165 ps after the mean (port register skew 165.4 ps at SS against 62.5 ps); clock slew at TT passes.
+
+The verdict of rel1-base was SIGNOFF FAIL (4,456 s). It failed on the checks that the names stopped, which pass on the renamed copy, and on four stale pending rows, which were then removed.
+
+The ECO's repair, its route, the timing views and the sign-off run of the
+final block are next; the same `make signoff` goes on from the ECO.
 
 ## Targets and results
 
-Routed figures come from the layout of run flow-5b (frozen RTL eb614e6) and
-sign-off run ive-5c on it (runs/ive-5c.rst). Figures of the tree and the
-global route come from run flow-7f (RTL of 07627a5, flow files of 96eb56f,
-runs/flow-7.rst) and run cts-2 (the tree hook of ce8912c on flow-6d's
-placement, runs/cts-2.rst). The function figures come from `make function`
+Routed figures come from the routed block of the release build rel-1
+(clean checkout of 87dd044, runs/rel-1.rst) before the ECO, judged by
+sign-off runs rel1-base and, on its renamed copy, rel1-named and
+rel1-named2; figures of its tree and routes come from its stage logs.
+Rows that name flow-5b (frozen RTL eb614e6, sign-off run ive-5c,
+runs/ive-5c.rst) have no figure of rel-1 yet: the netlist tests and the
+hand-off views ran on flow-5b's final block. The clock slew after the tree
+comes from run cts-2 (runs/cts-2.rst). The function figures come from `make function`
 on the RTL and bench of 748dacf, and the netlist tests and hand-off views
 from the final netlist and database of flow-5b.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS | 800 MHz (1.25 ns) | routed: WNS -296.3 ps (flow-5b, no repair after global route); after the tree: +29.0 ps (flow-7f); on the global route's parasitics before repair: -579.3 ps (flow-7f) | ive-5c; flow-7f | eb614e6 (layout); 96eb56f |
-| Hold at FF | no violation | routed: -91.2 ps (flow-5b); after the tree: +3.2 ps (flow-7f), and +6.8 ps at the fetch compare flops with the tree hook's fix (cts-2) | ive-5c; flow-7f; cts-2 | eb614e6 (layout); 96eb56f; ce8912c |
-| Port register skew | within 62.5 ps of the mean | routed: 83.7 ps (flow-5b); after the tree: -35.0 to +57.1 ps at SS (cts-2) | ive-5c; cts-2 | eb614e6 (layout); ce8912c |
-| Modes closed at SS and FF | func, shift, capture, mbist | not closed: 16 of 84 slack items fail on flow-5b | ive-5c | eb614e6 (layout) |
+| Core clock at SS | 800 MHz (1.25 ns) | routed, before the ECO: WNS -88.9 ps, 231 endpoints (rel-1, sign-off run rel1-base); after the tree: +30.0 ps, the repair margin; on the global route's parasitics: -289.7 ps before the stage's repair, -35.0 ps after it (rel-1) | rel1-base; rel-1 | 87dd044 |
+| Hold at FF | no violation | routed, before the ECO: -124.6 ps at FF, 697 endpoints, all from the `line_in_` pins to the forward path's west registers (rel1-base); after the tree: -18.6 ps and -8.1 ps at two scan inputs (rel-1) | rel1-base; rel-1 | 87dd044 |
+| Port register skew | within 62.5 ps of the mean | routed, before the ECO: 165.4 ps at SS, 177.0 ps at FF, 378 of 3,329 port registers over, at the forward path's west registers (rel1-base); after the tree: -34.9 to +27.2 ps at SS and -21.2 to +45.6 ps at FF (rel-1) | rel1-base; rel-1 | 87dd044 |
+| Modes closed at SS and FF | func, shift, capture, mbist | not closed before the ECO: 15 of 96 slack items fail (func setup, func and shift hold) | rel1-base | 87dd044 |
 | Forwarding rate | 51.2 GB/s | 51.2 GB/s | bench run `workload` | 748dacf |
 | Forward latency | at most 4 cycles | 2 cycles | bench | 748dacf |
 | Queue depth, round trip | 24 to 48; 32 cycles at 32 entries | 24; 24 cycles at 24 entries (scheduler latency 16, engine 8) | bench run `miss` | 748dacf |
-| Instances | about 100,000 (corrected plan); ceiling 144,000 | 100,030 after synthesis | synthesis of the CI rehearsal | cdb61c4 |
-| Outline | die at most 48,050 um2, fixed | 249.91 x 192.24 um (48,043 um2) | flow-7f | 96eb56f |
-| Keep-out | south edge, W/4 by H/5 at W/3; no cells or signal wires | no cells; 29 nets routed through it (flow-5b); 30 global route overflows left in it (flow-7f) | check_placed on flow-5b; flow-7f | eb614e6; 96eb56f |
+| Instances | about 100,000 (corrected plan); ceiling 144,000 | 100,030 after synthesis | rel-1 | 87dd044 |
+| Outline | die at most 48,050 um2, fixed | 249.91 x 192.24 um (48,043 um2) | rel-1 | 87dd044 |
+| Keep-out | south edge, W/4 by H/5 at W/3; no cells or signal wires | no cells; 29 nets routed through it (flow-5b); 3 global route overflows left in it after fifteen passes (rel-1) | check_placed on flow-5b; rel-1 | eb614e6; 87dd044 |
 | Pin edges | W, E, N; no south pins | 1,251 W, 705 E, 162 N, 0 S | check_placed | eb614e6 |
-| Scan | 16 chains within one flop, lockups at clock changes, no long hops | 16 chains of 838 and 839 flops, 11 lockups, longest hop 23.65 um (limit 25.65) | check_scan, scan_shift_sim on flow-5b | eb614e6 |
-| Clock slew at TT | at most 60 ps at register clock pins | routed: 251 pins over, worst 409 ps (flow-5b); after the tree: none over (cts-2, placement parasitics, own report) | ive-5c; cts-2 | eb614e6 (layout); ce8912c |
-| Routing | no overflow on M1 to M7, no router violation | flow-5b: 3,020 router violations after pass 7; flow-7f: global route 934 overflows after fifteen passes (609 on M6), detailed route 6 violations after 43 passes, stopped before its end | flow-5b; flow-7f | eb614e6; 96eb56f |
-| IR drop | 2.4% at the workload (3% at 1.25 times it) | 1.21% on VDD, 1.48% on VSS | ive-5c | eb614e6 (layout) |
-| DRC and LVS | clean | 12 DRC markers; 104 shorts | ive-5c | eb614e6 (layout) |
+| Scan | 16 chains within one flop, lockups at clock changes, no long hops | 16 chains of 845 and 846 flops (13,526), 7 lockups, longest hop 19.17 um (limit 25.65) on the CI placement | check_scan in the CI rehearsal | 34a629e |
+| Clock slew at TT | at most 60 ps at register clock pins | routed, before the ECO: passes (rel1-base) | rel1-base | 87dd044 |
+| Routing | no overflow on M1 to M7, no router violation | global route: 69 overflows after fifteen passes, 22 on M6 (rel-1; flow-7f: 934); detailed route: no violation after 27 passes; sign-off's routing check passes (rel1-base) | rel-1; rel1-base | 87dd044 |
+| IR drop | 2.4% at the workload (3% at 1.25 times it) | 1.35% (9.42 mV) worst, at 66.6 mW over the workload window, macros at their stated power | rel1-named2 (renamed copy of the routed block of rel-1) | 87dd044 |
+| DRC and LVS | clean | no DRC marker in the 100 windows drawn of 500; no short or open traced (no device extraction in the kit) | rel1-base | 87dd044 |
 | RTL coverage | 90% lines and branches | 100% lines, 99.79% branches (474 of 475) | `make function` | 748dacf |
 | Mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 20 of 20 | `make function` | 748dacf |
 | Hand-chosen mutants | caught | 24 of 24 | `make rtl-mutants` in the CI rehearsal | cdb61c4 |
@@ -80,7 +95,14 @@ from the final netlist and database of flow-5b.
   (design review rows T-1 to T-3 and T-5 to T-8).
 * The floorplan re-derived from the measured design (IVE design
   specification, section 7, generated floorplan budgets in runs/), with
-  three placement trials judged at global route (runs/flow-7.rst).
+  three placement trials judged at global route (runs/flow-7.rst), and the
+  north pins over the tag pair only (design review F-2), with which the
+  global route ends at 69 overflows after fifteen passes against 934 for
+  flow-7f (rel-1; the RTL changed too).
+* The flow's constraints bound `scan_en` by the shift budget, as no mode
+  times it against the `clk` period; the global route's repair then ends
+  within its bound of 400 iterations (rel-1), where run g6d2 had counted
+  1,596 and ended at a clock gate's SE pin.
 * The flow from synthesis to GDS with stamped, resumable stages (`make
   signoff`), an ECO that runs only when the routed block needs it and
   reroutes only the nets it changed, its own checks of the final database,
@@ -93,43 +115,48 @@ from the final netlist and database of flow-5b.
 
 ## Open
 
-* Routing: on the re-derived floorplan the global route ends at 934
-  overflows, 609 of them on M6 over the macro row (flow-7f). Design review
-  rows F-1 to F-8 give the causes, chief among them the north pins, which
-  the pin placer put over u_data_w1_1 (F-2), and the macros' write
-  multiplexers, which no hook holds in their channels (F-1).
-  The detailed route of flow-7f came down to 6 violations (43 passes, about
-  3.5 hours on eight threads alone) but was stopped before the router's own
-  end of 64 passes. The north pin span over the tag pair alone (F-2) is
-  prepared on a branch and not yet judged.
-* No layout of the current RTL has been judged by sign-off, so `make
-  signoff` has not run as one command from a clean checkout and release 1.0
-  is not made. The figures of flow-5b stand in signoff/pending.
+* Release build rel-1: routed, with the final report written; stopped in
+  the ECO's check. `make signoff` goes on with the ECO's renamed copy, its
+  check of each mode at both corners, the repair and the route of the
+  changed nets, the timing views and the sign-off run in every mode, then
+  the project's checks of the final layout and netlist. Before the ECO the
+  routed block misses setup and hold and the slew limit (section "Targets
+  and results").
+* The tree hook (flow/cts_post.tcl) still names each tuning buffer and its
+  output net alike; the ECO's renaming step covers it. The hook is to be
+  fixed with the next change that redoes the tree, since any change to it
+  redoes the tree and both routes (about 4 hours).
+* Routing: the macros' write multiplexers are still not held in their
+  channels (design review F-1), and the MBIST compare is not held beside the
+  macros (F-4). With the north pins over the tag pair the global route ends
+  at 69 overflows (rel-1); whether the detailed route closes is open as
+  above.
 * The detailed router peaks at 43.4 GB on eight threads (flow-7f) as on
   twelve, so the route stage runs alone on this machine.
-* The global route stage's setup repair does not keep to its bound of 400
-  iterations, and the flow's constraints time the free `scan_en` into the
-  clock gate enables, where the repair ended at -130.0 ps on flow-6d (run
-  g6d2); sign-off holds `scan_en` constant in every mode.
-* Setup lost from the tree's estimate to the global route: median 172 ps,
-  worst over 500 ps on nets that run along the row (flow-7f); no uniform
-  margin fits it, and it is repaired on the route's parasitics.
+* Setup lost from the tree's estimate to the global route: in rel-1 from
+  +30.0 ps to -289.7 ps before the stage's repair, which ends at -35.0 ps
+  with 19 endpoints under zero; routed, -88.9 ps at SS before the ECO.
+* The routed clock reaches the forward path's west registers about 165 ps
+  after the mean, where the tree had them within 35 ps at SS. This gives
+  the port register skew (165.4 ps against 62.5 ps) and the hold misses
+  from the `line_in_` pins (-124.6 ps at FF). The cause is not traced yet.
+* Hold after the tree at two scan inputs (-18.6 ps and -8.1 ps in rel-1),
+  which the tree stage's repair left with warning RSZ-0064. The routed
+  hold misses of rel1-base are those from the `line_in_` pins above.
 * Still in the RTL: the fill bus to the data macros (finding T-4) and the
   lookup result's path to the queue's compare.
 * `fill_same_set` fails after three attempts (limit in runs/status-5.rst);
   the TMS reset from power-up fails on the netlist of flow-5b (fixed in the
-  RTL, not in a layout); the Liberty model of `make handoff` has no hold
-  arcs at the outputs (optimistic by up to 175 ps at SS); weakness W-1 of
-  the design review (a duplicate response in the next cycle is not counted
-  as stray) is listed.
-* CI has not run on these commits. In a rehearsal in a clean clone of
-  cdb61c4 with an empty HOME, every item of `make ci` passed, run one at a
-  time beside the detailed route rather than side by side by `make ci`:
-  synthesis and placement with the sign-off settings in 1,156 s (100,030
-  cells), the placed-design, scan (longest hop 14.90 um against 25.65 um)
-  and constraint checks, early sign-off, bench, coverage and mutants,
-  listed bench cases, reset simulation, the 24 hand-chosen mutants and the
-  scan shift simulation of 16 chains.
+  RTL, not yet in a layout that the netlist tests have run on); the Liberty
+  model of `make handoff` has no hold arcs at the outputs (optimistic by up
+  to 175 ps at SS); weakness W-1 of the design review (a duplicate response
+  in the next cycle is not counted as stray) is listed.
+* CI: the CI run on the previous submission failed after 701 s with write
+  errors, the build disk being nearly full; .ci/run now prints the free
+  space before and after its items. A rehearsal of `bash .ci/run` with CI
+  set and HOME unset, in a fresh clone of 34a629e, passed in 1,670 s beside
+  the release build's first stages, with 8.1 GB in build/ at its end; later
+  commits change only documents and records.
 * Items in signoff/pending. Own checks listed there run through
   `scripts/run_listed`, which passes a failing check only while its row
   stands.
@@ -172,8 +199,8 @@ protocol models.
 | `make netlist-tests` | TAP, MBIST (clean and with a stuck bit in a data and a tag macro), scan shift and one capture on the final netlist |
 | `make bench-cases` | bench cases beyond the twelve sign-off runs (`fill_burst`, `fill_traffic`, `fill_same_set`), each through `scripts/run_listed` |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stages one at a time in build/flow; the router stages run on `ROUTE_CORES` (12) threads and must run alone on this machine (about 45 GB) |
-| `make eco` | the ECO on the routed block as variant `eco`: a check of each mode at both corners (flow/eco_check.tcl), then the repair (flow/eco.tcl) and the route of the changed nets (flow/eco_route.tcl), or a copy of the routed block when nothing is to be repaired |
-| `scripts/eco_selftest` | the ECO's decision, its copy of the block and the nets it reroutes, on the platform's gcd design |
+| `make eco` | the ECO on the routed block as variant `eco`: a copy of the block in which no net shares an instance's name, with its parasitics extracted again (`make eco-names`, flow/eco_names.tcl), a check of each mode at both corners (flow/eco_check.tcl), then the repair (flow/eco.tcl) and the route of the changed nets (flow/eco_route.tcl), or a copy of the routed block when nothing is to be repaired |
+| `scripts/eco_selftest` | the ECO's decision, its copy of the block, the nets it reroutes and the renaming of a net named as its driver, on the platform's gcd design |
 | `make views` | the timing view of each corner, one session a corner |
 | `make model` | the Murphi models and their planted faults |
 
