@@ -155,8 +155,13 @@ from the final netlist and database of flow-5b.
   errors, the build disk being nearly full; .ci/run now prints the free
   space before and after its items. A rehearsal of `bash .ci/run` with CI
   set and HOME unset, in a fresh clone of 34a629e, passed in 1,670 s beside
-  the release build's first stages, with 8.1 GB in build/ at its end; later
-  commits change only documents and records.
+  the release build's first stages, with 8.1 GB in build/ at its end. The
+  later commits change the ECO stage, its self-test (`scripts/eco_selftest`,
+  all cases pass on e59c819), signoff/pending and documents; in a fresh
+  clone of e59c819, `make function`, the early sign-off on rel-1's
+  placement, the reset simulation and the listed bench cases were run again
+  with the new pending list, and the synthesis, placement and scan items
+  were not.
 * Items in signoff/pending. Own checks listed there run through
   `scripts/run_listed`, which passes a failing check only while its row
   stands.
