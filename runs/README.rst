@@ -106,3 +106,5 @@ something is in this folder:
   flow-7a to flow-7f and the detailed route of flow-7f
 * rel-1.rst: the release build from a clean checkout of 87dd044, through
   its global route and detailed route
+* history.rst: the CI rehearsals since the failure on a full build disk,
+  and the netlist tests and hand-off views of flow-5b

@@ -1,0 +1,54 @@
+.. ===========================================================================
+.. history.rst : CI rehearsals and netlist results of flow-5b
+.. ===========================================================================
+
+============================================
+CI rehearsals and netlist results of flow-5b
+============================================
+
+1. Continuous integration
+=========================
+
+The CI run on the submission before commit 34a629e failed after 701 s with
+write errors, because the build disk was nearly full. Since 34a629e,
+.ci/run prints the free space before and after its items and the size of
+build/ at the end. A rehearsal of `bash .ci/run` with CI set and HOME
+unset, in a fresh clone of 34a629e with an empty build folder, then passed
+in 1,670 s beside the first stages of run rel-1, with 8.1 GB in build/ at
+its end (rel-1.rst, section 7).
+
+The scan check on the placement of that rehearsal gives the following
+chains.
+
+======================  ==============================
+Item                    Result (CI rehearsal, 34a629e)
+======================  ==============================
+Chains                  16, of 845 and 846 flops
+Scan flops              13,526
+Lockup latches          7
+Longest hop             19.17 um (limit 25.65 um)
+======================  ==============================
+
+The commits after 34a629e change the ECO stage, its self-test
+(`scripts/eco_selftest`, whose cases all pass on e59c819), signoff/pending
+and the documents. In a fresh clone of e59c819, `make function`, the early
+sign-off on the placement of rel-1, the reset simulation and the listed
+bench cases were run again with the new pending list. The synthesis,
+placement and scan items of CI were not run again on that commit.
+
+2. Netlist tests and hand-off views of flow-5b
+==============================================
+
+`make netlist-tests` of commit c2a707c ran on the final netlist of run
+flow-5b. The TAP reset, IDCODE, BYPASS and MBIST of each group with its
+failing address pass, and each of these checks was seen to fail on a bad
+input. The TMS reset from an all-ones power-up fails, because synthesis
+recoded the TAP state one-hot. Commit 8c5b469 keeps the state's 4-bit code
+in synthesis, but the netlist tests have not run on a layout built with it,
+so the row netlist_tap_power_up stays in signoff/pending.
+
+`make handoff` of commit a623ba4 built the GDS, the LEF abstract, the
+Liberty models at SS and FF, the netlist with its chain description, the
+SPEF and the SDC of the four modes from the routed block of flow-5b, and
+each view was read back by a tool that uses it (IVE integration notes,
+section 11). Neither has a recorded result on a block of rel-1 yet.
