@@ -265,5 +265,9 @@ free space before and after its items.
   run of the final block, then the netlist tests and the hand-off views.
   `make signoff` in this build folder goes on from stage eco-repair.
 * The clock at the forward path's west registers (section 6).
+* The setup lost from the tree to the global route, from +30.0 ps to
+  -289.7 ps before the stage's repair (section 3).
+* Hold at the two scan inputs that the tree stage's repair left with
+  warning RSZ-0064 (section 2).
 * The tree hook's names (section 5).
 * Design review rows F-1 and F-4.
