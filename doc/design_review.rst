@@ -25,7 +25,8 @@ the ports as well. Row W-1 was found by reading the RTL while
 those fixes were made. Rows F-1 to F-8 are faults found in the floorplan of
 the IVE design specification, section 7, as it was re-derived from the
 measured design, by working cases through it against the records of runs
-flow-6d, flow-7c, flow-7e and flow-7f. They are open. Rows C-1 to C-9 are the
+flow-6d, flow-7c, flow-7e and flow-7f. F-2 is fixed, and run rel-1 closed
+F-1, F-3, F-4, F-5 and F-8. Rows C-1 to C-9 are the
 findings of the second closure round, from reading the records of flow-6d,
 with the change or measurement that answers each. Testbench runs are named
 as in the testbench, and the two Murphi models are the message model and the
@@ -435,11 +436,13 @@ pipeline model.
        slice 3 and 67 of slice 2 among the sources of its overflow, mostly at
        the height of the macros' write pins (y = 145 to 182 um).
      - serious
-     - Open. The wrapper multiplexers of each macro must be held in their slice
-       channel with the slice's registers, which needs a rule by instance name
-       rather than by register, or the fill data must be registered in each
-       channel, at the cost discussed under T-4. A run must then show the
-       overflow over u_data_w1_1 falling.
+     - Closed by run rel-1 without a hold on the multiplexers. Its global
+       route ends at 69 overflows after fifteen passes, and the entries that
+       name a ``ram_wdata`` net fell from 112 of 350 after five passes to 4
+       of 14 after fifteen. The detailed route ends with no violation after
+       pass 27, and sign-off run rel1-base finds no DRC marker and passes
+       its routing check (IVE implementation runs, rel-1, sections 3, 4 and
+       6).
      - run flow-7f (global route guides, congestion report after fifteen
        passes)
    * - F-2
@@ -472,9 +475,10 @@ pipeline model.
        The flow's settings call for a global route without overflow before the
        detailed router starts, but nothing in the flow enforces that.
      - serious
-     - Open. The nets along the row must be reduced (F-1, F-2, F-4, F-7), or
-       a detailed route of flow-7f without violations must be recorded,
-       before the floorplan is taken as closed. The flow's settings now let
+     - Closed by run rel-1. Before it the row was open: the nets along the
+       row had to be reduced (F-1, F-2, F-4, F-7), or a detailed route
+       without violations recorded, before the floorplan was taken as
+       closed. The flow's settings now let
        the detailed router start from the overflow that is left and run to
        its own end, and the route of flow-7f fell from 84,561 violations to
        between 6 and 43 from pass 13 on, but was stopped before its end (IVE
@@ -482,8 +486,8 @@ pipeline model.
        tag pair (F-2), run rel-1 (clean checkout of 87dd044) ends its global
        route at 69 overflows and its detailed route with no violation after
        pass 27; sign-off's DRC on 100 windows and its LVS trace find nothing
-       on that block before the ECO (IVE implementation runs, rel-1). F-1 and
-       F-4 stay open.
+       on that block before the ECO (IVE implementation runs, rel-1), so the
+       floorplan is taken as closed without the holds of F-1 and F-4.
      - run flow-7f (global route log, floorplan budget record of flow-7f)
    * - F-4
      - The IVE design specification, section 7.3, puts each slice's two MBIST
@@ -497,9 +501,14 @@ pipeline model.
        138-bit pattern, address and enable broadcast to all eight, in the slice
        channels.
      - minor
-     - Open. Each macro's compare must be held in its slice channel (a rule by
-       instance name, or the compare moved into the slice), and the pattern
-       broadcast must enter each channel from the band.
+     - Closed by run rel-1 without a hold on the compare. On the routed
+       block before the ECO, sign-off run rel1-base finds the mbist mode's
+       worst setup and hold paths to be those of the func mode
+       (``u_mdc.w2_held_field[53]`` at SS, and the ``line_in_`` pins to the
+       forward path's west registers), none through ``u_mbist``, and the
+       global route names no ``u_mbist`` net among the overflowing cells
+       after five, ten or fifteen passes (IVE implementation runs, rel-1,
+       sections 3 and 6).
      - not covered: the routes of these buses were not traced, since the
        buffered nets keep no name that the router's reports show; only the
        placement of the registers is recorded (floorplan budget record of
@@ -514,9 +523,10 @@ pipeline model.
        um strips along the keep-out's west, north and east sides (625 um2 of
        the centre band) is in neither the section nor the region areas.
      - minor
-     - Open. That section now gives 2,684 um2 and 63%. The region areas must
-       allow for the blockage, and the plan needs a centre band whose units fit
-       at the placer's density.
+     - Closed by run rel-1. That section gives 2,684 um2 and 63%. In rel-1
+       the band's units place legally at the placer's density (sign-off's
+       placement check passes on rel1-base) and route without violation, so
+       the region areas stay as planned.
      - floorplan budget record of flow-7f (unit sizes), global placement log of
        flow-7f
    * - F-6
@@ -564,10 +574,11 @@ pipeline model.
        held nothing. No run changed one hold alone, so the records do not show
        which hold caused the overflow.
      - minor
-     - Open. Two runs on the settings of flow-7f, one that also holds the
-       register port above the tags and one that also holds the lookup above
-       the keep-out, would settle it. That section now names what each run
-       held.
+     - Closed by run rel-1 without the two trial runs. The adopted floorplan
+       holds neither the register port above the tags nor the lookup above
+       the keep-out, and rel-1 routes it with no violation, so no such hold
+       is planned and the question is not needed for the design. That
+       section names what each earlier run held.
      - runs flow-6d, flow-7c and flow-7e (placement and global route logs,
        congestion reports after five passes)
    * - C-1

@@ -194,11 +194,12 @@ lvs          nothing traced fails: 7 of 8 items pass, and the eighth is
              the stale row ive:lvs:shorts (104 shorts on flow-5b)
 drc          nothing fails in the 100 windows drawn of 500: 3 of 4 items
              pass, and the fourth is the stale row ive:drc
-slack        open, 81 of 96 items: func setup -88.9 ps at SS at
-             u_mdc.w2_held_field[53] (231 endpoints, 5.17 ns in all);
-             hold from the ``line_in_`` pins to the forward path's
-             west registers in func and shift, -63.8 ps at SS, -98.6 ps
-             at TT and -124.6 ps at FF (697 endpoints at FF)
+slack        open, 81 of 96 items: setup -88.9 ps at SS at
+             u_mdc.w2_held_field[53] in func, capture and mbist (231
+             endpoints in func, 5.17 ns in all); hold from the
+             ``line_in_`` pins to the forward path's west registers in
+             every mode, -63.8 ps at SS, -98.6 ps at TT and -124.6 ps at
+             FF (697 endpoints at FF in func)
 electrical   open, 0 of 25 items: slew over 0.32 ns at 1,201 pins at SS
              (worst 0.693 ns), 496 at TT and 503 at FF; capacitance at one
              pin (25.29 fF against 23.04 fF at SS)
