@@ -112,6 +112,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 
 # Global route goes on with what overflow is left after its passes, so that
 # the stage reports it, and the detailed router then decides: it may use the

@@ -203,6 +203,82 @@ foreach net [$block getNets] {
 }
 puts "Leaf nets split: $split_nets, with $split_buffers buffers"
 
+# ----------------------------------------------------------------------------
+# Long tree nets
+# ----------------------------------------------------------------------------
+
+# A tree buffer that feeds several buffers across a wide box carries a long,
+# loaded wire that the placement estimate reads at about half its routed
+# delay. In run rel-1 the forward path's west gate fed 16 leaf buffers over
+# 119 x 36 um from one buffer, and the routed clock reached the west port
+# registers 165 ps after the mean, where the tree had them within 35 ps.
+# Such a net's buffer loads are grouped as the leaf nets are, and each group
+# of two or more gets a buffer of its own at its centre.
+set branch_span 60.0
+set branch_nets    0
+set branch_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set sinks {}
+  set xs [list [expr {double($driver_x) / $micron}]]
+  set ys [list [expr {double($driver_y) / $micron}]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+    lappend xs [expr {double($x) / $micron}]
+    lappend ys [expr {double($y) / $micron}]
+  }
+  if {[llength $sinks] < 3} {
+    continue
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span <= $branch_span} {
+    continue
+  }
+  set groups [sink_groups $sinks [expr {$branch_span / 2}]]
+  if {[llength $groups] < 2} {
+    continue
+  }
+  incr branch_nets
+  foreach group $groups {
+    if {[llength $group] < 2} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach sink $group {
+      set x [expr {$x + [lindex $sink 1]}]
+      set y [expr {$y + [lindex $sink 2]}]
+    }
+    set count  [llength $group]
+    set buffer [odb::dbInst_create $block $clock_cell branchbuf_$branch_buffers]
+    set branch [odb::dbNet_create $block branchclk_$branch_buffers]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $buffer setLocation [expr {round($x / $count * $micron)}] [expr {round($y / $count * $micron)}]
+    $buffer setPlacementStatus PLACED
+    incr branch_buffers
+  }
+}
+puts "Long tree nets split: $branch_nets, with $branch_buffers buffers"
+
 detailed_placement
 global_connect
 
@@ -214,24 +290,9 @@ global_connect
 # port budgets take their reference pin from the arrivals when the
 # constraints are read again, and that must see the final tree.
 source /opt/signoff/sdc.tcl
+source [file dirname [info script]]/clock_report.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# Arrivals midway between early and late, as the port budgets take them
-proc register_arrivals {} {
-  set arrivals {}
-  set times    {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    dict set arrivals [[sta::sta_to_db_inst [$pin instance]] getName] $corners
-    dict for {corner time} $corners {
-      dict lappend times $corner $time
-    }
-  }
-  set means [dict map {corner values} $times {
-    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
-  }]
-  return [list $arrivals $means]
-}
 
 proc corner_by_mean {means pick} {
   set sorted [lsort -real -stride 2 -index 1 $means]
@@ -245,7 +306,7 @@ proc clock_chain {net sinks count x y} {
   for {set i 0} {$i < $count} {incr i} {
     set index  [incr ::clock_tune_buffers]
     set buffer [odb::dbInst_create $block $master clktune_$index]
-    set out    [odb::dbNet_create $block clktune_$index]
+    set out    [odb::dbNet_create $block clktune_net_$index]
     $out setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $out
@@ -349,52 +410,6 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # ----------------------------------------------------------------------------
 # Port registers
 # ----------------------------------------------------------------------------
-
-# Registers reached from an input port, or reaching an output port, through
-# logic only. Scan, test and reset ports reach every register and are left
-# out, since the function modes hold them still.
-proc port_registers {} {
-  set block [ord::get_db_block]
-  set found {}
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
-        || [regexp {^(scan_|test_mode|rst_n|reg_rst_n|trst_n)} [$bterm getName]]} {
-      continue
-    }
-    set forward [expr {[$bterm getIoType] eq "INPUT"}]
-    set pending [list $net]
-    set seen [dict create [$net getName] 1]
-    for {set depth 0} {$depth < 40 && [llength $pending]} {incr depth} {
-      set next {}
-      foreach net $pending {
-        foreach iterm [$net getITerms] {
-          if {$forward != [$iterm isInputSignal]} {
-            continue
-          }
-          set inst [$iterm getInst]
-          set master [$inst getMaster]
-          if {[$master isSequential] || [$master isBlock]} {
-            dict set found [string map {\\ {}} [$inst getName]] 1
-            continue
-          }
-          foreach other [$inst getITerms] {
-            set other_net [$other getNet]
-            if {$other_net eq "NULL" || [dict exists $seen [$other_net getName]]} {
-              continue
-            }
-            if {($forward && [$other isOutputSignal]) || (!$forward && [$other isInputSignal])} {
-              dict set seen [$other_net getName] 1
-              lappend next $other_net
-            }
-          }
-        }
-      }
-      set pending $next
-    }
-  }
-  return $found
-}
 
 set ports_reached [port_registers]
 
@@ -505,32 +520,7 @@ estimate_parasitics -placement
 # Port register arrivals
 # ----------------------------------------------------------------------------
 
-dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-  set sums {}
-  dict for {pin corners} $pins {
-    dict for {corner time} $corners {
-      dict lappend sums $corner $time
-    }
-  }
-  dict for {corner times} $sums {
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set early 0.0
-    set late  0.0
-    set count 0
-    dict for {pin corners} $pins {
-      if {![dict exists $ports_reached [string map {\\ {}} [get_full_name [$pin instance]]]]} {
-        continue
-      }
-      set offset [expr {[dict get $corners $corner] - $mean}]
-      set early [expr {min($early, $offset)}]
-      set late  [expr {max($late, $offset)}]
-      incr count
-    }
-    puts [format "Clock %-8s %-5s mean %6.1f ps, %5d registers, %4d at ports from %+6.1f to %+6.1f ps" \
-            $clock $corner [expr {$mean * 1e12}] [llength $times] $count \
-            [expr {$early * 1e12}] [expr {$late * 1e12}]]
-  }
-}
+report_clock_arrivals "after the tree, placement parasitics" $ports_reached
 report_clock_skew -setup
 
 # ----------------------------------------------------------------------------

@@ -133,6 +133,14 @@ if {[info commands ::ive_repair_timing_helper] eq ""} {
   }
 }
 
+# Slew on these parasitics reads about a quarter below the routed block's.
+# Of the 324 nets over 320 ps at SS on the routed block of run rel-1, 256
+# had 250 to 320 ps here and 39 were over already, after the setup repair
+# had taken out 16 buffers. The slew repair therefore leaves a margin of
+# 25%, and the setup repair keeps every buffer.
+set ::env(SLEW_MARGIN)         25
+set ::env(SKIP_BUFFER_REMOVAL) 1
+
 # ----------------------------------------------------------------------------
 # Incremental routes
 # ----------------------------------------------------------------------------
