@@ -26,9 +26,16 @@ if {$keepout eq "blocked"} {
 # The chip places its fuse bank in the keep-out and wires it on M1 to M7
 # there (IVE design specification, section 7.2), so those layers are opened
 # over the keep-out. Any block wire that crosses it stays obstructed.
-set blockages [$block getBlockages]
+# The soft blockages of density 30 round the keep-out are the floorplan's
+# halo for the placer, and are passed over.
+set blockages {}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+    lappend blockages $blockage
+  }
+}
 if {[llength $blockages] != 1} {
-  utl::error FLW 951 "Expected the keep-out as the one placement blockage, found [llength $blockages]."
+  utl::error FLW 951 "Expected the keep-out as the one hard placement blockage, found [llength $blockages]."
 }
 set box [[lindex $blockages 0] getBBox]
 set keepout_x0 [$box xMin]
