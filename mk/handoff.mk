@@ -17,7 +17,8 @@ HANDOFF_CHECKS  = $(HANDOFF)/checks
 
 HANDOFF_VIEWS = $(HANDOFF)/ive.gds $(HANDOFF)/ive.lef $(HANDOFF)/ive.v \
                 $(HANDOFF)/ive_scan_chains.txt \
-                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ive_$(corner).spef $(HANDOFF)/ive_$(corner).lib) \
+                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ive_$(corner).spef \
+                  $(HANDOFF)/ive_$(corner).lib $(HANDOFF)/ive_$(corner)_early.lib) \
                 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/ive_$(mode).sdc)
 
 HANDOFF_ENV = HANDOFF_DB=$(HANDOFF_DB) SCRIPTS_DIR=$(FLOW_HOME)/scripts \
@@ -78,10 +79,14 @@ $(HANDOFF)/ive_%.sdc: constraints/%.sdc constraints/common.sdc flow/handoff_sdc.
 	  HANDOFF_SPEF_SS=$(HANDOFF)/ive_ss.spef HANDOFF_SPEF_FF=$(HANDOFF)/ive_ff.spef \
 	  $(OPENROAD) flow/handoff_sdc.tcl $(call handoff_log,sdc_$*)
 
-# One session a corner. With both loaded, the fast view takes the slow
-# clock-to-output, which hides hold at the top.
-$(HANDOFF)/ive_%.lib: $(HANDOFF)/ive_%.spef $(HANDOFF)/ive_func.sdc flow/handoff_liberty.tcl | $(HANDOFF_LOGS)
-	$(call handoff_step,liberty_$*) env $(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_LIBERTY=$@ \
+# One session a corner writes the late model and the early one. With both
+# corners loaded, the fast view takes the slow clock-to-output, which hides
+# hold at the top. The early view's target has the shorter stem, so make
+# takes this rule for it with the corner alone.
+$(HANDOFF)/ive_%.lib $(HANDOFF)/ive_%_early.lib: $(HANDOFF)/ive_%.spef $(HANDOFF)/ive_func.sdc \
+                                                flow/handoff_liberty.tcl | $(HANDOFF_LOGS)
+	$(call handoff_step,liberty_$*) env $(HANDOFF_ENV) HANDOFF_CORNER=$* \
+	  HANDOFF_LIBERTY=$(HANDOFF)/ive_$*.lib HANDOFF_LIBERTY_EARLY=$(HANDOFF)/ive_$*_early.lib \
 	  HANDOFF_SPEF=$(HANDOFF)/ive_$*.spef HANDOFF_SDC=$(HANDOFF)/ive_func.sdc \
 	  HANDOFF_MODEL_SDC=$(HANDOFF_LOGS)/model_$*.sdc \
 	  $(OPENROAD) flow/handoff_liberty.tcl $(call handoff_log,liberty_$*)
