@@ -116,7 +116,7 @@ check-handoff-spef: | $(HANDOFF_CHECKS)
 
 $(addprefix check-handoff-liberty-,$(HANDOFF_CORNERS)): check-handoff-liberty-%: | $(HANDOFF_CHECKS)
 	$(call handoff_step,check_liberty_$*) scripts/check_handoff_liberty $* $(HANDOFF)/ive_$*.lib \
-	  $(HANDOFF)/ive.v $(HANDOFF)/ive_$*.spef $(HANDOFF)/ive_func.sdc \
+	  $(HANDOFF)/ive_$*_early.lib $(HANDOFF)/ive.v $(HANDOFF)/ive_$*.spef $(HANDOFF)/ive_func.sdc \
 	  > $(HANDOFF_CHECKS)/liberty_$*.log 2>&1; status=$$?; tail -30 $(HANDOFF_CHECKS)/liberty_$*.log; exit $$status
 
 # ----------------------------------------------------------------------------
@@ -162,4 +162,16 @@ check-handoff-faults: $(HANDOFF_VIEWS)
 	$(call handoff_fault,spef_partial,scripts/check_handoff_spef $(HANDOFF)/ive.v \
 	  $(HANDOFF_FAULTS)/partial.spef $(HANDOFF)/ive_ff.spef)
 	$(call handoff_fault,liberty_wrong_corner,scripts/check_handoff_liberty ss $(HANDOFF)/ive_ff.lib \
-	  $(HANDOFF)/ive.v $(HANDOFF)/ive_ss.spef $(HANDOFF)/ive_func.sdc)
+	  $(HANDOFF)/ive_ff_early.lib $(HANDOFF)/ive.v $(HANDOFF)/ive_ss.spef $(HANDOFF)/ive_func.sdc)
+	$(call handoff_fault,liberty_early_missing,scripts/check_handoff_liberty ss $(HANDOFF)/ive_ss.lib \
+	  $(HANDOFF_FAULTS)/missing_early.lib $(HANDOFF)/ive.v $(HANDOFF)/ive_ss.spef $(HANDOFF)/ive_func.sdc)
+	$(call handoff_fault,liberty_early_is_late,scripts/check_handoff_liberty ss $(HANDOFF)/ive_ss.lib \
+	  $(HANDOFF)/ive_ss.lib $(HANDOFF)/ive.v $(HANDOFF)/ive_ss.spef $(HANDOFF)/ive_func.sdc)
+	awk '/^ *timing\(\) *\{/ { held = $$0 "\n"; depth = 1; next } \
+	     depth > 0 { held = held $$0 "\n"; depth += gsub(/\{/, "{") - gsub(/\}/, "}"); \
+	                 if (depth == 0 && held !~ /timing_type : (rising_edge|falling_edge|combinational);/) \
+	                   printf "%s", held; \
+	                 next } \
+	     { print }' $(HANDOFF)/ive_ss_early.lib > $(HANDOFF_FAULTS)/no_output_arcs_early.lib
+	$(call handoff_fault,liberty_early_without_output_arcs,scripts/check_handoff_liberty ss $(HANDOFF)/ive_ss.lib \
+	  $(HANDOFF_FAULTS)/no_output_arcs_early.lib $(HANDOFF)/ive.v $(HANDOFF)/ive_ss.spef $(HANDOFF)/ive_func.sdc)

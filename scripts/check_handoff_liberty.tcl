@@ -8,8 +8,10 @@ set netlist $::env(CHECK_NETLIST)
 set sdc     $::env(CHECK_SDC)
 set slacks  $::env(CHECK_SLACKS)
 
-# A difference above this fails. Without loads the model's arcs give the flat
-# slacks to 0.01 ps on flow-5b, so the margin covers rounding only.
+# A difference above this fails. Without loads the late arcs give the flat
+# slacks to 0.01 ps on flow-5b, and the late and early arcs together give
+# setup and hold at every port to 0.01 ps on rel-1 at SS and FF, so the
+# margin covers rounding only.
 set tolerance 1.0
 
 # ----------------------------------------------------------------------------
@@ -28,7 +30,35 @@ if {$role eq "flat"} {
   link_design ive
   read_spef $::env(CHECK_SPEF)
 } else {
-  read_liberty $::env(CHECK_LIBERTY)
+  # The early view times hold and the late one setup, as the chip reads them.
+  read_liberty -max $::env(CHECK_LIBERTY)
+  read_liberty -min $::env(CHECK_EARLY)
+
+  # Output arcs of each view
+  set output_arcs {}
+  foreach cell [get_lib_cells -quiet */ive] {
+    set file  [get_property [get_property $cell library] filename]
+    set count 0
+    foreach arc_set [$cell timing_arc_sets] {
+      if {[$arc_set role] in {"Reg Clk to Q" combinational}} {
+        incr count
+      }
+    }
+    dict set output_arcs $file $count
+  }
+  foreach view {CHECK_LIBERTY CHECK_EARLY} {
+    if {![dict exists $output_arcs $::env($view)]} {
+      puts "FAIL models: no cell ive read from $::env($view)"
+      exit 1
+    }
+  }
+  set late_arcs  [dict get $output_arcs $::env(CHECK_LIBERTY)]
+  set early_arcs [dict get $output_arcs $::env(CHECK_EARLY)]
+  if {!$early_arcs || $early_arcs != $late_arcs} {
+    puts "FAIL models: the early view has $early_arcs output arcs, the late one $late_arcs"
+    exit 1
+  }
+  puts "Models: $late_arcs output arcs in the late view and in the early one"
 
   # The wrapper has the block's ports and one instance of the model.
   set source [open $netlist]
@@ -212,9 +242,7 @@ dict for {name values} $measured {
     dict incr summary "$key compared"
     if {abs($difference) > $tolerance} {
       dict incr summary "$key over"
-      if {$key ne {min output}} {
-        incr failures
-      }
+      incr failures
     }
     if {![dict exists $summary "$key worst"] || abs($difference) > abs([dict get $summary "$key worst"])} {
       dict set summary "$key worst" $difference
@@ -245,19 +273,15 @@ foreach row [lrange [lsort -real -decreasing -index 0 $differences] 0 19] {
           [expr {$model_value - $flat_value}]]
 }
 
-# The model has one clock-to-output table an arc, the latest arrival, so hold
-# at an output is optimistic by the spread of its arrivals. It is shown, and
-# left out of the verdict.
-if {[dict exists $summary "min output over"]} {
-  puts ""
-  puts [format "NOTE output hold is not modelled: %d of %d outputs optimistic by more than %.1f ps, worst %.2f ps at %s" \
-          [dict get $summary "min output over"] [dict get $summary "min output compared"] $tolerance \
-          [dict get $summary "min output worst"] [dict get $summary "min output port"]]
-}
-
 puts ""
-if {$failures || ![dict exists $summary "max input compared"] || ![dict exists $summary "max output compared"]} {
+foreach key {{max input} {min input} {max output} {min output}} {
+  if {![dict exists $summary "$key compared"]} {
+    puts "FAIL $corner: no [lindex $key 1] port has a [lindex $key 0] slack to compare"
+    exit 1
+  }
+}
+if {$failures} {
   puts "FAIL $corner: $failures port slacks off by more than $tolerance ps or missing"
   exit 1
 }
-puts "check_handoff_liberty: passed at $corner, input setup and hold and output setup within $tolerance ps"
+puts "check_handoff_liberty: passed at $corner, setup and hold at inputs and outputs within $tolerance ps"
