@@ -134,7 +134,8 @@ foreach input [lsort -unique $inputs] {
   foreach rf {rise fall} {
     foreach side {min max} {
       foreach end [find_timing_paths -from [get_ports $input] -${rf}_to [all_outputs] \
-                     -path_delay $side -unconstrained -endpoint_path_count 1 -group_path_count 100000] {
+                     -path_delay $side -unconstrained -endpoint_path_count 1 \
+                     -group_path_count [llength [all_outputs]]] {
         set name [get_full_name [get_property $end endpoint]]
         set time [get_property [lindex [get_property $end points] end] arrival]
         dict set arrivals [list $name $input combinational $rf $side] $time
