@@ -656,9 +656,14 @@ GDS                final layout, with the ten macros as       chip assembly, DRC
                    macros have no layout
 LEF abstract       outline, signal pins by edge on M4 to      chip floorplan, placement and routing
                    M7, and obstructions                       around the block
-Liberty, SS, FF    timing model of the block at the slow and  chip timing of the paths through the
-                   fast corners, from the final layout and    block's ports, as an estimate because
-                   its parasitics                             the macros' views are typical only
+Liberty, SS, FF    late model of the block at the slow and    chip setup through the block's ports
+                   fast corners (``ive_ss.lib``,              (read with ``read_liberty -max``), as an
+                   ``ive_ff.lib``), from the final layout     estimate because the macros' views are
+                   and its parasitics                         typical only
+Liberty, early     early model of the same cell at each       chip hold at the block's outputs (read
+                   corner (``ive_ss_early.lib``,              with ``read_liberty -min`` beside the
+                   ``ive_ff_early.lib``), whose output arcs   late model)
+                   take the earliest clock-to-output
 netlist            scan-inserted gate netlist of the final    chip gate simulation, equivalence
                    layout                                     checks and scan pattern generation
 chain description  each of the 16 chains in order from        scan pattern generation (section 9)
@@ -677,9 +682,13 @@ The parity column matters because every scan flop shifts through its inverted
 output, so a bit can arrive inverted at ``scan_out``. The abstract leaves the
 keep-out open on M1 to M7, with obstructions only where the block's own wires
 cross it, so that the fuse bank can use it (``HANDOFF_KEEPOUT=blocked`` covers
-the whole outline instead). The Liberty models carry one clock-to-output arc
-per output, taken from the latest arrival, so the hold time that they give at
-the outputs is optimistic by up to 175 ps at SS and 143 ps at FF on the layout
-of flow-5b. Chip timing of hold at the outputs uses the netlist with its SPEF.
-The views were built and read back on the routed block of flow-5b, which is
-not signed off.
+the whole outline instead). Each late model carries one clock-to-output arc per output, from the latest
+arrival, so read alone it gives hold at the outputs optimistically (by up to
+30.7 ps at SS and 19.7 ps at FF on the routed block of rel-1 before its ECO).
+The early model has the same cell, pins and input checks, and output arcs
+lowered by each arc's spread from the latest to the earliest arrival. Read
+with ``-min`` beside the late model read with ``-max``, the pair gives every
+port's setup and hold slack within 1 ps of the flat netlist with its SPEF at
+both corners, which the read-back check of ``make handoff`` holds it to. The
+views were built and read back on the routed block of rel-1 before its ECO,
+which is not signed off.

@@ -25,7 +25,8 @@ The following table gives each target with its measured figure, the run
 that made it and the commit that the run built. Runs rel1-base and
 rel1-named2 (on a copy with the tuning nets renamed) judged the routed block
 of rel-1 before the ECO. The netlist tests and hand-off views ran on the
-final block of flow-5b only (runs/history.rst).
+renamed copy of that routed block (runs rel1-ntest and rel1-handoff), not
+yet on a final block after an ECO.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -48,8 +49,8 @@ final block of flow-5b only (runs/history.rst).
 | RTL coverage | 90% lines and branches | 100% lines, 99.79% branches (474 of 475) | `make function` | 748dacf |
 | Mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 20 of 20 | `make function` | 748dacf |
 | Hand-chosen mutants | caught | 24 of 24 | `make rtl-mutants` in the CI rehearsal | cdb61c4 |
-| TAP and MBIST on the final netlist | reset, IDCODE, BYPASS, MBIST per group with the failing address | all pass but the TMS reset from power-up | `make netlist-tests` on flow-5b | c2a707c |
-| Hand-off views | each built and read back | all built and read back | `make handoff` on flow-5b | a623ba4 |
+| TAP and MBIST on the final netlist | reset, IDCODE, BYPASS, MBIST per group with the failing address | all pass, the TMS reset from an all-ones power-up too (routed block before the ECO) | rel1-ntest | 2b3aabf |
+| Hand-off views | each built and read back, hold arcs at both corners | all built and read back; early and late Liberty give every port's setup and hold within 0.01 ps of the flat netlist at SS and FF; 11 of 11 damaged views caught (routed block before the ECO) | rel1-handoff | c75f3e2 |
 
 ## 2. Closed
 
@@ -86,10 +87,6 @@ final block of flow-5b only (runs/history.rst).
   result's path to the queue's compare are still in the RTL.
 * Bench case `fill_same_set` fails after three attempted fixes (the limit
   is described in runs/status-5.rst).
-* The TMS reset from power-up fails on the netlist of flow-5b. It is fixed
-  in the RTL (8c5b469), but not yet in a layout.
-* The Liberty models of `make handoff` have no hold arcs at the outputs, so
-  they are optimistic by up to 175 ps at SS (flow-5b).
 * Weakness W-1 of the design review (a duplicate response in the next
   cycle is not counted as stray).
 * Every item in signoff/pending. Own checks listed there run through
