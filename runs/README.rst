@@ -42,6 +42,8 @@ flow-7c  2026-12-27  d429db9  global route, stopped    -10.3     -0.01     +5.0 
 flow-7e  2026-12-27  722a930  global route, stopped    -43.4     n/a       +4.7           50,190    n/a     n/a
 flow-7f  2026-12-27  96eb56f  detailed route, stopped  +29.0     0.00      +3.2           934       6       n/a
 rel-1    2026-12-27  87dd044  final report             +30.0     0.00      -18.6          69        0       n/a
+rel-1e   2026-12-28  2b3aabf  ECO route, stopped       +14.4     0.00      +5.0           n/a       33      n/a
+cts-3    2026-12-28  2c12998  clock tree, killed       n/a       n/a       n/a            n/a       n/a     n/a
 =======  ==========  =======  =======================  ========  ========  =============  ========  ======  ==========
 
 Area is the synthesized cell area with the macros (place-2), or the standard
@@ -70,6 +72,12 @@ overflow after fifteen passes of the global route; its DRC figure is the
 detailed router's count after pass 27, where it ended
 with none. Its final report and sign-off figures before the ECO are in
 rel-1.rst.
+Run rel-1e is the ECO of rel-1 in the same build folder (rel-1-eco.rst):
+its timing is that of the repair session before routing, with the new nets
+on estimates, and its DRC figure the router's count after pass 44, when the
+route was stopped. Run cts-3 was the tree stage of the hook fix on rel-1's
+placement, beside that route; the kernel killed it for memory during its
+hold repair, and run rel-2 builds the fix instead.
 Runs flow-7a to flow-7f build the RTL of 07627a5 with the flow files of
 their commits.
 The figures of eco-5b are those of trial 11, its only complete route:
@@ -106,5 +114,9 @@ something is in this folder:
   flow-7a to flow-7f and the detailed route of flow-7f
 * rel-1.rst: the release build from a clean checkout of 87dd044, through
   its global route and detailed route
+* rel-1-eco.rst: the ECO of rel-1 (check, repair and the stopped route),
+  the trace of the late clock at the forward path's west registers, the
+  slew after the route, and the hand-off views and netlist tests rehearsed
+  on the routed block (runs rel1-handoff and rel1-ntest)
 * history.rst: the CI rehearsals since the failure on a full build disk,
   and the netlist tests and hand-off views of flow-5b
