@@ -43,7 +43,7 @@ flow-7e  2026-12-27  722a930  global route, stopped    -43.4     n/a       +4.7 
 flow-7f  2026-12-27  96eb56f  detailed route, stopped  +29.0     0.00      +3.2           934       6       n/a
 rel-1    2026-12-27  87dd044  final report             +30.0     0.00      -18.6          69        0       n/a
 rel-1e   2026-12-28  2b3aabf  ECO route, stopped       +14.4     0.00      +5.0           n/a       33      n/a
-cts-3    2026-12-28  2c12998  clock tree, killed       n/a       n/a       n/a            n/a       n/a     n/a
+cts-3    2026-12-28  cfd6540  clock tree, killed       n/a       n/a       n/a            n/a       n/a     n/a
 =======  ==========  =======  =======================  ========  ========  =============  ========  ======  ==========
 
 Area is the synthesized cell area with the macros (place-2), or the standard
