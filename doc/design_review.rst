@@ -28,7 +28,9 @@ measured design, by working cases through it against the records of runs
 flow-6d, flow-7c, flow-7e and flow-7f. F-2 is fixed, and run rel-1 closed
 F-1, F-3, F-4, F-5 and F-8. Rows C-1 to C-9 are the
 findings of the second closure round, from reading the records of flow-6d,
-with the change or measurement that answers each. Testbench runs are named
+with the change or measurement that answers each. Rows L-1 to L-8 are the
+findings of the third closure round, from reading the routed block of run
+rel-1. Testbench runs are named
 as in the testbench, and the two Murphi models are the message model and the
 pipeline model.
 
@@ -679,3 +681,92 @@ pipeline model.
        (commit 94d08fe).
      - CI rehearsal of every item of ``make ci`` in a clean clone of cdb61c4
        (longest scan hop 14.90 um against 25.65 um)
+   * - L-1
+     - In run rel-1 the routed clock reaches the forward path's west
+       registers about 165 ps after the mean, where the tree had them within
+       35 ps. This gives the port register skew (165.4 ps against 62.5 ps)
+       and the hold misses from the ``line_in_`` pins. The gate
+       ``u_fwd.u_cg_west`` lies at the east end of its registers, one buffer
+       below it drives 16 leaf buffers over 119 x 36 um, and a leaf buffer
+       drives three split leaf buffers over 61 um. The stage across those
+       nets takes 142.2 ps on the tree's placement parasitics and 277.2 ps
+       on the global route's (270.9 ps routed), on M4 and M5.
+     - serious
+     - Fixed in cfd6540. Each tree net whose buffer loads spread over more
+       than 60 um is split into groups of at most 30 um, each behind a
+       buffer of its own, before the port registers are tuned (63 nets and
+       76 buffers in rel-2). On the global route's parasitics of rel-2 the port registers of clk lie within -39.0 to +52.3 ps of the mean at SS and -30.0 to +43.7 ps at FF, none beyond 62.5 ps. Routed figures follow its route.
+     - run rel-1 (IVE implementation runs, rel-1, part 2, section 4;
+       scripts/trace_clock_path.tcl); run rel-2
+   * - L-2
+     - The tree is judged only on placement parasitics, so a branch that
+       the route lengthens shows only after the detailed route, about four
+       hours into a build.
+     - minor
+     - Changed in cfd6540. The global route stage reports, on its own
+       parasitics and after its repair, each clock's arrival spread at its
+       port registers against the mean, the fetch compare skew and the
+       slowest register clock edge (flow/global_route_post.tcl). In rel-1
+       these parasitics gave the routed arrival at the west registers
+       within 8 ps. Run rel-2 printed the report about ninety minutes into its global route stage.
+     - run rel-2 (log of its global route stage)
+   * - L-3
+     - The ECO had run only on the platform's gcd design.
+     - serious
+     - Open. On rel-1 its check and repair ran in 1,315 s: 38 delay buffers
+       for reg_clk and tck, 34 buffers splitting 17 slow clock nets, 194
+       slew buffers, 529 resized cells and 127 hold buffers for 1,415 hold
+       endpoints, ending at +14.4 ps setup and +5.0 ps hold before routing.
+       The clock splits came before the hold repair, so it took 127 buffers
+       rather than one delay cell at each of the 697 west inputs. Its route
+       of 1,980 nets fell from 31,281 violations to 26 by pass 30, then
+       rose to 79 and fell to 33, with passes of over 20 minutes from pass
+       43, and was stopped in pass 45. The cause is not traced.
+     - run rel-1e (IVE implementation runs, rel-1, part 2, sections 2 and 3)
+   * - L-4
+     - The tree hook named each tuning buffer and its output net alike
+       (``clktune_N``), which the ECO's renaming step had to cover.
+     - minor
+     - Fixed in cfd6540: the nets are ``clktune_net_N``. The tree of rel-2 is built with the new names; its ECO's renaming step is still to run on it.
+     - run rel-2
+   * - L-5
+     - The global route stage's repair buffered 282 nets, yet rel-1's
+       routed block has 1,201 pins over the slew limit at SS.
+     - minor
+     - Changed in cfd6540. Of those pins 22 are on clock nets and 1,179 on
+       signal nets, in 324 nets about 97 um across at the median. On the
+       global route's parasitics the same pins read a quarter less (median
+       ratio 1.24): 256 of the nets had 250 to 320 ps there and 39 were over
+       already, after the setup repair had taken out 16 buffers. The stage
+       now repairs slew with a margin of 25% and keeps every buffer in its
+       setup repair. In rel-2 the stage's slew repair found 776 violations and inserted 1,422 buffers in 755 nets (rel-1: 282 nets), taking 3,015 s, and its setup repair ended at +0.4 ps (rel-1: -35.0 ps). Routed slew follows its route.
+     - run rel-1 (IVE implementation runs, rel-1, part 2, section 5); run
+       rel-2
+   * - L-6
+     - The worst setup endpoints after the route of rel-1
+       (``u_mdc.w2_held_field[53]``, ``u_fetch.compare_ok[12]``,
+       ``u_vq.mac_ok[9]``, -88.9 to -81.3 ps at SS) lie in the units of rows
+       T-5, T-7 and T-1.
+     - minor
+     - Open, without an RTL change. The worst path ends through an OR5x2
+       that drives 36.7 fF of wire (111 ps, 176 ps edge) into the last gate
+       (150 ps), a wire fault rather than logic depth, and the ECO's repair
+       reached +14.4 ps at SS before routing. The paths are to be read again
+       on a routed ECO.
+     - sign-off run rel1-base (setup report of func at SS); run rel-1e
+   * - L-7
+     - Rows F-1, F-3, F-4, F-5 and F-8 were opened while the row did not
+       route.
+     - minor
+     - Settled on the figures of rel-1, each closed with its reason in its
+       row. F-6 stays open, and F-7 does not apply to the branch of L-1.
+     - run rel-1 and sign-off run rel1-base
+   * - L-8
+     - The CI run of one submission failed on write errors with the build
+       disk nearly full.
+     - minor
+     - Changed. Before each landing the build folders that no release or
+       record needs are removed, keeping rel-1 and rel-2, and the free space
+       is checked against the 8.1 GB that a CI run writes. CI prints the
+       free space and the build folder's size.
+     - CI rehearsal before each landing (free space in .ci/run's output)

@@ -52,3 +52,9 @@ Liberty models at SS and FF, the netlist with its chain description, the
 SPEF and the SDC of the four modes from the routed block of flow-5b, and
 each view was read back by a tool that uses it (IVE integration notes,
 section 11). Neither has a recorded result on a block of rel-1 yet.
+
+A rehearsal of `bash .ci/run` with CI set and HOME unset, in a fresh clone
+of 7f0b96b, passed in 2,475 s (exit 0, 8.1 GB in build/, 98 GB left on the
+disk), beside the tree and global route stages of run rel-2. The commits
+after it change run records, the design review, the README, the texts of
+signoff/pending and scripts/trace_clock_path.tcl, which CI does not run.

@@ -12,12 +12,16 @@ hooks, with ten SRAM macros, full scan, MBIST and an IEEE 1149.1 TAP.
 
 *Placement of run rel-1 (`make floorplan-image`), with the data macro row on the north edge and the key-fuse keep-out empty on the south edge.*
 
-**The block is not signed off.** The release build is run rel-1, which is
-`make signoff` from a clean checkout of 87dd044 (runs/rel-1.rst). Sign-off
-of its routed block before the ECO (runs rel1-base, rel1-named and
-rel1-named2) found DRC, LVS, routing, crossings, power and IR drop clean,
-and slack, electrical and clocks open. The ECO of that build is running, and
-its figures will follow. Release 1.0 is not made.
+**The block is not signed off, and release 1.0 is not made.** Run rel-1
+(`make signoff` from a clean checkout of 87dd044, runs/rel-1.rst) routed
+the block with no router violation, and sign-off of that routed block
+(runs rel1-base, rel1-named and rel1-named2) found DRC, LVS, routing,
+crossings, power and IR drop clean and slack, electrical and clocks open.
+Its ECO (run rel-1e, runs/rel-1-eco.rst) repaired setup and hold on
+estimates, but its route did not converge and was stopped, so rel-1 has no
+final block. The late clock at the forward path's west registers behind
+most of its misses is traced and fixed in the tree hook (cfd6540), and run
+rel-2, `make signoff` from a clean checkout of that fix, has been built through its global route: there the clock at the port registers lies within -39.0 to +52.3 ps of the mean at SS against the limit of 62.5 ps, and setup ends at +0.4 ps after the stage's repair (runs/rel-2.rst). Its detailed route, ECO and sign-off come next, from the same command in its build folder.
 
 ## 1. Targets and results
 
@@ -32,7 +36,7 @@ yet on a final block after an ECO.
 |---|---|---|---|---|
 | Core clock at SS | 800 MHz (1.25 ns) | routed, before the ECO: -88.9 ps, 231 endpoints | rel1-base | 87dd044 |
 | Hold at FF | no violation | routed, before the ECO: -124.6 ps, 697 endpoints | rel1-base | 87dd044 |
-| Port register skew | within 62.5 ps of the mean | routed, before the ECO: 165.4 ps at SS | rel1-base | 87dd044 |
+| Port register skew | within 62.5 ps of the mean | routed, before the ECO: 165.4 ps at SS (rel1-base); on the global route's parasitics after the tree fix: -39.0 to +52.3 ps at SS (rel-2) | rel1-base; rel-2 | 87dd044; cfd6540 |
 | Modes closed at SS and FF | func, shift, capture, mbist | before the ECO: 15 of 96 slack items fail | rel1-base | 87dd044 |
 | Forwarding rate | 51.2 GB/s | 51.2 GB/s | bench run `workload` | 748dacf |
 | Forward latency | at most 4 cycles | 2 cycles | bench | 748dacf |
@@ -62,31 +66,35 @@ yet on a final block after an ECO.
 * The structural setup paths of flow-5b and flow-6d, taken into the RTL
   (design review rows T-1 to T-3 and T-5 to T-8).
 * The floorplan re-derived from the measured design (IVE design
-  specification, section 7), with the north pins over the tag pair only.
-* The flow to GDS with stamped, resumable stages, the ECO, the hand-off
-  views and the netlist tests (run on flow-5b).
+  specification, section 7), with the north pins over the tag pair only;
+  rel-1 routes it with no violation, which settles design review rows F-1,
+  F-3, F-4, F-5 and F-8.
+* The flow to GDS with stamped, resumable stages, the ECO's check and
+  repair, the hand-off views with an early and a late Liberty model at each
+  corner, and the netlist tests, all passing on rel-1's routed block.
+* The cause of the late west clock of rel-1 (design review L-1), fixed in
+  the tree hook, and the global route stage's report of the clock at the
+  port registers (L-2).
 
 ## 3. Open
 
-* The ECO of rel-1, its timing views and the sign-off run of the final
-  block (`make signoff` goes on from the ECO).
-* The tree hook (flow/cts_post.tcl) names each tuning buffer and its net
-  alike. The ECO renames the nets, and the hook waits for the next change
-  that redoes the tree.
-* The macros' write multiplexers are not held in their channels, nor the
-  MBIST compare beside the macros (design review F-1 and F-4).
-* The detailed router peaks at 43.4 GB on eight threads as on twelve
-  (flow-7f), so the route stage runs alone on this machine.
+* Run rel-2: its route, ECO, timing views and sign-off run, then the
+  netlist tests and hand-off views on its final block (`make signoff` in its
+  build folder goes on from the route). Release 1.0 waits for it.
+* The ECO's route on rel-1 stopped unfinished (33 violations in pass 45,
+  passes of over 20 minutes from pass 43), cause not traced (L-3).
+* Routed slack, slew and port register skew of rel-1 before the ECO, in
+  signoff/pending with their figures; L-1 and L-5 change the stages that
+  caused them, not yet shown on a routed block.
+* The detailed router peaks at 43 to 44 GB on eight or twelve threads, so
+  the route stages run alone on this machine.
 * Setup lost from the tree to the global route (rel-1): +30.0 ps after the
   tree, -289.7 ps before the stage's repair, -35.0 ps after it.
-* The routed clock reaches the forward path's west registers about 165 ps
-  after the mean (rel1-base), which gives the port register skew and the
-  hold misses from the `line_in_` pins. The cause is not traced yet.
-* Hold after the tree at two scan inputs, -18.6 ps and -8.1 ps (rel-1).
+* Design review row F-6 (clock nets in the keep-out) is not settled.
 * The fill bus to the data macros (design review T-4) and the lookup
   result's path to the queue's compare are still in the RTL.
 * Bench case `fill_same_set` fails after three attempted fixes (the limit
-  is described in runs/status-5.rst).
+  is recorded in runs/status-5.rst).
 * Weakness W-1 of the design review (a duplicate response in the next
   cycle is not counted as stray).
 * Every item in signoff/pending. Own checks listed there run through
@@ -102,7 +110,7 @@ with the sign-off flow's settings so that the floorplan, scan and early
 sign-off checks judge the shipped netlist. Those settings cost about 810 s
 more on the longest chain than the area script and density-only placement
 that CI used before (logs of flow-6d against the CI rehearsal of 1c87114).
-On later commits only some items ran again (runs/history.rst).
+A rehearsal on 7f0b96b passed in 2,475 s with 8.1 GB in build/, slowed by the tree and global route of rel-2 beside it. The later commits change documents, signoff/pending's texts and a diagnostic script that CI does not run (runs/history.rst).
 
 ## 5. RTL freeze
 
@@ -140,10 +148,10 @@ committed. The documents are in doc/ and the run records in runs/.
 | `make ci` | bench, coverage and mutants, hand-chosen mutants, listed bench cases, reset simulation, placement with its checks, early sign-off and scan shift simulation |
 | `make function` | `signoff run signoff/ive.toml --only lock,design,bench,coverage,mutants` |
 | `make signoff` | the flow from a clean checkout to GDS, the ECO, the timing views, `signoff run signoff/ive.toml` and the project's checks of the final layout and netlist; each stage is stamped with the hash of its inputs, so the command goes on from the first stage that is missing or out of date (`make stage-times` prints each stage's time) |
-| `make handoff` | GDS, LEF abstract, Liberty at SS and FF, scan-inserted netlist with its chain description, SPEF at SS and FF and the SDC of each mode in build/handoff, each read back by a tool that uses it |
+| `make handoff` | GDS, LEF abstract, late and early Liberty models at SS and FF (read with `read_liberty -max` and `-min`), scan-inserted netlist with its chain description, SPEF at SS and FF and the SDC of each mode in build/handoff, each read back by a tool that uses it |
 | `make netlist-tests` | TAP, MBIST (clean and with a stuck bit in a data and a tag macro), scan shift and one capture on the final netlist |
 | `make bench-cases` | `fill_burst`, `fill_traffic` and `fill_same_set`, each through `scripts/run_listed` |
-| `make place`, `make cts`, `make grt`, `make route`, `make final` | one flow stage in build/flow; the router stages run on `ROUTE_CORES` (12) threads and must run alone on this machine |
+| `make place`, `make cts`, `make grt`, `make route`, `make final` | one flow stage in build/flow; the global route stage's log reports the clock at the port registers on its own parasitics; the router stages run on `ROUTE_CORES` (12) threads and must run alone on this machine |
 | `make eco` | the ECO on the routed block: a copy in which no net shares an instance's name, with its parasitics extracted again (`make eco-names`), a check of each mode at both corners, then the repair and the route of the changed nets, or a plain copy when nothing is to be repaired |
 | `scripts/eco_selftest` | the ECO's decision, copy, rerouted nets and renaming, on the platform's gcd design |
 | `make views` | the timing view of each corner, one session a corner |
