@@ -216,10 +216,14 @@ eco-repair: eco-check
 
 # Each router attempt is a session of its own. An attempt after a stop on
 # DRT-1231 or DRT-0206 also takes the wires off the nets of that stop and
-# changes the router's seed (flow/eco_route.tcl). ECO_ROUTE_FIRST starts from
-# a later attempt, whose earlier stops are in 6_eco_route_stops.txt.
-ECO_ROUTE_FIRST    ?= 1
-ECO_ROUTE_ATTEMPTS ?= 3
+# changes the router's seed (flow/eco_route.tcl). An attempt that reaches
+# the pass limit with violations left (FLW-0948) keeps its routed block, and
+# the next one reroutes only the nets of those violations. ECO_ROUTE_FIRST
+# starts from a later attempt, whose earlier stops are in
+# 6_eco_route_stops.txt.
+ECO_ROUTE_FIRST          ?= 1
+ECO_ROUTE_ATTEMPTS       ?= 4
+ECO_ROUTE_END_ITERATION  ?= 30
 ECO_ROUTE_STOPS     = $(ECO_RESULTS)/6_eco_route_stops.txt
 
 eco-route:
@@ -229,14 +233,15 @@ eco-route:
 	fi; \
 	for attempt in $$(seq $(ECO_ROUTE_FIRST) $(ECO_ROUTE_ATTEMPTS)); do \
 	  if $(ORFS) NUM_CORES=$(ECO_ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) ECO_ROUTE_ATTEMPT=$$attempt \
+	       ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) \
 	       RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$attempt run; then \
 	    exit 0; \
 	  fi; \
-	  grep -q -E "DRT-(1231|0206)" $(ECO_LOGS)/6_eco_route_$$attempt.log || exit 1; \
+	  grep -q -E "DRT-(1231|0206)|FLW-0948" $(ECO_LOGS)/6_eco_route_$$attempt.log || exit 1; \
 	  if grep -q "	unread	" $(ECO_ROUTE_STOPS); then \
 	    echo "eco-route: attempt $$attempt stopped, and its log names no pin or net"; exit 1; \
 	  fi; \
-	  echo "eco-route: attempt $$attempt stopped:"; grep -E "DRT-(1231|0206)" $(ECO_LOGS)/6_eco_route_$$attempt.log; \
+	  echo "eco-route: attempt $$attempt stopped:"; grep -E "DRT-(1231|0206)|FLW-0948" $(ECO_LOGS)/6_eco_route_$$attempt.log; \
 	done; \
 	echo "eco-route: no attempt of $(ECO_ROUTE_ATTEMPTS) routed the block"; exit 1
 

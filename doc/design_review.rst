@@ -721,8 +721,19 @@ pipeline model.
        rather than one delay cell at each of the 697 west inputs. Its route
        of 1,980 nets fell from 31,281 violations to 26 by pass 30, then
        rose to 79 and fell to 33, with passes of over 20 minutes from pass
-       43, and was stopped in pass 45. The cause is not traced.
-     - run rel-1e (IVE implementation runs, rel-1, part 2, sections 2 and 3)
+       43, and was stopped in pass 45. The cause is not traced. Changed:
+       the ECO's router now stops at a pass limit (30), and an attempt that
+       ends there with violations keeps its routed block, and the next
+       attempt reroutes from it only the nets of those violations, with
+       another seed, so that the late passes no longer set the time. On gcd
+       an attempt limited to one pass left 5 violations on 3 nets, and the
+       next attempt, from that block with the limit of 30, rerouted those 3
+       nets and ended with none; with a limit of one pass in every attempt
+       the resumed attempts did not converge (5, 15, 4 and 15 violations),
+       since a first pass does not rework the neighbours. Not yet run on
+       this block.
+     - run rel-1e (IVE implementation runs, rel-1, part 2, sections 2 and 3);
+       scripts/eco_selftest (18 cases pass)
    * - L-4
      - The tree hook named each tuning buffer and its output net alike
        (``clktune_N``), which the ECO's renaming step had to cover.

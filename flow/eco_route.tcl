@@ -5,7 +5,23 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file dirname [info script]]/eco_nets.tcl
 
-read_db $::env(RESULTS_DIR)/6_eco_repaired.odb
+# An attempt starts from the repaired block, or, after an attempt that
+# ended at the pass limit with violations left, from that attempt's routed
+# block (6_eco_route_resume.odb), where it reroutes only the nets of those
+# violations and of later stops.
+set stops_file $::env(RESULTS_DIR)/6_eco_route_stops.txt
+set resume_db  $::env(RESULTS_DIR)/6_eco_route_resume.odb
+set attempt [expr {[info exists ::env(ECO_ROUTE_ATTEMPT)] ? $::env(ECO_ROUTE_ATTEMPT) : 1}]
+if {$attempt == 1} {
+  file delete $stops_file $resume_db
+}
+set resume [expr {$attempt > 1 && [file exists $resume_db]}]
+if {$resume} {
+  puts "ECO: attempt $attempt resumes from the routed block of an earlier attempt"
+  read_db $resume_db
+} else {
+  read_db $::env(RESULTS_DIR)/6_eco_repaired.odb
+}
 set block [ord::get_db_block]
 
 proc eco_read_table {path} {
@@ -34,7 +50,7 @@ set before_nets [eco_read_table $::env(RESULTS_DIR)/6_eco_before_nets.tsv]
 
 set changed {}
 set changed_cells 0
-foreach inst [$block getInsts] {
+foreach inst [expr {$resume ? {} : [$block getInsts]}] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [eco_inst_record $inst]} {
     continue
@@ -47,14 +63,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net [$block getNets] {
+foreach net [expr {$resume ? {} : [$block getNets]}] {
   set name [$net getName]
   if {[eco_signal_net $net] && ![dict exists $changed $name]
       && (![dict exists $before_nets $name] || [dict get $before_nets $name] ne [eco_net_pins $net])} {
     dict set changed $name $net
   }
 }
-puts "ECO: $changed_cells cells new, resized or moved, [dict size $changed] nets changed"
+if {!$resume} {
+  puts "ECO: $changed_cells cells new, resized or moved, [dict size $changed] nets changed"
+}
 
 # ----------------------------------------------------------------------------
 # Nets of earlier stops
@@ -68,8 +86,14 @@ puts "ECO: $changed_cells cells new, resized or moved, [dict size $changed] nets
 # stop to 6_eco_route_stops.txt, and each later one also takes the wires off
 # the nets listed there and routes with another ordering seed, since with
 # the same input and seed the router takes the same path to the same stop.
-set stops_file $::env(RESULTS_DIR)/6_eco_route_stops.txt
-set attempt [expr {[info exists ::env(ECO_ROUTE_ATTEMPT)] ? $::env(ECO_ROUTE_ATTEMPT) : 1}]
+#
+# An attempt that ends at the pass limit (ECO_ROUTE_END_ITERATION) with
+# violations left writes its routed block to 6_eco_route_resume.odb and the
+# nets of the violations, as stops of kind DRC, in place of the earlier
+# stops, whose nets that block holds routed. In rel-1's ECO the router
+# reached 26 violations by pass 27 and none fewer by pass 45, while its
+# passes grew from 2 to 28 minutes; a fresh session that reroutes those nets
+# alone, with another seed, bounds that time.
 set stopped {}
 if {$attempt > 1} {
   if {![file exists $stops_file]} {
@@ -84,7 +108,7 @@ if {$attempt > 1} {
         utl::error FLW 944 "No cell $name, listed in $stops_file."
       }
       set nets [lmap iterm [$inst getITerms] {$iterm getNet}]
-    } elseif {$kind eq "net"} {
+    } elseif {$kind in {net DRC}} {
       set nets [list [$block findNet $name]]
     } else {
       utl::error FLW 946 "Line not understood in $stops_file: $line"
@@ -100,8 +124,6 @@ if {$attempt > 1} {
   }
   close $file
   puts "ECO: [dict size $stopped] nets of earlier stops"
-} else {
-  file delete $stops_file
 }
 
 # ----------------------------------------------------------------------------
@@ -121,7 +143,8 @@ if {$attempt > 1} {
 #
 # With "all" every signal net loses its wires and is routed globally and in
 # detail from nothing, as in the route stage (3 hours 21 minutes at 45.2 GB
-# in run eco-5b).
+# in run eco-5b). An attempt that resumes from an earlier one's routed block
+# takes off only the wires of the nets of its stops, whatever the scope.
 set scope [expr {[info exists ::env(ECO_ROUTE_SCOPE)] ? $::env(ECO_ROUTE_SCOPE) : "changed"}]
 if {$scope ni {all changed}} {
   utl::error FLW 945 "ECO_ROUTE_SCOPE is $scope, not all or changed."
@@ -136,7 +159,7 @@ foreach net [$block getNets] {
     continue
   }
   incr signal_nets
-  if {($scope eq "all" || [dict exists $taken [$net getName]]) && [$net getWire] ne "NULL"} {
+  if {(($scope eq "all" && !$resume) || [dict exists $taken [$net getName]]) && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     puts $file [$net getName]
     incr rerouted
@@ -160,10 +183,10 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$
 
 # The router stops at the flow's own pass limit, since it also reworks what
 # the routed block left open.
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
-if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
+set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
+file delete $drc_report
+set end_iteration $::env(ECO_ROUTE_END_ITERATION)
+set route_args [list -output_drc $drc_report -verbose 1 -droute_end_iter $end_iteration -drc_report_iter_step 5]
 
 if {$attempt > 1} {
   lappend route_args -or_seed [expr {$attempt * 17}]
@@ -207,6 +230,23 @@ if {[catch {detailed_route {*}$route_args} message]} {
   }
   error $message
 }
+
+# Violations left at the pass limit: the routed block is kept for the next
+# attempt, and the nets of the violations become its stops.
+set count [llength [regexp -all -inline -line {^violation type: } [read [set file [open $drc_report]]]]]
+close $file
+if {$count} {
+  write_db $resume_db
+  lassign [eco_drc_nets $block $drc_report] count nets unnamed
+  set file [open $stops_file w]
+  foreach name [lsort [dict keys $nets]] {
+    puts $file [join [list DRC net $name] \t]
+  }
+  close $file
+  utl::error FLW 948 "ECO: $count violations left after pass limit $end_iteration, $unnamed naming no signal net; [dict size $nets] nets written to $stops_file, routed block to $resume_db"
+}
+puts "ECO: no violation left in $drc_report"
+file delete $resume_db
 
 # ----------------------------------------------------------------------------
 # Fill and supplies

@@ -103,7 +103,7 @@ eco-route.run      = $(MAKE) --no-print-directory ECO_ROUTE_CORES=$(eco-route.th
 eco-route.results  = $(ECO_RESULTS)/6_1_fill.odb
 eco-route.inputs   = flow/eco_route.tcl flow/eco_nets.tcl
 eco-route.tools    = $(ORFS_TOOLS)
-eco-route.vars     = ECO_VARIANT=$(ECO_VARIANT) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS)
+eco-route.vars     = ECO_VARIANT=$(ECO_VARIANT) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION)
 
 eco-final.threads  = $(NUM_CORES)
 eco-final.run      = $(MAKE) --no-print-directory NUM_CORES=$(eco-final.threads) eco-final

@@ -152,7 +152,8 @@ committed. The documents are in doc/ and the run records in runs/.
 | `make netlist-tests` | TAP, MBIST (clean and with a stuck bit in a data and a tag macro), scan shift and one capture on the final netlist |
 | `make bench-cases` | `fill_burst`, `fill_traffic` and `fill_same_set`, each through `scripts/run_listed` |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | one flow stage in build/flow; the global route stage's log reports the clock at the port registers on its own parasitics; the router stages run on `ROUTE_CORES` (12) threads and must run alone on this machine |
-| `make eco` | the ECO on the routed block: a copy in which no net shares an instance's name, with its parasitics extracted again (`make eco-names`), a check of each mode at both corners, then the repair and the route of the changed nets, or a plain copy when nothing is to be repaired |
-| `scripts/eco_selftest` | the ECO's decision, copy, rerouted nets and renaming, on the platform's gcd design |
+| `make eco` | the ECO on the routed block: a copy in which no net shares an instance's name, with its parasitics extracted again (`make eco-names`), a check of each mode at both corners, then the repair and the route of the changed nets, or a plain copy when nothing is to be repaired; the ECO's router stops at `ECO_ROUTE_END_ITERATION` (30) passes, and a pass limit with violations left sends the nets of those violations to a further attempt from the routed block (`ECO_ROUTE_ATTEMPTS`, 4) |
+| `scripts/stage_table build/flow/stage_times.tsv` | the stages of a build with the session, seconds, threads and peak memory of the run that made each current result, and the total, as a table for a run record |
+| `scripts/eco_selftest` | the ECO's decision, copy, rerouted nets, the reading of the router's report, the resumed route after the pass limit, and renaming, on the platform's gcd design |
 | `make views` | the timing view of each corner, one session a corner |
 | `make model` | the Murphi models and their planted faults |
