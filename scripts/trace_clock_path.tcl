@@ -42,6 +42,14 @@ if {$view eq "routed"} {
 set block  [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 
+# With TRACE_REPORT set to 1, the clock report of the tree and global route
+# stages (flow/clock_report.tcl) is printed first, on the same parasitics.
+if {[info exists ::env(TRACE_REPORT)] && $::env(TRACE_REPORT)} {
+  source /opt/signoff/sdc.tcl
+  source $project/flow/clock_report.tcl
+  report_clock_arrivals "on $view parasitics of $::env(TRACE_ODB)" [port_registers]
+}
+
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
