@@ -695,7 +695,7 @@ pipeline model.
      - Fixed in cfd6540. Each tree net whose buffer loads spread over more
        than 60 um is split into groups of at most 30 um, each behind a
        buffer of its own, before the port registers are tuned (63 nets and
-       76 buffers in rel-2). On the global route's parasitics of rel-2 the port registers of clk lie within -39.0 to +52.3 ps of the mean at SS and -30.0 to +43.7 ps at FF, none beyond 62.5 ps. Routed figures follow its route.
+       76 buffers in rel-2). On the global route's parasitics of rel-2 the port registers of clk lie within -39.0 to +52.3 ps of the mean at SS and -30.0 to +43.7 ps at FF, none beyond 62.5 ps. On rel-2's routed block, before its ECO, the same report reads -34.1 to +57.0 ps at SS and -27.0 to +46.1 ps at FF; the ECO check, over a wider set of registers (test and reset inputs included), reads 130.9 ps, which is not yet traced, and sign-off has not yet judged the block.
      - run rel-1 (IVE implementation runs, rel-1, part 2, section 4;
        scripts/trace_clock_path.tcl); run rel-2
    * - L-2
@@ -738,7 +738,7 @@ pipeline model.
      - The tree hook named each tuning buffer and its output net alike
        (``clktune_N``), which the ECO's renaming step had to cover.
      - minor
-     - Fixed in cfd6540: the nets are ``clktune_net_N``. The tree of rel-2 is built with the new names; its ECO's renaming step is still to run on it.
+     - Fixed in cfd6540: the nets are ``clktune_net_N``. On rel-2 the ECO's renaming step renamed 0 nets.
      - run rel-2
    * - L-5
      - The global route stage's repair buffered 282 nets, yet rel-1's
@@ -750,7 +750,7 @@ pipeline model.
        ratio 1.24): 256 of the nets had 250 to 320 ps there and 39 were over
        already, after the setup repair had taken out 16 buffers. The stage
        now repairs slew with a margin of 25% and keeps every buffer in its
-       setup repair. In rel-2 the stage's slew repair found 776 violations and inserted 1,422 buffers in 755 nets (rel-1: 282 nets), taking 3,015 s, and its setup repair ended at +0.4 ps (rel-1: -35.0 ps). Routed slew follows its route.
+       setup repair. In rel-2 the stage's slew repair found 776 violations and inserted 1,422 buffers in 755 nets (rel-1: 282 nets), taking 3,015 s, and its setup repair ended at +0.4 ps (rel-1: -35.0 ps). The ECO check of rel-2's routed block finds 196 slew violations at SS (rel-1: 1,201 pins), which the ECO repaired to 59 on its estimate before routing; sign-off's routed figure follows the ECO's route.
      - run rel-1 (IVE implementation runs, rel-1, part 2, section 5); run
        rel-2
    * - L-6

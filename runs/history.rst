@@ -58,3 +58,23 @@ of 7f0b96b, passed in 2,475 s (exit 0, 8.1 GB in build/, 98 GB left on the
 disk), beside the tree and global route stages of run rel-2. The commits
 after it change run records, the design review, the README, the texts of
 signoff/pending and scripts/trace_clock_path.tcl, which CI does not run.
+
+CI passed on 5f0a273 in 1,961 s. A rehearsal of `bash .ci/run` in a fresh
+clone of 93477d8, started beside the ECO route of rel-2, was stopped after
+the kernel killed its bench and mutant compilers for memory (the router
+held 38 to 45 GB); it does not count as a result. The commits after
+5f0a273 change the ECO's route (flow/eco_route.tcl, flow/eco_nets.tcl, the
+eco-route target and its stamp variables), scripts/eco_selftest,
+tests/eco_drc_nets.tcl, scripts/stage_table, scripts/trace_clock_path.tcl
+and documents; `make ci` runs none of them. `make -n ci` reads the changed
+Makefile and lists the same items as before, and `signoff run --only lock`
+passes on 93477d8.
+
+scripts/eco_selftest on c89a736 (build/eco_selftest, gcd, two threads):
+18 of 18 cases pass, among them the reading of eight router reports of
+known content (three read, five refused) and an ECO route limited to one
+pass (5 violations on 3 nets) followed by an attempt from that routed
+block with the limit of 30 that rerouted those 3 nets and ended with no
+violation. A first form of the case, with a limit of one pass in every
+attempt, did not converge in four attempts (5, 15, 4 and 15 violations),
+since a first pass routes only the nets taken off.

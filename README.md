@@ -21,7 +21,7 @@ Its ECO (run rel-1e, runs/rel-1-eco.rst) repaired setup and hold on
 estimates, but its route did not converge and was stopped, so rel-1 has no
 final block. The late clock at the forward path's west registers behind
 most of its misses is traced and fixed in the tree hook (cfd6540), and run
-rel-2, `make signoff` from a clean checkout of that fix, has been built through its global route: there the clock at the port registers lies within -39.0 to +52.3 ps of the mean at SS against the limit of 62.5 ps, and setup ends at +0.4 ps after the stage's repair (runs/rel-2.rst). Its detailed route, ECO and sign-off come next, from the same command in its build folder.
+rel-2, `make signoff` from a clean checkout of that fix, is routed with no router violation (pass 29). On its routed block the clock at the port registers that the flow's clock report counts lies within -34.1 to +57.0 ps of the mean at SS against the limit of 62.5 ps, the forward path's west registers no longer late (runs/rel-2.rst, section 4). Its ECO repaired setup (-156.9 ps at SS on the routed block) to +22.7 ps and hold to +5.0 ps before routing; the ECO's route was still running at this commit, so rel-2 has no final block and no sign-off run yet. `make signoff` in its build folder goes on from the ECO's route.
 
 ## 1. Targets and results
 
@@ -36,7 +36,7 @@ yet on a final block after an ECO.
 |---|---|---|---|---|
 | Core clock at SS | 800 MHz (1.25 ns) | routed, before the ECO: -88.9 ps, 231 endpoints | rel1-base | 87dd044 |
 | Hold at FF | no violation | routed, before the ECO: -124.6 ps, 697 endpoints | rel1-base | 87dd044 |
-| Port register skew | within 62.5 ps of the mean | routed, before the ECO: 165.4 ps at SS (rel1-base); on the global route's parasitics after the tree fix: -39.0 to +52.3 ps at SS (rel-2) | rel1-base; rel-2 | 87dd044; cfd6540 |
+| Port register skew | within 62.5 ps of the mean | routed, before the ECO: 165.4 ps at SS (rel1-base, sign-off); after the tree fix, routed, before the ECO: -34.1 to +57.0 ps at SS by the flow's clock report, 130.9 ps by the ECO check's wider register set (rel-2, not yet judged by sign-off) | rel1-base; rel-2 | 87dd044; cfd6540 |
 | Modes closed at SS and FF | func, shift, capture, mbist | before the ECO: 15 of 96 slack items fail | rel1-base | 87dd044 |
 | Forwarding rate | 51.2 GB/s | 51.2 GB/s | bench run `workload` | 748dacf |
 | Forward latency | at most 4 cycles | 2 cycles | bench | 748dacf |
@@ -78,11 +78,18 @@ yet on a final block after an ECO.
 
 ## 3. Open
 
-* Run rel-2: its route, ECO, timing views and sign-off run, then the
-  netlist tests and hand-off views on its final block (`make signoff` in its
-  build folder goes on from the route). Release 1.0 waits for it.
+* Run rel-2: the ECO's route (7 violations in pass 39 when this was
+  written), timing views and sign-off run, then the netlist tests and
+  hand-off views on its final block (`make signoff` in its build folder
+  goes on from the ECO's route). Release 1.0 waits for it.
 * The ECO's route on rel-1 stopped unfinished (33 violations in pass 45,
-  passes of over 20 minutes from pass 43), cause not traced (L-3).
+  passes of over 20 minutes from pass 43). The ECO's router now stops at
+  30 passes and a further attempt reroutes from that block only the nets of
+  the violations left (scripts/eco_selftest on gcd); not yet run on this
+  block (L-3).
+* The ECO check of rel-2's routed block reads a port register skew of
+  130.9 ps on clk, where the flow's clock report reads +57.0 ps: the
+  register behind the check's figure is not yet read.
 * Routed slack, slew and port register skew of rel-1 before the ECO, in
   signoff/pending with their figures; L-1 and L-5 change the stages that
   caused them, not yet shown on a routed block.
@@ -110,7 +117,7 @@ with the sign-off flow's settings so that the floorplan, scan and early
 sign-off checks judge the shipped netlist. Those settings cost about 810 s
 more on the longest chain than the area script and density-only placement
 that CI used before (logs of flow-6d against the CI rehearsal of 1c87114).
-A rehearsal on 7f0b96b passed in 2,475 s with 8.1 GB in build/, slowed by the tree and global route of rel-2 beside it. The later commits change documents, signoff/pending's texts and a diagnostic script that CI does not run (runs/history.rst).
+A rehearsal on 7f0b96b passed in 2,475 s with 8.1 GB in build/, slowed by the tree and global route of rel-2 beside it, and CI passed on 5f0a273 in 1,961 s. The later commits change documents, signoff/pending's texts, diagnostic scripts, the ECO's route and its self-test, none of which CI runs. A rehearsal on 93477d8 beside the ECO router was killed for memory in its bench builds (the router holds 38 to 45 GB) and does not count (runs/history.rst).
 
 ## 5. RTL freeze
 
