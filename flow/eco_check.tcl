@@ -107,13 +107,18 @@ foreach clock [get_clocks *] {
   set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 1}]] / [llength $arrivals]}]
   set limit [expr {max(0.05 * [get_property $clock period], 30.0)}]
   set worst 0.0
+  set worst_cell -
+  set worst_arrival 0.0
   foreach item $arrivals {
     lassign $item cell arrival
     if {[dict exists $port_cells $cell] && abs($arrival - $mean) > $worst} {
       set worst [expr {abs($arrival - $mean)}]
+      set worst_cell $cell
+      set worst_arrival $arrival
     }
   }
-  lappend port_skew [format "%s %.1f ps (limit %.1f ps)" $name $worst $limit]
+  lappend port_skew [format "%s %.1f ps (limit %.1f ps; %s at %.1f ps, mean %.1f ps)" \
+                       $name $worst $limit $worst_cell $worst_arrival $mean]
   if {$worst > $limit} {
     lappend findings [format "port register skew %.1f ps on %s over %.1f ps" $worst $name $limit]
   }

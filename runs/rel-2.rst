@@ -126,8 +126,13 @@ The check's port register skew differs from the clock report of section 4
 (57.0 ps): it takes the registers at the ends of timed paths from every
 input, test and reset ports included, and the starts of up to 50 paths to
 each output, with the late arrival over both corners, where the report
-takes the registers reached from the data ports through logic only. Which
-register gives 130.9 ps was not read in this run. Slew fell from 1,201
+takes the registers reached from the data ports through logic only. The
+check, run again on func with the register named in its record (commit
+after fd09e81, the same routed block, four threads beside the ECO's
+route), gives ``u_vq.g_fields[0].mac_q[24]`` at 579.0 ps against a mean
+of 448.1 ps, the late arrival with both corners loaded. Why the clock
+report, whose arrivals lie midway between early and late, does not show
+that register late was not read in this run. Slew fell from 1,201
 pins in rel-1 to 196 at SS, with the repair's margin of section 3.
 
 The repair (1,636 s): 19 delay buffers on reg_clk and 21 on tck toward the
@@ -159,7 +164,8 @@ again from the repaired block in any case.
 
 * The ECO's route, its final report, the timing views and the sign-off
   run, from `make signoff` in this build folder.
-* Which register gives the ECO check's port register skew of 130.9 ps, and
-  whether sign-off's clocks check reads it.
+* Why ``u_vq.g_fields[0].mac_q[24]`` is clocked 130.9 ps after the mean
+  in the ECO check and not in the clock report, and whether sign-off's
+  clocks check reads it; the ECO's clock steps do not act on it.
 * Setup at SS after the ECO's route: the repair reached +22.7 ps on the
   placement estimate; rel-1's figure after its ECO was never routed.

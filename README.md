@@ -88,8 +88,9 @@ yet on a final block after an ECO.
   the violations left (scripts/eco_selftest on gcd); not yet run on this
   block (L-3).
 * The ECO check of rel-2's routed block reads a port register skew of
-  130.9 ps on clk, where the flow's clock report reads +57.0 ps: the
-  register behind the check's figure is not yet read.
+  130.9 ps on clk at `u_vq.g_fields[0].mac_q[24]` (579.0 ps against a
+  mean of 448.1 ps), where the flow's clock report reads at most +57.0 ps:
+  why the two differ is not yet read.
 * Routed slack, slew and port register skew of rel-1 before the ECO, in
   signoff/pending with their figures; L-1 and L-5 change the stages that
   caused them, not yet shown on a routed block.
