@@ -73,8 +73,11 @@ yet on a final block after an ECO.
   repair, the hand-off views with an early and a late Liberty model at each
   corner, and the netlist tests, all passing on rel-1's routed block.
 * The cause of the late west clock of rel-1 (design review L-1), fixed in
-  the tree hook, and the global route stage's report of the clock at the
-  port registers (L-2).
+  the tree hook; on rel-2's routed block the flow's clock report puts the
+  clk port registers within -34.1 to +57.0 ps of the mean at SS (the ECO
+  check's wider register set still reads 130.9 ps, listed under Open). The
+  global route stage's report of the clock at the port registers (L-2)
+  matched the routed figures within 5 ps.
 
 ## 3. Open
 
