@@ -107,6 +107,12 @@ rel-1, are no longer the latest (``u_rsp.err_stray_response`` is, at
 +57.0 ps). The slowest register clock edge is 34.0 ps against 60 ps. The
 global route's figures (section 3) held within 5 ps.
 
+.. figure:: rel-2_routed.png
+
+   The routed block of rel-2 before its ECO (base/6_final.odb), drawn by
+   scripts/layout_image.tcl and reduced to 800 pixels wide with
+   ImageMagick (`convert -resize 800x -colors 128`).
+
 5. ECO check and repair
 =======================
 
