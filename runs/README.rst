@@ -44,7 +44,7 @@ flow-7f  2026-12-27  96eb56f  detailed route, stopped  +29.0     0.00      +3.2 
 rel-1    2026-12-27  87dd044  final report             +30.0     0.00      -18.6          69        0       n/a
 rel-1e   2026-12-28  2b3aabf  ECO route, stopped       +14.4     0.00      +5.0           n/a       33      n/a
 cts-3    2026-12-28  cfd6540  clock tree, killed       n/a       n/a       n/a            n/a       n/a     n/a
-rel-2    2026-12-28  cfd6540  ECO route, running       +22.7     0.00      +5.0           76        7       n/a
+rel-2    2026-12-28  cfd6540  ECO route, stopped       +22.7     0.00      +5.0           76        7       n/a
 =======  ==========  =======  =======================  ========  ========  =============  ========  ======  ==========
 
 Area is the synthesized cell area with the macros (place-2), or the standard
@@ -81,8 +81,8 @@ placement, beside that route; the kernel killed it for memory during its
 hold repair, and run rel-2 builds the fix instead.
 The figures of rel-2 are the ECO repair's setup and hold before its route
 (on estimates), the global route's total overflow after fifteen passes, and
-the ECO router's count after pass 39, its route still running when the
-record was written. Its routed block before the ECO read setup -156.9 ps
+the ECO router's count from pass 39 to 43; the session's stop ended its
+route in pass 44. Its routed block before the ECO read setup -156.9 ps
 at SS in the final report.
 Runs flow-7a to flow-7f build the RTL of 07627a5 with the flow files of
 their commits.
@@ -122,7 +122,7 @@ something is in this folder:
   its global route and detailed route
 * rel-2.rst: the build with the tree fix from a clean checkout of cfd6540,
   through its detailed route, final report and the ECO's check and repair,
-  with the routed block's clock report and the ECO's route while running
+  with the routed block's clock report and the ECO's route until the stop
 * rel-1-eco.rst: the ECO of rel-1 (check, repair and the stopped route),
   the trace of the late clock at the forward path's west registers, the
   slew after the route, and the hand-off views and netlist tests rehearsed

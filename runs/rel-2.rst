@@ -157,8 +157,11 @@ own (the flow's 64). It took the wires off 2,798 of 109,438 signal nets
 (1,842 cells new, resized or moved; 3,948 nets changed). Violations by
 pass: 34,533, 2,314, 1,279, 207, 133, then 93 by pass 12, 28 by pass 13,
 15 by pass 21, 10 by pass 26 and 8 by pass 32 to 34, with passes of 2 to
-3 minutes and a peak of 45.2 GB. It was still running at pass 35 when
-this record was written, 76 minutes in.
+3 minutes and a peak of 45.2 GB, then 7 from pass 39 to pass 43. It was
+still running in pass 44 at 15:14, two hours in, when the session's stop
+ended it. As in rel-1, the router held a handful of violations for passes
+on end; with the pass limit of c89a736 it would have stopped at pass 30
+(9 violations) and rerouted those nets' wires alone.
 
 A session's stop ends the route if it has not finished. The stage then
 starts again under `make signoff`; from a later checkout its inputs differ
