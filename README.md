@@ -21,7 +21,7 @@ Its ECO (run rel-1e, runs/rel-1-eco.rst) repaired setup and hold on
 estimates, but its route did not converge and was stopped, so rel-1 has no
 final block. The late clock at the forward path's west registers behind
 most of its misses is traced and fixed in the tree hook (cfd6540), and run
-rel-2, `make signoff` from a clean checkout of that fix, is routed with no router violation (pass 29). On its routed block the clock at the port registers that the flow's clock report counts lies within -34.1 to +57.0 ps of the mean at SS against the limit of 62.5 ps, the forward path's west registers no longer late (runs/rel-2.rst, section 4). Its ECO repaired setup (-156.9 ps at SS on the routed block) to +22.7 ps and hold to +5.0 ps before routing; the ECO's route held 7 violations from pass 39 to 43 and was ended by the session's stop in pass 44, so rel-2 has no final block and no sign-off run yet. `make signoff` in its build folder goes on from the ECO's route.
+rel-2, `make signoff` from a clean checkout of that fix, is routed with no router violation (pass 29). On its routed block the clock at the port registers that the flow's clock report counts lies within -34.1 to +57.0 ps of the mean at SS against the limit of 62.5 ps, the forward path's west registers no longer late (runs/rel-2.rst, section 4). Its ECO repaired setup (-156.9 ps at SS on the routed block) to +22.7 ps and hold to +5.0 ps before routing; the ECO's route held 7 violations from pass 39 to 43 and was ended by the session's stop in pass 44, so rel-2 has no final block and no sign-off run yet. `make signoff` in its build folder, at a later checkout, goes on from the ECO's check and repair, whose inputs have changed since.
 
 ## 1. Targets and results
 
@@ -84,7 +84,7 @@ yet on a final block after an ECO.
 * Run rel-2: the ECO's route (7 violations from pass 39 to 43, ended by
   the session's stop in pass 44), timing views and sign-off run, then the netlist tests and
   hand-off views on its final block (`make signoff` in its build folder
-  goes on from the ECO's route). Release 1.0 waits for it.
+  goes on from the ECO's check and repair). Release 1.0 waits for it.
 * The ECO's route on rel-1 stopped unfinished (33 violations in pass 45,
   passes of over 20 minutes from pass 43). The ECO's router now stops at
   30 passes and a further attempt reroutes from that block only the nets of
