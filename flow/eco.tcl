@@ -193,19 +193,90 @@ for {set round 0} {$round < 8} {incr round} {
 puts "ECO: [dict size $skipped] hold endpoints left for want of setup slack"
 puts "ECO: $mended hold delay cells at endpoint pins"
 
-# Only new and resized cells move in legalization.
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+# Only new and resized cells move, and the signal cells within 1 um of the
+# key-fuse keep-out's three open sides, the margin in which the floorplan
+# cuts the rows (flow/floorplan.tcl, whose edge gap this repeats). A block
+# built with that floorplan has no cell there. On run rel-2's routed block,
+# built before it, the rows reached the keep-out's edges, and every
+# violation left by five attempts of the ECO's route lay at the keep-out's
+# north-west corner, where three gated-clock buffers stood 0.14 to 0.18 um
+# from its edges. During legalization the margin is held by placement
+# blockages, which are then removed: the taps and endcaps that the rows
+# put in it stay, since they have no signal pin, and the placement check
+# refuses a blockage over them.
+set keepout {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M1"} {
+    set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach blockage [$block getBlockages] {
+      set bbox [$blockage getBBox]
+      if {![$blockage isSoft] && [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] eq $rect} {
+        lappend keepout $rect
+      }
+    }
+  }
+}
+if {[llength $keepout] != 1} {
+  utl::error FLW 994 "Found [llength $keepout] key-fuse keep-outs (a hard placement blockage with an M1 obstruction of the same box), not one."
+}
+lassign [lindex $keepout 0] keepout_x0 keepout_y0 keepout_x1 keepout_y1
+set edge_gap [expr {round(1.0 * $micron)}]
+set margin_boxes [list \
+    [list [expr {$keepout_x0 - $edge_gap}] $keepout_y0 $keepout_x0 [expr {$keepout_y1 + $edge_gap}]] \
+    [list $keepout_x1 $keepout_y0 [expr {$keepout_x1 + $edge_gap}] [expr {$keepout_y1 + $edge_gap}]] \
+    [list $keepout_x0 $keepout_y1 $keepout_x1 [expr {$keepout_y1 + $edge_gap}]]]
+
+proc eco_in_margin {inst boxes} {
+  set bbox [$inst getBBox]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {[$bbox xMax] > $x0 && [$bbox xMin] < $x1 && [$bbox yMax] > $y0 && [$bbox yMin] < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc eco_signal_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set locked {}
+set margin_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[eco_signal_cell $inst] && [eco_in_margin $inst $margin_boxes]} {
+    lappend margin_cells $inst
+  } elseif {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+set margin_blockages [lmap box $margin_boxes {odb::dbBlockage_create $block {*}$box}]
 detailed_placement
+foreach blockage $margin_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+set left [llength [lmap inst $margin_cells {expr {[eco_in_margin $inst $margin_boxes] ? $inst : [continue]}}]]
+puts "ECO: [llength $margin_cells] signal cells in the keep-out's 1 um margin before legalization, $left after"
+if {$left} {
+  utl::error FLW 995 "$left signal cells left in the keep-out's margin after legalization."
 }
 if {[catch {check_placement -verbose} message]} {
   puts "ECO: check_placement: $message"
