@@ -2,9 +2,8 @@
 # eco.tcl : clock, slew, setup and hold repair on the routed block
 # ============================================================================
 #
-# On the routed database of the base variant, the clocks of the register
-# port and the TAP are delayed to the core clock's mean arrival, the clock
-# nets whose sinks see too slow an edge are split, then slew, capacitance,
+# On the routed database of the base variant, the clock nets whose sinks see
+# too slow an edge are split, then slew, capacitance,
 # setup and hold are repaired at both corners, and new and resized cells are
 # legalized with every other cell held. eco_route.tcl routes the result.
 
@@ -18,6 +17,9 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db  $source_dir/6_final.odb
 read_sdc $source_dir/6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+# The wires of changed nets are estimated with the layer RC fitted to a
+# routed block of this design.
+source [file join [file dirname [info script]] layer_rc.tcl]
 set_propagated_clock [all_clocks]
 
 # Parasitics extracted from the routed block. Estimates mixed with them stop
@@ -36,24 +38,6 @@ proc eco_timing {title} {
   report_tns -digits 1
   puts [format "ECO: %d slew and %d capacitance violations" \
           [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
-
-# Mean late arrival of a clock at its register clock pins, in ps.
-proc clock_mean {clock} {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF"} {
-      continue
-    }
-    set sum [expr {$sum + $arrival}]
-    incr count
-  }
-  if {!$count} {
-    utl::error FLW 941 "No register clock pins of $clock."
-  }
-  return [expr {$sum / $count}]
 }
 
 eco_timing "before the ECO"
@@ -79,47 +63,30 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Clock arrivals of reg_clk and tck
 # ----------------------------------------------------------------------------
 
-# In shift mode the tester drives clk, reg_clk and tck from one source, so
-# every path between them is timed. Their trees end about 340 ps apart at SS
-# (run flow-5b), which breaks hold from the TAP and the register port into
-# the core. Buffers ahead of each short tree bring its mean arrival to the
-# core clock's. The port budgets follow, since they refer to register clock
-# pins of their own clock.
-set clock_cell BUFx12f_ASAP7_75t_L
-set target [clock_mean clk]
-foreach clock {reg_clk tck} {
-  set bterm [$block findBTerm $clock]
-  for {set stage 0} {$stage < 40} {incr stage} {
-    set mean [clock_mean $clock]
-    if {$target - $mean < 12.0} {
-      break
-    }
-    set net [$bterm getNet]
-    # The chain grows from the port, at the first cell that the port feeds.
-    set load [lindex [$net getITerms] 0]
-    lassign [[$load getInst] getLocation] x y
-    insert_buffer -buffer_cell $clock_cell -net [sta::find_net [$net getName]] \
-      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-      -buffer_name eco_${clock}_delay_$stage -net_name eco_${clock}_delay_net_$stage
-  }
-  puts [format "ECO: %s %d delay buffers, mean arrival %.1f ps against clk %.1f ps" \
-          $clock $stage [clock_mean $clock] $target]
-}
+# An earlier form of the ECO delayed the reg_clk and tck trees to the core
+# clock's mean arrival, for hold in shift mode between the three clocks (run
+# flow-5b). On run rel-2's routed block before the ECO, sign-off's slack
+# check (run rel2-base) found no hold miss in shift mode, at any corner, on
+# a path that starts at the register port's or the TAP's registers (u_regs,
+# u_tap and their reset synchronizers), a lockup latch or their ports: the
+# crossings into core D pins have no hold check in shift mode, and the
+# chain hops between the clocks pass lockup latches. With no sign-off
+# figure behind it, the step is gone; a hold miss between the clocks is
+# repaired as any other.
 
 # ----------------------------------------------------------------------------
 # Clock slew
 # ----------------------------------------------------------------------------
 
-# Sign-off limits the edge at register clock pins. A tree net whose sinks see
-# a slower edge at SS is split in two by position, each half behind a buffer
-# of its own at its centre.
+# Sign-off limits the edge at register clock pins. A tree net whose register
+# sinks see a slower edge at SS is split in two by position, each half behind
+# a buffer of its own at its centre. (An earlier form also split tree buffer
+# inputs over twice that limit, for hold at FF; no sign-off figure stood
+# behind it, and on run rel-2 it split 11 nets, so it is gone.)
+set clock_cell BUFx12f_ASAP7_75t_L
 set clock_slew_limit [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 55.0}]
-# A tree buffer fed by a long wire delays its whole branch, which shows as
-# hold misses at FF, so their inputs are split at a looser limit.
-set buffer_slew_limit [expr {2.0 * $clock_slew_limit}]
-set tree_inputs [get_pins -of_objects [get_cells {clkbuf_* delaybuf_* sram_clkbuf_*}] -filter "direction==input"]
 set slow_nets {}
-foreach {pins limit} [list [all_registers -clock_pins] $clock_slew_limit $tree_inputs $buffer_slew_limit] {
+foreach {pins limit} [list [all_registers -clock_pins] $clock_slew_limit] {
   foreach pin $pins {
     set slew [get_property $pin slew_max]
     if {$slew ne "" && $slew > $limit} {
@@ -162,7 +129,7 @@ dict for {name net} $slow_nets {
     incr split
   }
 }
-puts "ECO: [dict size $slow_nets] clock nets over $clock_slew_limit ps at SS ($buffer_slew_limit ps at tree buffers), $split buffers"
+puts "ECO: [dict size $slow_nets] clock nets over $clock_slew_limit ps at SS at register clock pins, $split buffers"
 
 # ----------------------------------------------------------------------------
 # Slew, capacitance, setup and hold
@@ -226,19 +193,90 @@ for {set round 0} {$round < 8} {incr round} {
 puts "ECO: [dict size $skipped] hold endpoints left for want of setup slack"
 puts "ECO: $mended hold delay cells at endpoint pins"
 
-# Only new and resized cells move in legalization.
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+# Only new and resized cells move, and the signal cells within 1 um of the
+# key-fuse keep-out's three open sides, the margin in which the floorplan
+# cuts the rows (flow/floorplan.tcl, whose edge gap this repeats). A block
+# built with that floorplan has no cell there. On run rel-2's routed block,
+# built before it, the rows reached the keep-out's edges, and every
+# violation left by five attempts of the ECO's route lay at the keep-out's
+# north-west corner, where three gated-clock buffers stood 0.14 to 0.18 um
+# from its edges. During legalization the margin is held by placement
+# blockages, which are then removed: the taps and endcaps that the rows
+# put in it stay, since they have no signal pin, and the placement check
+# refuses a blockage over them.
+set keepout {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M1"} {
+    set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach blockage [$block getBlockages] {
+      set bbox [$blockage getBBox]
+      if {![$blockage isSoft] && [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]] eq $rect} {
+        lappend keepout $rect
+      }
+    }
+  }
+}
+if {[llength $keepout] != 1} {
+  utl::error FLW 994 "Found [llength $keepout] key-fuse keep-outs (a hard placement blockage with an M1 obstruction of the same box), not one."
+}
+lassign [lindex $keepout 0] keepout_x0 keepout_y0 keepout_x1 keepout_y1
+set edge_gap [expr {round(1.0 * $micron)}]
+set margin_boxes [list \
+    [list [expr {$keepout_x0 - $edge_gap}] $keepout_y0 $keepout_x0 [expr {$keepout_y1 + $edge_gap}]] \
+    [list $keepout_x1 $keepout_y0 [expr {$keepout_x1 + $edge_gap}] [expr {$keepout_y1 + $edge_gap}]] \
+    [list $keepout_x0 $keepout_y1 $keepout_x1 [expr {$keepout_y1 + $edge_gap}]]]
+
+proc eco_in_margin {inst boxes} {
+  set bbox [$inst getBBox]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {[$bbox xMax] > $x0 && [$bbox xMin] < $x1 && [$bbox yMax] > $y0 && [$bbox yMin] < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc eco_signal_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set locked {}
+set margin_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[eco_signal_cell $inst] && [eco_in_margin $inst $margin_boxes]} {
+    lappend margin_cells $inst
+  } elseif {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+set margin_blockages [lmap box $margin_boxes {odb::dbBlockage_create $block {*}$box}]
 detailed_placement
+foreach blockage $margin_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+set left [llength [lmap inst $margin_cells {expr {[eco_in_margin $inst $margin_boxes] ? $inst : [continue]}}]]
+puts "ECO: [llength $margin_cells] signal cells in the keep-out's 1 um margin before legalization, $left after"
+if {$left} {
+  utl::error FLW 995 "$left signal cells left in the keep-out's margin after legalization."
 }
 if {[catch {check_placement -verbose} message]} {
   puts "ECO: check_placement: $message"

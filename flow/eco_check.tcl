@@ -72,55 +72,78 @@ if {$clock_slew > $clock_slew_limit} {
 # ----------------------------------------------------------------------------
 
 # A register on a port path must be clocked within 5% of the period (at
-# least 30 ps) of its clock's mean arrival. The registers are the ends of
-# timed paths from the inputs and the starts of up to 50 timed paths to each
-# output, and arrivals are the late ones of both corners.
-# Each list of path ends is read before the next search, which frees it.
-proc port_cells_of {paths} {
-  foreach path $paths {
-    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
-      if {![get_property $pin is_port]} {
-        dict set ::port_cells [get_full_name [get_cells -of_objects $pin]] 1
-      }
+# least 30 ps) of its clock's mean arrival, at every corner. The registers
+# are those that sign-off's clocks check takes (its timing session, read on
+# run rel2-base): the registers at the end of timed checks from the inputs
+# that are not clocks, set_max_delay ends aside, and the registers that
+# start the fan-in of the outputs that are not clocks. Each register's
+# arrival and each clock's mean over all its registers, at each corner, come
+# from sign-off's SDC helper, as the port budgets take them. (An earlier
+# form took the late arrival of both corners together and only the starts
+# of the 50 worst paths to each output; on run rel-2 it named
+# u_vq.g_fields[0].mac_q[24] at 130.9 ps.)
+source /opt/signoff/sdc.tcl
+set port_cells {}
+foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+                    -group_path_count 1000000 -endpoint_path_count 1] {
+  if {![$path_end is_path_delay] && ([$path_end is_check] || [$path_end is_latch_check])} {
+    dict set port_cells [get_full_name [get_cells -of_objects [$path_end pin]]] 1
+  }
+}
+set outputs {}
+foreach port [all_outputs] {
+  if {![sta::is_clock [sta::get_port_pin_error port $port]]} {
+    lappend outputs $port
+  }
+}
+if {[llength $outputs]} {
+  foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
+    if {![get_property $pin is_port]} {
+      dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
     }
   }
 }
-set port_cells {}
-port_cells_of [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
-                 -group_path_count 1000000 -endpoint_path_count 1]
-port_cells_of [find_timing_paths -to [all_outputs] -path_delay max \
-                 -group_path_count 1000000 -endpoint_path_count 50 -unique_paths_to_endpoint]
+if {![dict size $port_cells]} {
+  utl::error FLW 942 "No port register found in mode $mode."
+}
 
 set port_skew {}
-foreach clock [get_clocks *] {
-  set name [get_full_name $clock]
-  set arrivals {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
-      lappend arrivals [list [get_full_name [get_cells -of_objects $pin]] $arrival]
+dict for {name pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  set limit [expr {max(0.05 * [get_property [get_clocks $name] period], 30.0)}]
+  # ECO_PORT_SKEW_LIMIT (ps) replaces the limit, for scripts/eco_selftest.
+  if {[info exists ::env(ECO_PORT_SKEW_LIMIT)]} {
+    set limit $::env(ECO_PORT_SKEW_LIMIT)
+  }
+  set sums {}
+  dict for {pin corners} $pins {
+    dict for {corner time} $corners {
+      dict lappend sums $corner $time
     }
   }
-  if {![llength $arrivals]} {
-    continue
-  }
-  set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 1}]] / [llength $arrivals]}]
-  set limit [expr {max(0.05 * [get_property $clock period], 30.0)}]
-  set worst 0.0
-  set worst_cell -
-  set worst_arrival 0.0
-  foreach item $arrivals {
-    lassign $item cell arrival
-    if {[dict exists $port_cells $cell] && abs($arrival - $mean) > $worst} {
-      set worst [expr {abs($arrival - $mean)}]
-      set worst_cell $cell
-      set worst_arrival $arrival
+  dict for {corner times} $sums {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
+    set worst 0.0
+    set worst_cell -
+    set worst_arrival 0.0
+    set count 0
+    dict for {pin corners} $pins {
+      set cell [get_full_name [$pin instance]]
+      if {![dict exists $port_cells $cell]} {
+        continue
+      }
+      incr count
+      set arrival [expr {[dict get $corners $corner] * 1e12}]
+      if {abs($arrival - $mean) > $worst} {
+        set worst [expr {abs($arrival - $mean)}]
+        set worst_cell $cell
+        set worst_arrival $arrival
+      }
     }
-  }
-  lappend port_skew [format "%s %.1f ps (limit %.1f ps; %s at %.1f ps, mean %.1f ps)" \
-                       $name $worst $limit $worst_cell $worst_arrival $mean]
-  if {$worst > $limit} {
-    lappend findings [format "port register skew %.1f ps on %s over %.1f ps" $worst $name $limit]
+    lappend port_skew [format "%s %s %.1f ps (limit %.1f ps; %d port registers; %s at %.1f ps, mean %.1f ps)" \
+                         $name $corner $worst $limit $count $worst_cell $worst_arrival $mean]
+    if {$worst > $limit} {
+      lappend findings [format "port register skew %.1f ps on %s at %s over %.1f ps" $worst $name $corner $limit]
+    }
   }
 }
 

@@ -24,20 +24,6 @@ if {$resume} {
 }
 set block [ord::get_db_block]
 
-# The key-fuse keep-out's obstructions stand for an empty area, not for
-# metal, so wires are spaced from them as from a wire of the layer's own
-# width (flow/floorplan.tcl, since beb5a81). A block built before that
-# carries them without it; it is set here so that its ECO routes alike.
-set widened 0
-foreach obstruction [$block getObstructions] {
-  set layer [[$obstruction getBBox] getTechLayer]
-  if {$layer ne "NULL" && ![$obstruction hasEffectiveWidth]} {
-    $obstruction setEffectiveWidth [$layer getWidth]
-    incr widened
-  }
-}
-puts "ECO: $widened block obstructions spaced as wires of their layer's width"
-
 proc eco_read_table {path} {
   set table {}
   set file [open $path]

@@ -94,7 +94,7 @@ finish.tools      = $(ORFS_TOOLS); klayout -v
 eco-repair.threads = $(NUM_CORES)
 eco-repair.run     = $(MAKE) --no-print-directory NUM_CORES=$(eco-repair.threads) eco-repair
 eco-repair.results = $(addprefix $(ECO_RESULTS)/,6_eco_check.txt 6_eco_repaired.odb 6_1_fill.sdc)
-eco-repair.inputs  = flow/eco_names.tcl flow/eco_check.tcl flow/eco.tcl flow/eco_nets.tcl
+eco-repair.inputs  = flow/layer_rc.tcl flow/eco_names.tcl flow/eco_check.tcl flow/eco.tcl flow/eco_nets.tcl
 eco-repair.tools   = $(ORFS_TOOLS)
 eco-repair.vars    = ECO_VARIANT=$(ECO_VARIANT) ECO_CHECK_MODES=$(ECO_CHECK_MODES)
 
