@@ -30,7 +30,7 @@ F-1, F-3, F-4, F-5 and F-8. Rows C-1 to C-9 are the
 findings of the second closure round, from reading the records of flow-6d,
 with the change or measurement that answers each. Rows L-1 to L-8 are the
 findings of the third closure round, from reading the routed block of run
-rel-1. Rows M-1 to M-4 are the findings of reading the records of run
+rel-1. Rows M-1 to M-5 are the findings of reading the records of run
 rel-2, each with its change or the run that answers it. Testbench runs are named
 as in the testbench, and the two Murphi models are the message model and the
 pipeline model.
@@ -803,14 +803,22 @@ pipeline model.
        tuning now count the scan ports, and the ECO check takes sign-off's
        set at each corner. rel2-base found no shift-mode hold miss from the
        register port's or the TAP's registers, so the ECO's delay step on
-       their clocks comes out, as does its split of tree buffer inputs. Open: rel2-base's
-       clocks check was stopped for memory beside the ECO's route, so
-       sign-off's figure at each corner for this register and for
-       ``u_rsp.err_stray_response`` is still to be read; rel-2's ECO ran
-       before the change and carries the 40 delay buffers.
+       their clocks comes out, as does its split of tree buffer inputs. The
+       ECO also gained a step for the port registers of clk (18795c7,
+       4dc9dee): each one beyond 47.5 ps of the mean at a corner, on
+       sign-off's own arrivals and mean, moves to an earlier buffer-driven
+       net of its own tree, or gets a buffer at its clock pin when early,
+       and a tree buffer left without loads is taken out. On rel-2's
+       routed block it moved nine registers, ``mac_q[24]`` from +123.4 to
+       +27.2 ps at SS, the nine within 44.6 ps of the mean on the routed
+       parasitics before the new wires (ECO at a6044ba, IVE
+       implementation runs, rel-2, section 11). Open: sign-off's clocks figure, which
+       two runs on the block before the ECO lost to memory beside the
+       router (rel2-base and rel2-base-clocks), and the routed figure
+       after the ECO.
      - sign-off run rel2-base (slack, on rel-2's routed block before the
        ECO) and the flow-level trace of section 8 of the rel-2 record; scripts/trace_clock_path.tcl on the same block;
-       scripts/eco_selftest (19 cases pass)
+       scripts/eco_selftest (21 cases pass); rel-2's ECO at a6044ba
    * - M-2
      - The routers held a handful of violations for passes on end: one for
        nine passes in rel-2's main route, and 26 and 7 at the end of the
@@ -830,21 +838,46 @@ pipeline model.
        detailed placer's check refused in a CI rehearsal). Tried on rel-2's ECO route
        (506a977, attempt 5): spacing the obstructions as wires of their
        layer's width; the router's pass reports show it has no effect.
-       Attempt 5 ended with 3 violations at the same edges. Open: the
-       violating nets are long nets between the west and east bands that
-       turn at the keep-out's north-west corner, where the detour buffers
-       and two gated clock branches of the queue also pass; the corner
-       lacks tracks, which the 1 um margin does not give, and four
-       attempts have not cleared it.
+       Attempt 5 ended with 3 violations at the same edges. Found in
+       the ECO at a6044ba (IVE implementation runs, rel-2, section 11):
+       the ECO's global route, which counts no usage for the nets that
+       keep their wires, overflowed in 84 gcells inside the keep-out,
+       whose capacity is 0, on nets with pins on both sides of it below
+       its north side, among them the gated clock nets ``clknet_3_4_0``
+       of queue fields 18 and 22, which the tree built from buffers east
+       of the keep-out to sinks west of it (the route stage's global
+       route took field 22's over the north side). The route stage's hook
+       buffers such nets north of the keep-out, but signal nets only. The
+       detailed router leaves those guides at the keep-out's edges, and
+       the nets that turn the north-west corner meet there: 172 of 205
+       violations at pass 5, 16 of the 17 left at the pass limit, with
+       the supply's M2 to M5 via stacks beside the corner in 3 of them.
+       The ECO's move of 174 cells out of the margin (bec6210) added
+       about 500 rerouted nets along the keep-out's sides. Tried: a
+       resumed attempt that also reroutes every net within 2 um of the
+       violations (4d11289); attempt 2 rerouted 302 nets and ended with
+       29, more than attempt 1's 17, so that change did not help alone.
+       Changed for the next attempt: the ECO's global route takes 100
+       overflow passes in place of the route stage's 15, which routed
+       attempt 3's 318 nets with no overflow where 15 left 433, 71 gcells
+       of it inside the keep-out (probe on attempt 2's routed block); and
+       of the cells in the margin only those that the ECO made or resized
+       move out (6ef6a3f). Open: the ECO's route of rel-2 with these (seven
+       attempts over two ECOs, none clean, before them); for the next
+       build, the tree and the route stage's hook must keep clock nets off
+       the keep-out as the hook does signal nets.
      - run rel-2 (its route's pass reports and its ECO route's attempts,
-       read with scripts/drc_where.tcl)
+       read with scripts/drc_where.tcl and from the reports' boxes)
    * - M-3
      - Setup and hold after the ECO's route had not been measured.
      - serious
-     - Open. rel-2's ECO route has not given a final block at this
-       record (four attempts, each ending at the pass limit with 2 to 9
-       violations at the keep-out), so there is no routed figure after the ECO
-       and no further ECO attempt.
+     - Open. rel-2's ECO route has not given a final block (four
+       attempts of the first ECO, each ending at the pass limit with 2 to
+       9 violations at the keep-out, and two of the ECO at a6044ba,
+       ending with 17 and 29 there), so there is no routed figure after
+       the ECO and no further ECO attempt. The repair at a6044ba reached
+       +30.0 ps setup and +5.0 ps hold on the estimate with the fitted
+       layer RC.
      - run rel-2 (record, section 6)
    * - M-4
      - The global route stage of rel-2 ended at +0.4 ps after its repair,
@@ -865,3 +898,19 @@ pipeline model.
      - run rel-2 (runs/rel-2_paths.rst and runs/layer_rc.rst, from
        scripts/compare_route_paths.tcl and scripts/calibrate_layer_rc on
        its routed block and global route database)
+   * - M-5
+     - The ECO's hold repair on rel-2's routed block put 1,021 hold
+       buffers on 994 endpoints at a6044ba, against 99 in the ECO of
+       6edaff5, nearly all on the scan inputs of the queue's MAC
+       registers.
+     - minor
+     - Not traced. Both ECOs reach +5.0 ps hold on the estimate from
+       the same routed block (hold -115.4 ps at FF on scan hops into the
+       queue). They differ in four steps: the split of tree buffer inputs
+       for hold at FF (22 buffers, out since 1b8f9e0, row M-1), the 40
+       delay buffers on reg_clk and tck (out), the fitted layer RC in the
+       estimate (in, row M-4) and the port register step (in). Which of
+       them moved the queue's scan hops has not been measured. The extra
+       cells add rerouted nets in the queue. Open: the trace, on the
+       estimate of the repaired block, before the next build's ECO.
+     - run rel-2 (ECO logs at 6edaff5 and a6044ba)

@@ -96,3 +96,21 @@ and HOME unset in a fresh clone:
 * 3d63817, alone beside the clocks check: exit 0 in 1,561 s, 8.1 GB in build/ and 94 GB left
   on the disk. The commits after it change only run records and the README.
 
+
+CI passed on the landing of 18795c7 in 2,014 s. The commits after it, for
+the next landing, change flow/eco.tcl, flow/eco_route.tcl,
+scripts/eco_selftest and documents; `make ci` runs none of them, so no
+rehearsal was run. scripts/eco_selftest (build/eco_selftest, gcd, two
+threads) passed 19 of 19 cases on 4dc9dee, 21 of 21 on 4d11289 (with the
+two refusals of a resumed attempt without its report, FLW-0997 and
+FLW-0998, and the rerouting of the nets within 2 um of the violations:
+215 of 469 nets around 5 violations, none left after attempt 2) and 22 of
+22 on 6030047 (with the refusal of global route arguments without a pass
+count, FLW-0999).
+
+Run rel-2's ECO went on at the commits of its branch (runs/rel-2.rst,
+section 11): at a6044ba the check and repair (1,653 s) and the route's
+attempt 1 (17 violations left at the pass limit), at 01f8933 attempt 2
+(29 left; attempt 3 stopped in its global route), and at 4a465de the
+check and repair again, with only the cells that the ECO made or resized
+moved out of the keep-out's margin.

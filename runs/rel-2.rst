@@ -39,6 +39,12 @@ hashes as at cfd6540), since no commit had changed their inputs:
   attempt 5, which resumed from attempt 3's routed block; the stamps showed
   the ECO's repair up to date.
 
+In a third session the ECO ran again from its check, with main's ECO stage
+on a branch of 506a977 that changes only the ECO's files, so that every
+stage up to the final report stayed up to date (section 11): at 9140b59
+(check and repair, then a route that stopped after 441 s), and at a6044ba
+and 01f8933 (check and repair, then the route's attempts 1 and on).
+
 The table is from build/flow/stage_times.tsv.
 
 ==========  ===================  ========  =======  =========
@@ -51,15 +57,17 @@ cts         2026-12-28 06:13:20  1,578     8        3.15
 grt         2026-12-28 06:39:50  5,389     8        4.86
 route       2026-12-28 09:33:19  10,752    12       42.53
 finish      2026-12-28 12:32:33  869       12       5.77
-eco-repair  2026-12-28 16:06:45  1,623     8        4.28
-eco-route   2026-12-28 16:33:49  not done  12
+eco-repair  2026-12-29 03:38:36  1,653     8        4.68
+eco-route   2026-12-29 04:06:09  not done  12
 ==========  ===================  ========  =======  =========
 
-The eco-repair row is the run at 6edaff5 whose result the stamp holds
-(the run at cfd6540, 12:47, took 1,636 s). The ECO's route has no
+The eco-repair row is the run at a6044ba whose result the stamp holds
+(section 11; at cfd6540, 12:47, it took 1,636 s, at 6edaff5 1,623 s and at
+9140b59 1,463 s). The ECO's route has no
 finished run: at cfd6540 it was ended in pass 44; at 6edaff5 attempts 1
 to 3 ran from 16:33 to 19:35, and at 506a977 attempt 5 from 19:38 to
-20:27 (section 6). scripts/stage_table refuses a build with a stage that
+20:27 (section 6); at 9140b59 it stopped after 441 s, and at a6044ba and
+01f8933 its attempts ran from 04:06 (section 11). scripts/stage_table refuses a build with a stage that
 has no finished run, so the table is written from the log by hand.
 
 2. Tree
@@ -445,18 +453,184 @@ keeps cells, and the pins that draw wires to the edge, away from it; the
 ECO's detour buffers and gated clock nets at this corner are not yet
 addressed.
 
-11. What is open
+11. The ECO at main's ECO stage
+===============================
+
+The ECO of sections 5 and 6 ran with the flow of 6edaff5 and 506a977. Its
+check and repair then ran again, and its route from the start, at three
+later commits of the branch that carries rel-2 (each one 506a977 with
+main's ECO stage: flow/eco.tcl, eco_check.tcl, eco_route.tcl, layer_rc.tcl
+and scripts/eco_selftest; the stamps showed every stage up to the final
+report up to date):
+
+* 46d7b60: the ECO's legalization moves the signal cells within 1 um of
+  the keep-out's open sides out of that margin (bec6210), and its repair
+  estimates wires with the fitted layer RC (section 9);
+* 9140b59: the ECO's step for the port registers of clk (18795c7);
+* a6044ba: a tree buffer that the port register step leaves without loads
+  is taken out with its net, and the route stops on a changed net of
+  fewer than two pins (FLW-0996) before the global route (4dc9dee);
+* 01f8933: an attempt that resumes after the pass limit also reroutes
+  every net within 2 um of the violations of the attempt before (4d11289).
+  The route's attempt 1 ran with the script of a6044ba, whose first
+  attempt does the same as that of 01f8933; its later attempts ran with
+  01f8933's.
+
+At 9140b59 the ECO's route stopped after 441 s, at the end of the global
+route, on DRT-0222: the output pins of ``leafbuf_807`` and ``leafbuf_494``
+were visited by no guide. The port register step had moved
+``u_rsp.err_stray_response`` and ``u_vq.g_fields[10].mac_q[45]`` and
+``[51]``, the only loads of those two leaf buffers, to earlier nets, which
+left two nets of one pin, and the global router routes no such net. The
+step now takes such a buffer out, and FLW-0996 stops the route on such a
+net at once; it was seen to fail on the repaired block of 9140b59.
+
+**Check and repair at a6044ba** (1,653 s on eight threads, peak 4.68 GB).
+The check reads as in section 5 with sign-off's set of port registers:
+3,329 port registers of clk in func, capture and mbist, the worst
+``u_vq.g_fields[0].mac_q[24]`` at 540.0 ps against a mean of 416.6 ps at
+SS (+123.4 ps) and 334.7 ps against 249.1 ps at FF (+85.6 ps), over the
+limit of 62.5 ps. The port register step moved nine registers, with the
+deviations from the mean at the worse corner on the routed parasitics
+(the new wires not yet routed):
+
+=========================================  ================================================  ================
+Register                                   Change                                            Deviation (ps)
+=========================================  ================================================  ================
+``u_vq.g_fields[0].mac_q[24]``             to ``clknet_1_1_0`` of the field's write gate     +123.4 to 27.2
+``u_vq.g_fields[3].mac_q[8]``              to ``clknet_1_1_0`` of the field's write gate     +117.3 to 20.2
+``u_vq.g_fields[10].mac_q[45]``            to ``clknet_3_5_0`` of the field's write gate     +63.3 to 3.7
+``u_vq.g_fields[10].mac_q[51]``            the same; ``leafbuf_494`` taken out               +63.0 to 3.7
+``u_fetch.g_value[13].value_q[41]``        to ``clknet_0`` of its value gate                 +63.0 to 34.2
+``u_fetch.g_value[9].value_q[34]``         to ``clknet_0`` of its value gate                 +60.1 to 33.6
+``u_rsp.err_stray_response``               to ``clknet_leaf_249_clk_regs``;                  +57.0 to 19.4
+                                           ``leafbuf_807`` taken out
+``u_fwd.east_data[1337]``                  behind a BUFx2 at its clock pin                   -62.1 to 43.9
+``u_fwd.east_data[1424]``                  behind a BUFx2 at its clock pin                   -63.5 to 44.6
+=========================================  ================================================  ================
+
+The other port registers of clk lay within 47.5 ps of the mean before
+the step; their figures after it, with the moves and the two buffers
+taken out, were not printed. The clock net split found no net
+over 55 ps. The repair then put 22 slew buffers in 36 nets, resized 1,243
+cells (434 up, 808 in threshold voltage), cloned 34 gates and swapped 114
+pins for setup, and put 1,021 hold buffers on 994 endpoints, nearly all
+scan inputs (``SI``) of the queue's MAC registers. The ECO of section 5
+put 99: its split of tree buffer inputs, which section 8 took out for want
+of a sign-off figure, had moved those registers' clocks in hold's favour.
+The legalization moved 174 signal cells out of the keep-out's margin, by
+at most 17.6 um with the other moves (total displacement 4,430.5 um over
+2,039 cells). Before routing: setup +30.0 ps, hold +5.0 ps, TNS 0, 57
+slew violations on the estimate with the fitted layer RC.
+
+**Route at a6044ba and 01f8933** (12 threads, alone on the machine).
+
+=======  =====  ================  ===============  =========  =========
+Attempt  Nets   Passes            Left at the end  Peak (GB)  Route (s)
+=======  =====  ================  ===============  =========  =========
+1        3,302  30 (limit)        17               45.6       5,027
+2        302    30 (limit)        29               44.8       5,109
+3        318    stopped at start  -                -          -
+=======  =====  ================  ===============  =========  =========
+
+Attempt 1 took off the wires of 3,302 of 109,366 signal nets (2,039
+cells new, resized or moved; 4,382 nets changed), against 2,798 in
+section 6: the 174 cells moved out of the margin lie along the keep-out's
+west, north and east sides, and many of their nets pass the keep-out.
+Violations by pass: 39,760, 2,621, 1,525, 332, 219, 205, 202, 192, 192,
+187, 187, 187, 81, 81, 24, 24, then 19 for ten passes and 17 for the last
+four. Attempt 2 resumed from its routed block and took off the wires of
+the 13 nets of its violations and of every net within 2 um of one, 302 in
+all: 9,791, 614, 317, 155, 145, 139, 135, 132, 126, 124, 124, 92, 91, 91,
+39, 39, 31, 70, 66, 66, 66, 35, then 34 to 37, and 29 at the limit.
+Attempt 3 (318 nets within 2 um of those 29) was stopped in its global
+route: the wider reroute had left more violations than the narrow ones
+of section 6, not fewer.
+
+Where they lay (scripts' reading of the reports, by their boxes): at
+pass 5 of attempt 1, 172 of 205 within 2 um of the keep-out's north-west
+corner (attempt 1 of section 6: 105 of 125); at the end of attempt 1, 16
+of 17 there and one on the north edge at x = 113.5 um; at the end of
+attempt 2, 28 of 29 there and one on the north edge at x = 110.3 um.
+Those of attempt 1 are 12 against the keep-out's obstructions on M2 to
+M7 (Metal Spacing and Shorts, on long signal nets, detour nets and the
+gated clock nets ``clknet_3_4_0`` of queue fields 15 and 18), two Shorts
+between nets on M2 and M3, and three against the supply's via stacks
+on M4 (VDD and VSS, at x = 83.5 to 83.7 um, where the M5 strap's stack
+from the M2 rails stands beside the corner). Those of attempt 2 are 13
+against the obstructions, 6 against the supply's stacks and 10 between
+nets, with the gated clock nets of fields 10 and 17 among them.
+
+The global route explains why the nets meet there. It counts no usage
+for the nets that keep their wires, and in attempt 1 it overflowed in 84
+gcells inside the keep-out, whose capacity is 0, on nets with pins on
+both sides of it below its north side. The gated clock net
+``clknet_3_4_0_u_vq.g_fields[22].u_cg_write.gated_clk`` runs from its
+buffer at (147.6, 20.9) um, east of the keep-out, to a sink at (40.8,
+23.6) um, west of it, and that of field 18 from (147.6, 14.2) to (58.7,
+9.0) um; the global route took the first across the keep-out at y = 34
+to 35 um, x = 83.5 to 101 um, and the second into it near its west edge,
+where the route stage's global route had taken the first one over the
+north side (its guides reach y = 42.75 um). Attempt 2's global route, of
+302 nets, overflowed by 393, 75 gcells of it inside the keep-out, 40 of
+those on field 22's clock net. The detailed router must leave such
+guides at the keep-out's edges (attempt 2's pass 15 report has field
+22's clock net shorted to the obstruction at (84.1, 34.2) um, inside it),
+and every net that turns the north-west corner meets the others there.
+The route stage's hook buffers such nets north of the keep-out
+(global_route_pre.tcl), but signal nets only; these are clock nets of the
+queue's gated branches, which the tree built across the keep-out.
+
+**Global route probes.** The global route of the 318 nets that attempt 3
+would have rerouted was run again on attempt 2's routed block, with those
+nets' wires taken off as attempt 3 takes them, in sessions of its own
+beside sign-off's clocks check (two threads each; the probe script is not
+part of the flow):
+
+==========================================  ========  ======================  =======
+Global route                                Overflow  Gcells inside keep-out  Time
+==========================================  ========  ======================  =======
+as the ECO's route (15 overflow passes)     433       71                      31 s
+the same, with the constraints loaded       354       57                      2 m 6 s
+100 overflow passes                         0         0                       7 m 21 s
+==========================================  ========  ======================  =======
+
+With the constraints loaded the global router knows 2,806 clock nets and
+routes them first, as in the route stage; it cut the overflow inside the
+keep-out but did not end it. With 100 passes the same nets routed with no
+overflow at all. The ECO's route now takes 100 overflow passes in its
+global route (ECO_GRT_ITERATIONS), and stops if the flow's arguments
+hold no pass count to replace (FLW-0999). The constraints are not loaded
+in the ECO's route: the liberty models and the timing graph would add to
+a session whose detailed router already peaks at 45.6 GB of 47.
+
+**Legalization.** The ECO's move of every signal cell out of the
+keep-out's margin changed the nets of 174 routed cells along its sides,
+among them nets that pass the keep-out and that the route stage had
+routed clean. Only the cells that the ECO made or resized now leave the
+margin (6ef6a3f); the others keep their place and wires. The check and
+repair ran again with it at 4a465de (below); the route waits for the
+next session, since its attempt 1 takes about 1.5 hours.
+
+12. What is open
 ================
 
 * The ECO's route, then its final report, the timing views and the
   sign-off run, the netlist tests, hand-off views and IR drop of the final
-  block: `make signoff ECO_ROUTE_FIRST=6 ECO_ROUTE_ATTEMPTS=7` in this
-  build folder at 506a977 (section 6). Whether a further attempt clears the
-  keep-out's corner is not known; four have not.
+  block. Seven attempts over two ECOs have not cleared the keep-out's
+  north-west corner (sections 6 and 11). The resumed attempts' rerouting
+  of every net within 2 um did worse than rerouting the violations' nets
+  alone. The cause found in section 11, the global route's guides through
+  the keep-out, needs a change in the ECO's route (or, for the next
+  build, in the tree and the route stage's hook) before a further
+  attempt is spent. The build folder keeps attempt 2's routed block.
 * Sign-off's clocks check of the routed block before the ECO (section 7),
   and its figure for ``u_vq.g_fields[0].mac_q[24]`` and
-  ``u_rsp.err_stray_response`` at each corner.
-* Setup and hold after the ECO's route: the repair reached +22.7 ps and
-  +5.0 ps on the placement estimate, and no routed figure exists.
-* The flow changes of 1b8f9e0 (sections 8 to 10), which a next build from
-  synthesis on would show.
+  ``u_rsp.err_stray_response`` at each corner (section 11 gives what the
+  third run reached).
+* Setup and hold after the ECO's route: the repair at a6044ba reached
+  +30.0 ps and +5.0 ps on the estimate, and no routed figure exists.
+* The hold repair's 1,021 buffers against 99 in the first ECO (design
+  review M-5).
+* The flow changes of 1b8f9e0 and f06ffe9 (sections 8 to 10), which a
+  next build from synthesis on would show.

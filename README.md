@@ -22,16 +22,23 @@ rel-2, `make signoff` from a clean checkout of cfd6540 with the fix of
 rel-1's late west clock, is routed with no router violation; sign-off of
 its routed block before the ECO (run rel2-base, slack only) reads setup
 -156.9 ps at SS and hold -115.4 ps at FF, on scan hops, with rel-1's hold
-misses from the `line_in_` pins gone. Its ECO repaired setup to +22.7 ps
-and hold to +5.0 ps before routing, but the ECO's route has not given a
-final block: attempts 1 to 3, each limited to 30 passes, left 9, 2 and 3
-violations, all at the key-fuse keep-out's north-west corner and edges,
-and attempt 5, after a change at the keep-out that the router did not
-take, left 3 there (runs/rel-2.rst, section 6). rel-2 therefore has no
-sign-off verdict, netlist tests or hand-off views of its own. `make
-signoff ECO_ROUTE_FIRST=6 ECO_ROUTE_ATTEMPTS=7` in its build folder, at
-commit 506a977, goes on from attempt 5's routed block (later commits change
-the inputs of every stage from synthesis on, for the next build).
+misses from the `line_in_` pins gone. Its ECO ran twice from that block. The second, at a6044ba (with the
+ECO's step for the port registers of clk, the move of cells out of the
+key-fuse keep-out's 1 um margin and the fitted layer RC), reached setup
++30.0 ps and hold +5.0 ps on the estimate before routing, and moved the
+nine clk port registers beyond 47.5 ps of the mean to within 44.6 ps
+(sign-off's set of 3,329 registers, on the routed parasitics before the
+new wires; the worst before it, `u_vq.g_fields[0].mac_q[24]`, was 123.4 ps
+late at SS). No ECO route has given a final block:
+seven attempts over the two ECOs ended at the pass limit with 2 to 29
+violations, nearly all at the keep-out's north-west corner, where the
+ECO's global route takes nets with pins on both sides of the keep-out,
+gated clock nets of the queue among them, through it (runs/rel-2.rst,
+sections 6, 10 and 11; design review M-2). rel-2 therefore has no
+sign-off verdict, netlist tests or hand-off views of its own. The next
+step is `make signoff` in rel-2's build folder on the branch that
+carries its ECO, whose route now takes 100 overflow passes in its global
+route (design review M-2).
 
 ## 1. Targets and results
 
@@ -44,9 +51,9 @@ yet on a final block after an ECO.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS | 800 MHz (1.25 ns) | routed, before the ECO: -156.9 ps, 154 endpoints (rel-1: -88.9 ps); after the ECO's repair, before its route: +22.7 ps on the estimate | rel2-base; rel-2 | cfd6540; 6edaff5 |
-| Hold at FF | no violation | routed, before the ECO: -115.4 ps on scan hops, 635 endpoints (rel-1: -124.6 ps from the `line_in_` pins); after the ECO's repair, before its route: +5.0 ps on the estimate | rel2-base; rel-2 | cfd6540; 6edaff5 |
-| Port register skew | within 62.5 ps of the mean | routed, before the ECO: 165.4 ps at SS (rel1-base, sign-off); after the tree fix, routed, before the ECO: -34.1 to +57.0 ps at SS by the flow's clock report, which left out the scan ports; 130.9 ps at `u_vq.g_fields[0].mac_q[24]`, the last register of scan chain 11, by the ECO check (rel-2; sign-off's clocks check of rel2-base was stopped unfinished) | rel1-base; rel-2 | 87dd044; cfd6540 |
+| Core clock at SS | 800 MHz (1.25 ns) | routed, before the ECO: -156.9 ps, 154 endpoints (rel-1: -88.9 ps); after the second ECO's repair, before its route: +30.0 ps on the estimate with the fitted layer RC (first ECO: +22.7 ps) | rel2-base; rel-2 | cfd6540; a6044ba |
+| Hold at FF | no violation | routed, before the ECO: -115.4 ps on scan hops, 635 endpoints (rel-1: -124.6 ps from the `line_in_` pins); after the second ECO's repair, before its route: +5.0 ps on the estimate, with 1,021 hold buffers (design review M-5) | rel2-base; rel-2 | cfd6540; a6044ba |
+| Port register skew | within 62.5 ps of the mean | routed, before the ECO: 165.4 ps at SS (rel1-base, sign-off); after the tree fix, routed, before the ECO: 123.4 ps at SS and 85.6 ps at FF at `u_vq.g_fields[0].mac_q[24]`, the last register of scan chain 11, by the ECO check on sign-off's set of 3,329 registers (the flow's clock report, which left out the scan ports, read -34.1 to +57.0 ps); the second ECO's port register step moved the nine registers beyond 47.5 ps to within 44.6 ps, on the routed parasitics before the new wires | rel1-base; rel-2 | 87dd044; cfd6540, a6044ba |
 | Modes closed at SS and FF | func, shift, capture, mbist | routed, before the ECO: 15 of 96 slack items fail (setup at SS in func, capture and mbist; hold at every corner in all four modes) | rel2-base | cfd6540 |
 | Forwarding rate | 51.2 GB/s | 51.2 GB/s | bench run `workload` | 748dacf |
 | Forward latency | at most 4 cycles | 2 cycles | bench | 748dacf |
@@ -57,7 +64,7 @@ yet on a final block after an ECO.
 | Pin edges | W, E, N; no south pins | 1,251 W, 705 E, 162 N, 0 S | check_placed | eb614e6 |
 | Scan | 16 chains within one flop, lockups at clock changes, no long hops | 16 chains, longest hop 19.17 um (limit 25.65 um) | check_scan in the CI rehearsal | 34a629e |
 | Clock slew at TT | at most 60 ps at register clock pins | routed, before the ECO: passes | rel1-base | 87dd044 |
-| Routing | no overflow on M1 to M7, no router violation | global route: 69 overflows; detailed route: no violation after 27 passes | rel-1 | 87dd044 |
+| Routing | no overflow on M1 to M7, no router violation | global route: 69 overflows; detailed route: no violation after 27 passes (rel-2's route: none after 29); the ECO's route: 17 left at the limit in the second ECO's attempt 1, at the keep-out's north-west corner | rel-1; rel-2 | 87dd044; cfd6540, a6044ba |
 | IR drop | 2.4% at the workload (3% at 1.25 times it) | 1.35% (9.42 mV) at 66.6 mW | rel1-named2 | 87dd044 |
 | DRC and LVS | clean | no DRC marker in 100 of 500 windows; no short or open traced (the kit has no device extraction) | rel1-base | 87dd044 |
 | RTL coverage | 90% lines and branches | 100% lines, 99.79% branches (474 of 475) | `make function` | 748dacf |
@@ -102,22 +109,31 @@ yet on a final block after an ECO.
 
 ## 3. Open
 
-* Run rel-2: the ECO's route (attempts 1, 2, 3 and 5 ended at the pass limit with 9, 2, 3 and 3
-  violations at the keep-out, attempt 4 stopped in its first pass and 6 as
-  it began), then its final report, timing
-  views, sign-off run, netlist tests, hand-off views and IR drop on its
-  final block. Release 1.0 waits for it.
-* The router's violations at the key-fuse keep-out's north-west corner and
-  edges (design review M-2): every one left at the pass limit by rel-2's
-  ECO route lies there. The next build keeps cells 1 um off the keep-out's
-  open sides (f06ffe9); spacing the obstructions as narrow wires had no
-  effect on the router (attempt 5).
-* Sign-off's clocks check on rel-2's routed block (run rel2-base was
-  stopped in it for memory beside the ECO's route): the figure at each
-  corner for `u_vq.g_fields[0].mac_q[24]`, whose gated branch arrives
-  about 130 ps late at SS, and for `u_rsp.err_stray_response` (+57.0 ps by
-  the clock report). rel-2's ECO ran before the clock step changes and
-  carries the 40 delay buffers on reg_clk and tck.
+* Run rel-2: the ECO's route, then its final report, timing views,
+  sign-off run, netlist tests, hand-off views and IR drop on its final
+  block. Release 1.0 waits for it. Seven attempts over its two ECOs
+  ended at the pass limit (the first ECO: 9, 2, 3 and 3 violations, and
+  one ended in pass 44 with 7; the second, at a6044ba and 01f8933: 17 and
+  29), and a resumed attempt that reroutes every net within 2 um of the
+  violations (4d11289) did worse than one that reroutes their nets alone.
+* The violations at the key-fuse keep-out's north-west corner (design
+  review M-2): the ECO's global route takes nets with pins on both sides
+  of the keep-out below its north side through it, gated clock nets of
+  the queue that the tree built across it among them (the route stage's
+  hook buffers only signal nets north of it). On attempt 3's 318 nets a
+  global route of 100 overflow passes, in place of 15, left no overflow
+  where 15 left 433, 71 gcells of it inside the keep-out (probe on attempt
+  2's routed block); the ECO's route now takes 100, and only the cells
+  that the ECO made or resized leave the keep-out's margin. Neither is
+  yet shown by a routed attempt; the ECO's check and repair ran with the
+  second at 4a465de. The next build keeps cells 1 um off the keep-out's
+  open sides (f06ffe9), and its tree must keep clock nets off the
+  keep-out.
+* Sign-off's clocks check on rel-2's routed block before the ECO: two
+  runs beside the ECO's router were lost to memory; a third, alone, is
+  in runs/rel-2.rst, section 11, as far as it got.
+* The hold repair's 1,021 buffers in the second ECO against 99 in the
+  first (design review M-5), not traced.
 * The flow changes of 1b8f9e0 and f06ffe9 (layer RC, keep-out margin, port registers
   of the tree) are not yet shown on a build; they change every stage from
   synthesis on.
@@ -155,8 +171,12 @@ split rows, and the detailed placer's check refused them (DPL-0033); every
 other item passed. The margin became a row cut (f06ffe9). Two rehearsals
 of it run side by side passed the placement, its checks, the early
 sign-off and the scan shift, but the kernel killed compilers of the
-hand-chosen mutants for memory in both, so they do not count. A rehearsal of 3d63817, the landing's code up to these records, passed alone in 1,561 s with 8.1 GB in build/; the commits after it change only documents
-(runs/history.rst).
+hand-chosen mutants for memory in both, so they do not count. A rehearsal of 3d63817 passed alone in 1,561 s with 8.1 GB in build/, and
+CI passed on the landing of 18795c7 in 2,014 s. The commits since then
+change flow/eco.tcl, flow/eco_route.tcl, scripts/eco_selftest and
+documents, none of which `make ci` runs, so no rehearsal was run for
+this landing; scripts/eco_selftest, which exercises the ECO's route, passed
+its 22 cases on 6030047 (runs/history.rst).
 
 ## 5. RTL freeze
 
@@ -198,11 +218,11 @@ committed. The documents are in doc/ and the run records in runs/.
 | `make netlist-tests` | TAP, MBIST (clean and with a stuck bit in a data and a tag macro), scan shift and one capture on the final netlist |
 | `make bench-cases` | `fill_burst`, `fill_traffic` and `fill_same_set`, each through `scripts/run_listed` |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | one flow stage in build/flow; the global route stage's log reports the clock at the port registers on its own parasitics; the router stages run on `ROUTE_CORES` (12) threads and must run alone on this machine |
-| `make eco` | the ECO on the routed block: a copy in which no net shares an instance's name, with its parasitics extracted again (`make eco-names`), a check of each mode at both corners, then the repair and the route of the changed nets, or a plain copy when nothing is to be repaired; the ECO's router stops at `ECO_ROUTE_END_ITERATION` (30) passes, and a pass limit with violations left sends the nets of those violations to a further attempt from the routed block (`ECO_ROUTE_ATTEMPTS`, 4) |
+| `make eco` | the ECO on the routed block: a copy in which no net shares an instance's name, with its parasitics extracted again (`make eco-names`), a check of each mode at both corners, then the repair and the route of the changed nets, or a plain copy when nothing is to be repaired; its global route takes `ECO_GRT_ITERATIONS` (100) overflow passes; the ECO's router stops at `ECO_ROUTE_END_ITERATION` (30) passes, and a pass limit with violations left sends the nets of those violations, and every net within `ECO_ROUTE_WINDOW` (2 um) of one, to a further attempt from the routed block (`ECO_ROUTE_ATTEMPTS`, 4) |
 | `scripts/stage_table build/flow/stage_times.tsv` | the stages of a build with the session, seconds, threads and peak memory of the run that made each current result, and the total, as a table for a run record |
 | `make layer-rc LAYER_RC_SOURCE=...` | flow/layer_rc.tcl and runs/layer_rc.rst: the per-layer wire RC fitted to the extraction of the routed block in build/flow, which every wire estimate of the flow then takes |
 | `scripts/compare_route_paths.tcl`, `scripts/compare_route_paths` | the worst routed setup paths and the same paths on the global route, stage by stage with layers, lengths and wire capacitance, set side by side |
 | `scripts/drc_where.tcl` | where each violation of a router report lies: macro pin, macro outline, block pin or the keep-out's edge, and whether it is on a clock net |
-| `scripts/eco_selftest` | the ECO's decision, copy, rerouted nets, the reading of the router's report, the resumed route after the pass limit, and renaming, on the platform's gcd design |
+| `scripts/eco_selftest` | the ECO's decision, copy, rerouted nets, the reading of the router's report, the resumed route after the pass limit with the nets near the violations, the refusals of a resumed attempt without its report and of global route arguments without a pass count, and renaming, on the platform's gcd design |
 | `make views` | the timing view of each corner, one session a corner |
 | `make model` | the Murphi models and their planted faults |
