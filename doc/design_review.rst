@@ -862,7 +862,10 @@ pipeline model.
        attempt 3's 318 nets with no overflow where 15 left 433, 71 gcells
        of it inside the keep-out (probe on attempt 2's routed block); and
        of the cells in the margin only those that the ECO made or resized
-       move out (6ef6a3f). Open: the ECO's route of rel-2 with these (seven
+       move out (6ef6a3f). With both, the global route of the repaired
+       block of 4a465de overflowed by 190 in place of 633, 12 gcells inside
+       the keep-out in place of 84, on no clock net (probe as attempt 1
+       runs it). Open: the ECO's route of rel-2 with these (seven
        attempts over two ECOs, none clean, before them); for the next
        build, the tree and the route stage's hook must keep clock nets off
        the keep-out as the hook does signal nets.

@@ -43,7 +43,8 @@ In a third session the ECO ran again from its check, with main's ECO stage
 on a branch of 506a977 that changes only the ECO's files, so that every
 stage up to the final report stayed up to date (section 11): at 9140b59
 (check and repair, then a route that stopped after 441 s), and at a6044ba
-and 01f8933 (check and repair, then the route's attempts 1 and on).
+and 01f8933 (check and repair, then the route's attempts 1 to 3), and
+at 4a465de (check and repair, `make stage-eco-repair`).
 
 The table is from build/flow/stage_times.tsv.
 
@@ -57,13 +58,14 @@ cts         2026-12-28 06:13:20  1,578     8        3.15
 grt         2026-12-28 06:39:50  5,389     8        4.86
 route       2026-12-28 09:33:19  10,752    12       42.53
 finish      2026-12-28 12:32:33  869       12       5.77
-eco-repair  2026-12-29 03:38:36  1,653     8        4.68
+eco-repair  2026-12-29 07:40:07  1,303     8        4.56
 eco-route   2026-12-29 04:06:09  not done  12
 ==========  ===================  ========  =======  =========
 
-The eco-repair row is the run at a6044ba whose result the stamp holds
-(section 11; at cfd6540, 12:47, it took 1,636 s, at 6edaff5 1,623 s and at
-9140b59 1,463 s). The ECO's route has no
+The eco-repair row is the run at 4a465de whose result the stamp holds
+(section 11; at cfd6540, 12:47, it took 1,636 s, at 6edaff5 1,623 s, at
+9140b59 1,463 s and at a6044ba 1,653 s). The eco-route row is that of
+a6044ba and 01f8933. The ECO's route has no
 finished run: at cfd6540 it was ended in pass 44; at 6edaff5 attempts 1
 to 3 ran from 16:33 to 19:35, and at 506a977 attempt 5 from 19:38 to
 20:27 (section 6); at 9140b59 it stopped after 441 s, and at a6044ba and
@@ -474,7 +476,10 @@ report up to date):
   every net within 2 um of the violations of the attempt before (4d11289).
   The route's attempt 1 ran with the script of a6044ba, whose first
   attempt does the same as that of 01f8933; its later attempts ran with
-  01f8933's.
+  01f8933's;
+* 4a465de: only the cells that the ECO made or resized leave the
+  keep-out's margin (6ef6a3f);
+* 090b3a1: the ECO's global route takes 100 overflow passes (6030047).
 
 At 9140b59 the ECO's route stopped after 441 s, at the end of the global
 route, on DRT-0222: the output pins of ``leafbuf_807`` and ``leafbuf_494``
@@ -609,8 +614,30 @@ keep-out's margin changed the nets of 174 routed cells along its sides,
 among them nets that pass the keep-out and that the route stage had
 routed clean. Only the cells that the ECO made or resized now leave the
 margin (6ef6a3f); the others keep their place and wires. The check and
-repair ran again with it at 4a465de (below); the route waits for the
-next session, since its attempt 1 takes about 1.5 hours.
+repair ran again with it at 4a465de (`make stage-eco-repair`, 1,303 s on
+eight threads, peak 4.56 GB): the same check figures, the same nine port
+register moves and the same repair (22 slew buffers, 1,243 resized
+cells, 34 clones, 114 pin swaps, 1,021 hold buffers), with 6 new or
+resized cells moved out of the margin in place of 174, and setup
++30.0 ps, hold +5.0 ps, TNS 0 and 57 slew violations before routing.
+The route now takes off the wires of 2,987 nets (1,871 cells new, resized
+or moved; 4,067 nets changed), against 3,302 at a6044ba.
+
+Its global route alone was run on this repaired block, as attempt 1 of
+090b3a1 runs it (a copy of flow/eco_route.tcl that ends after the global
+route and writes its guides; four threads, beside sign-off's clocks
+check): 6 min 9 s, with overflow passes stalling by pass 58, and a total
+overflow of 190 against 633 in attempt 1 at a6044ba, 12 gcells of it
+inside the keep-out against 84, on ten signal nets (detour nets of the
+route stage among them) and on no clock net. The gated clock nets of
+queue fields 18 and 22 keep their wires, since no cell of theirs left the
+margin. The rest of the overflow lies mostly in the band west of the
+keep-out and around its north-west corner (x = 80 to 90 um, y = 30 to
+60 um). Whether the detailed router clears it is not known. Attempt 1
+waits for the next session, since it takes about 1.5 hours and the
+session's landing came first; the build folder holds this repaired block,
+and 090b3a1 (4a465de with main's route of 6030047) is the commit to go on
+from.
 
 12. What is open
 ================

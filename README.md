@@ -124,9 +124,11 @@ yet on a final block after an ECO.
   global route of 100 overflow passes, in place of 15, left no overflow
   where 15 left 433, 71 gcells of it inside the keep-out (probe on attempt
   2's routed block); the ECO's route now takes 100, and only the cells
-  that the ECO made or resized leave the keep-out's margin. Neither is
-  yet shown by a routed attempt; the ECO's check and repair ran with the
-  second at 4a465de. The next build keeps cells 1 um off the keep-out's
+  that the ECO made or resized leave the keep-out's margin. With both,
+  the global route of the repaired block of 4a465de (probe, as attempt 1
+  runs it) overflowed by 190 in place of 633, 12 gcells inside the
+  keep-out in place of 84, and no clock net of the queue is rerouted; no
+  routed attempt has shown them yet. The next build keeps cells 1 um off the keep-out's
   open sides (f06ffe9), and its tree must keep clock nets off the
   keep-out.
 * Sign-off's clocks check on rel-2's routed block before the ECO: two
