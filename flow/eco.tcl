@@ -3,7 +3,8 @@
 # ============================================================================
 #
 # On the routed database of the base variant, the clock nets whose sinks see
-# too slow an edge are split, then slew, capacitance,
+# too slow an edge are split, the port registers of the core clock are
+# brought toward its mean arrival, then slew, capacitance,
 # setup and hold are repaired at both corners, and new and resized cells are
 # legalized with every other cell held. eco_route.tcl routes the result.
 
@@ -130,6 +131,184 @@ dict for {name net} $slow_nets {
   }
 }
 puts "ECO: [dict size $slow_nets] clock nets over $clock_slew_limit ps at SS at register clock pins, $split buffers"
+
+# ----------------------------------------------------------------------------
+# Port registers of clk
+# ----------------------------------------------------------------------------
+
+# Sign-off's clocks check holds every register on a port path of the core
+# clock within 5% of the period (62.5 ps) of the clock's mean arrival, at
+# every corner. Its register set is the one of flow/eco_check.tcl: the ends
+# of timed checks from the inputs that are not clocks, and the starts of the
+# fan-in of the outputs that are not clocks; each arrival and each mean come
+# from sign-off's SDC helper. On run rel-2's routed block before the ECO,
+# u_vq.g_fields[0].mac_q[24] (the last register of scan chain 11) and
+# u_vq.g_fields[3].mac_q[8] stood 123.4 and 117.3 ps after the mean at SS,
+# four buffers deep behind their fields' write gates, and seven more within
+# 2 ps of the limit. Each port register further than the limit less
+# ECO_PORT_SKEW_MARGIN (15 ps unless set) from the mean at a corner is
+# moved: a late one to the net of a buffer up to four levels earlier in its
+# own tree that a buffer drives (never a clock gate's own output, whose
+# small driver would slow the whole gated branch, and never ahead of the
+# gate, so its gating stays), an early one
+# behind a buffer of its own at its clock pin; of the choices, the one with
+# the smallest deviation over the corners is kept, the register's present
+# net included.
+source /opt/signoff/sdc.tcl
+set port_cells {}
+foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+                    -group_path_count 1000000 -endpoint_path_count 1] {
+  if {![$path_end is_path_delay] && ([$path_end is_check] || [$path_end is_latch_check])} {
+    dict set port_cells [get_full_name [get_cells -of_objects [$path_end pin]]] 1
+  }
+}
+set outputs {}
+foreach port [all_outputs] {
+  if {![sta::is_clock [sta::get_port_pin_error port $port]]} {
+    lappend outputs $port
+  }
+}
+foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
+  if {![get_property $pin is_port]} {
+    dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+
+# Arrival (ps) of the core clock at a register clock pin, at each corner.
+proc eco_clk_arrival {pin} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  dict for {clock corners} [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]] {
+    if {$clock eq "clk"} {
+      dict for {corner time} $corners {
+        dict set found $corner [expr {$time * 1e12}]
+      }
+    }
+  }
+  return $found
+}
+
+proc eco_clk_deviation {pin means} {
+  set worst 0.0
+  dict for {corner arrival} [eco_clk_arrival $pin] {
+    set worst [expr {max($worst, abs($arrival - [dict get $means $corner]))}]
+  }
+  return $worst
+}
+
+set skew_limit  [expr {max(0.05 * [get_property [get_clocks clk] period], 30.0)}]
+set skew_margin [expr {[info exists ::env(ECO_PORT_SKEW_MARGIN)] ? $::env(ECO_PORT_SKEW_MARGIN) : 15.0}]
+set skew_target [expr {$skew_limit - $skew_margin}]
+set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+set sums {}
+dict for {pin corners} $latencies {
+  dict for {corner time} $corners {
+    dict lappend sums $corner $time
+  }
+}
+set means {}
+dict for {corner times} $sums {
+  dict set means $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times] * 1e12}]
+}
+set movers {}
+dict for {pin corners} $latencies {
+  if {![dict exists $port_cells [get_full_name [$pin instance]]]} {
+    continue
+  }
+  dict for {corner time} $corners {
+    set deviation [expr {$time * 1e12 - [dict get $means $corner]}]
+    if {abs($deviation) > $skew_target} {
+      dict set movers [get_full_name $pin] [list $pin $deviation]
+    }
+  }
+}
+puts [format "ECO: clk mean arrival %s; %d port registers beyond %.1f ps of it" \
+        [join [lmap {c t} $means {format "%.1f ps at %s" $t $c}] ", "] [dict size $movers] $skew_target]
+
+set early_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set port_buffers 0
+dict for {name entry} $movers {
+  lassign $entry pin deviation
+  set iterm [sta::sta_to_db_pin $pin]
+  set home  [$iterm getNet]
+  set best_dev [eco_clk_deviation $pin $means]
+  set start_dev $best_dev
+  set choice "kept"
+  if {$deviation > 0} {
+    # Nets of the buffers ahead in its tree, nearest first.
+    set net $home
+    set best_net $home
+    for {set level 0} {$level < 4} {incr level} {
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver $candidate
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+      set upper ""
+      foreach candidate [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
+        if {[$candidate isOutputSignal]} {
+          set upper $candidate
+        }
+      }
+      if {$upper eq "" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} {
+        break
+      }
+      $iterm disconnect
+      $iterm connect $net
+      set dev [eco_clk_deviation $pin $means]
+      if {$dev < $best_dev} {
+        set best_dev $dev
+        set best_net $net
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best_net
+    if {$best_net ne $home} {
+      set choice "moved to [$best_net getName]"
+    }
+  } else {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set buffer_name eco_port_clock_$port_buffers
+    insert_buffer -buffer_cell [lindex $early_cells 0] -load_pins [list $pin] \
+      -location [list [expr {$x / $micron}] [expr {$y / $micron}]] \
+      -buffer_name $buffer_name -net_name eco_port_clock_net_$port_buffers
+    # insert_buffer may number the name that it is given.
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set inst [$candidate getInst]
+      }
+    }
+    set buffer_name [$inst getName]
+    set best_cell ""
+    foreach cell $early_cells {
+      replace_cell $buffer_name $cell
+      set dev [eco_clk_deviation $pin $means]
+      if {$dev < $best_dev} {
+        set best_dev $dev
+        set best_cell $cell
+      }
+    }
+    if {$best_cell eq ""} {
+      # No buffer helps: the pin goes back to its net, and the buffer goes.
+      set buffer_net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $home
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $buffer_net
+    } else {
+      replace_cell $buffer_name $best_cell
+      set choice "behind $buffer_name ($best_cell)"
+      incr port_buffers
+    }
+  }
+  puts [format "ECO: port register %s %+.1f ps: %s, %.1f to %.1f ps" $name $deviation $choice $start_dev $best_dev]
+}
 
 # ----------------------------------------------------------------------------
 # Slew, capacitance, setup and hold
