@@ -197,6 +197,39 @@ proc eco_clk_deviation {pin means} {
   return $worst
 }
 
+# A buffer of the tree whose net lost its last load to a move drives a net
+# of one pin, which the global router leaves without guides; the detailed
+# router then stops on its output (DRT-0222, at leafbuf_807 and leafbuf_494
+# after u_rsp.err_stray_response and u_vq.g_fields[10].mac_q[45] and [51]
+# moved off their leaf nets in rel-2's ECO at 9140b59). Such a buffer and
+# its net are taken out, and so on up the tree while a net is left without
+# loads. Returns the names of the buffers taken out.
+proc eco_drop_idle_buffers {net} {
+  set dropped {}
+  while {$net ne "NULL"} {
+    set driver ""
+    set loads 0
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq ""
+        || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set inst [$driver getInst]
+    set upper [[$inst findITerm A] getNet]
+    lappend dropped [$inst getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $upper
+  }
+  return $dropped
+}
+
 set skew_limit  [expr {max(0.05 * [get_property [get_clocks clk] period], 30.0)}]
 set skew_margin [expr {[info exists ::env(ECO_PORT_SKEW_MARGIN)] ? $::env(ECO_PORT_SKEW_MARGIN) : 15.0}]
 set skew_target [expr {$skew_limit - $skew_margin}]
@@ -271,6 +304,10 @@ dict for {name entry} $movers {
     $iterm connect $best_net
     if {$best_net ne $home} {
       set choice "moved to [$best_net getName]"
+      set dropped [eco_drop_idle_buffers $home]
+      if {$dropped ne ""} {
+        append choice ", its buffer [join $dropped {, }] left without loads taken out"
+      }
     }
   } else {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y

@@ -74,6 +74,20 @@ if {!$resume} {
   puts "ECO: $changed_cells cells new, resized or moved, [dict size $changed] nets changed"
 }
 
+# A changed net of one pin gets no guide from the global router, and the
+# detailed router stops on it after the whole global route (DRT-0222, 441 s
+# into rel-2's ECO route at 9140b59, at two tree buffers whose only loads
+# the port register step had moved). Such a net stops the stage here.
+set lone {}
+dict for {name net} $changed {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    lappend lone $name
+  }
+}
+if {[llength $lone]} {
+  utl::error FLW 996 "ECO: [llength $lone] changed signal nets with fewer than two pins: [join [lrange $lone 0 9] {, }]"
+}
+
 # ----------------------------------------------------------------------------
 # Nets of earlier stops
 # ----------------------------------------------------------------------------
