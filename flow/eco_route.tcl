@@ -13,7 +13,7 @@ set stops_file $::env(RESULTS_DIR)/6_eco_route_stops.txt
 set resume_db  $::env(RESULTS_DIR)/6_eco_route_resume.odb
 set attempt [expr {[info exists ::env(ECO_ROUTE_ATTEMPT)] ? $::env(ECO_ROUTE_ATTEMPT) : 1}]
 if {$attempt == 1} {
-  file delete $stops_file $resume_db
+  file delete $stops_file $resume_db {*}[glob -nocomplain $::env(REPORTS_DIR)/6_eco_drc_*.rpt]
 }
 set resume [expr {$attempt > 1 && [file exists $resume_db]}]
 if {$resume} {
@@ -141,6 +141,68 @@ if {$attempt > 1} {
 }
 
 # ----------------------------------------------------------------------------
+# Nets around the violations of the attempt before
+# ----------------------------------------------------------------------------
+
+# Rerouting only the nets of the violations that an attempt left did not
+# clear them in rel-2's ECO: attempts 2, 3 and 5 rerouted 11, 3 and 4 such
+# nets and each ended at the pass limit with 2 or 3 violations at the same
+# corner of the key-fuse keep-out, where the wires of nets that the ECO had
+# not touched left the rerouted ones no legal path. The route stage, which
+# routes every net together, left no violation there. An attempt that
+# resumes from an earlier one's routed block therefore also takes off the
+# wires of every signal net with a wire or via within ECO_ROUTE_WINDOW um
+# (2 unless set) of a violation of that attempt's report
+# (6_eco_drc_<attempt>.rpt), so that the router solves that place anew.
+set window_nets {}
+if {$resume} {
+  set window [expr {[info exists ::env(ECO_ROUTE_WINDOW)] ? $::env(ECO_ROUTE_WINDOW) : 2.0}]
+  set previous $::env(REPORTS_DIR)/6_eco_drc_[expr {$attempt - 1}].rpt
+  if {![file exists $previous]} {
+    utl::error FLW 997 "Attempt $attempt resumes without the report of attempt [expr {$attempt - 1}], $previous."
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round($window * $dbu)}]
+  set boxes {}
+  set file [open $previous]
+  foreach {line x0 y0 x1 y1} [regexp -all -inline -line \
+      {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer \S+$} [read $file]] {
+    lappend boxes [list [expr {round($x0 * $dbu) - $halo}] [expr {round($y0 * $dbu) - $halo}] \
+                        [expr {round($x1 * $dbu) + $halo}] [expr {round($y1 * $dbu) + $halo}]]
+  }
+  close $file
+  if {![llength $boxes]} {
+    utl::error FLW 998 "No violation read from $previous."
+  }
+  set path_itr [odb::dbWirePathItr]
+  set path     [odb::dbWirePath]
+  set shape    [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {![eco_signal_net $net] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $path_itr begin [$net getWire]
+    set near 0
+    while {!$near && [$path_itr getNextPath $path]} {
+      while {[$path_itr getNextShape $shape]} {
+        set rect [odb::dbWirePathShape_shape_get $shape]
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if {[$rect xMax] >= $x0 && [$rect xMin] <= $x1 && [$rect yMax] >= $y0 && [$rect yMin] <= $y1} {
+            set near 1
+            break
+          }
+        }
+      }
+    }
+    if {$near} {
+      dict set window_nets [$net getName] $net
+    }
+  }
+  puts "ECO: [dict size $window_nets] nets with wires within $window um of the [llength $boxes] violations of attempt [expr {$attempt - 1}]"
+}
+
+# ----------------------------------------------------------------------------
 # Wires taken off and global route
 # ----------------------------------------------------------------------------
 
@@ -166,7 +228,7 @@ if {$scope ni {all changed}} {
 
 set rerouted 0
 set signal_nets 0
-set taken [dict merge $changed $stopped]
+set taken [dict merge $changed $stopped $window_nets]
 set file [open $::env(RESULTS_DIR)/6_eco_route_nets.txt w]
 foreach net [$block getNets] {
   if {![eco_signal_net $net]} {
