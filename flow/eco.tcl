@@ -424,6 +424,15 @@ puts "ECO: $mended hold delay cells at endpoint pins"
 # blockages, which are then removed: the taps and endcaps that the rows
 # put in it stay, since they have no signal pin, and the placement check
 # refuses a blockage over them.
+#
+# Of the cells already in the margin, only those that the ECO made or
+# resized move out; the others keep their place and their wires. Moving
+# every signal cell out (174 on rel-2's routed block, at a6044ba) changed
+# their nets, among them long nets and gated clock nets that pass the
+# keep-out, which the route stage had routed clean; the ECO's global route
+# then took some of them through the keep-out, and its attempt 1 left 17
+# violations at the north-west corner, against 9 in the ECO of 6edaff5,
+# which moved no cell out.
 set keepout {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
@@ -474,9 +483,10 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} {
     continue
   }
-  if {[eco_signal_cell $inst] && [eco_in_margin $inst $margin_boxes]} {
+  set kept [expr {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]}]
+  if {!$kept && [eco_signal_cell $inst] && [eco_in_margin $inst $margin_boxes]} {
     lappend margin_cells $inst
-  } elseif {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+  } elseif {$kept} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -490,7 +500,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 set left [llength [lmap inst $margin_cells {expr {[eco_in_margin $inst $margin_boxes] ? $inst : [continue]}}]]
-puts "ECO: [llength $margin_cells] signal cells in the keep-out's 1 um margin before legalization, $left after"
+puts "ECO: [llength $margin_cells] new or resized signal cells in the keep-out's 1 um margin before legalization, $left after"
 if {$left} {
   utl::error FLW 995 "$left signal cells left in the keep-out's margin after legalization."
 }
