@@ -251,7 +251,23 @@ set_global_routing_layer_adjustment M5 0.20
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.20
 pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# The route stage's global route stops after 15 overflow passes and leaves
+# what overflow is left to the detailed router. Here that overflow lay
+# inside the key-fuse keep-out, whose capacity is 0, on nets with pins on
+# both sides of it below its north side: on the 318 nets that attempt 3 of
+# rel-2's ECO at 01f8933 would reroute, 433 overflows, 71 gcells of them
+# inside the keep-out, and the detailed router then left its violations at
+# the keep-out's edges. With 100 passes the same nets routed with no
+# overflow (7 min 21 s on two threads, against 31 s). The ECO's global
+# route therefore takes ECO_GRT_ITERATIONS passes (100 unless set).
+set grt_args $::env(GLOBAL_ROUTE_ARGS)
+set at [lsearch -exact $grt_args -congestion_iterations]
+if {$at < 0} {
+  utl::error FLW 999 "GLOBAL_ROUTE_ARGS has no -congestion_iterations: $grt_args"
+}
+lset grt_args [expr {$at + 1}] [expr {[info exists ::env(ECO_GRT_ITERATIONS)] ? $::env(ECO_GRT_ITERATIONS) : 100}]
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$grt_args
 
 # ----------------------------------------------------------------------------
 # Detailed route
