@@ -812,13 +812,16 @@ pipeline model.
        routed block it moved nine registers, ``mac_q[24]`` from +123.4 to
        +27.2 ps at SS, the nine within 44.6 ps of the mean on the routed
        parasitics before the new wires (ECO at a6044ba, IVE
-       implementation runs, rel-2, section 11). Open: sign-off's clocks figure, which
-       two runs on the block before the ECO lost to memory beside the
-       router (rel2-base and rel2-base-clocks), and the routed figure
-       after the ECO.
+       implementation runs, rel-2, section 11). Sign-off's clocks check of the block before
+       the ECO (run rel2-base-clocks, alone after two runs lost to memory
+       beside the router) reads 123.4 ps at SS, 99.0 ps at TT and 85.6 ps
+       at FF at ``mac_q[24]``, six registers over at SS, the same figures
+       as the ECO check's, and ``u_rsp.err_stray_response`` within the
+       limit. Open: the routed figure after the ECO.
      - sign-off run rel2-base (slack, on rel-2's routed block before the
        ECO) and the flow-level trace of section 8 of the rel-2 record; scripts/trace_clock_path.tcl on the same block;
-       scripts/eco_selftest (21 cases pass); rel-2's ECO at a6044ba
+       scripts/eco_selftest (22 cases pass); rel-2's ECO at a6044ba;
+       sign-off run rel2-base-clocks
    * - M-2
      - The routers held a handful of violations for passes on end: one for
        nine passes in rel-2's main route, and 26 and 7 at the end of the

@@ -114,3 +114,7 @@ attempt 1 (17 violations left at the pass limit), at 01f8933 attempt 2
 (29 left; attempt 3 stopped in its global route), and at 4a465de the
 check and repair again, with only the cells that the ECO made or resized
 moved out of the keep-out's margin.
+Sign-off's clocks check of rel-2's routed block before the ECO (run
+rel2-base-clocks, third run, alone beside global route probes) finished
+in 5,450 s: OPEN, 35 of 44 items, port register skew of clk 123.4 ps at
+SS at ``u_vq.g_fields[0].mac_q[24]`` (runs/rel-2.rst, section 7).

@@ -262,6 +262,25 @@ per-endpoint slacks of the run's timing sessions (the lowest, from
 ``u_regs.cfg_mac_base[5]`` into ``u_mdc.l1_mac_tag[5]``, has +2.2 ps at
 FF).
 
+**Clocks (run rel2-base-clocks, third run).** `signoff run
+signoff/ive.toml -D variant=base -j 8 --only clocks --out
+build/signoff/rel2-base-clocks`, alone beside the ECO's global route
+probes (branch checkout at 01f8933, the same routed block), finished in
+5,450 s: OPEN, 35 of 44 items. The nine that fail are the port register
+skew of clk in func, capture and mbist at each corner: 123.4 ps at SS
+(``u_vq.g_fields[0].mac_q[24]`` at 540.0 ps against a mean of 416.6 ps;
+6 of 3,329 port registers over 62.5 ps), 99.0 ps at TT (407.2 ps against
+308.2 ps; 2 over) and 85.6 ps at FF (334.7 ps against 249.1 ps; 2 over).
+These are the ECO check's figures for the same block to 0.1 ps (section
+11). The six over at SS are those that the ECO check reads beyond
+62.5 ps: ``mac_q[24]`` (+123.4), ``u_vq.g_fields[3].mac_q[8]`` (+117.3),
+``u_vq.g_fields[10].mac_q[45]`` and ``[51]`` (+63.3, +63.0),
+``u_fetch.g_value[13].value_q[41]`` (+63.0) and
+``u_fwd.east_data[1424]`` (-63.5); ``u_rsp.err_stray_response`` (+57.0
+at SS by the ECO check) is within the limit. Every other clocks item,
+clock slew at TT among them, passes. The two earlier runs, below, were
+lost.
+
 Its clocks check was still in its timing sessions when the ECO's route
 began, whose router holds 40 to 45 GB of the machine's 47, and the run was
 stopped then, so rel2-base has no clocks figure and no report.json. A
@@ -651,10 +670,8 @@ from.
   the keep-out, needs a change in the ECO's route (or, for the next
   build, in the tree and the route stage's hook) before a further
   attempt is spent. The build folder keeps attempt 2's routed block.
-* Sign-off's clocks check of the routed block before the ECO (section 7),
-  and its figure for ``u_vq.g_fields[0].mac_q[24]`` and
-  ``u_rsp.err_stray_response`` at each corner (section 11 gives what the
-  third run reached).
+* Sign-off's clocks check after the ECO's route; before the ECO it reads
+  123.4 ps at SS at ``u_vq.g_fields[0].mac_q[24]`` (section 7).
 * Setup and hold after the ECO's route: the repair at a6044ba reached
   +30.0 ps and +5.0 ps on the estimate, and no routed figure exists.
 * The hold repair's 1,021 buffers against 99 in the first ECO (design

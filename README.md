@@ -53,7 +53,7 @@ yet on a final block after an ECO.
 |---|---|---|---|---|
 | Core clock at SS | 800 MHz (1.25 ns) | routed, before the ECO: -156.9 ps, 154 endpoints (rel-1: -88.9 ps); after the second ECO's repair, before its route: +30.0 ps on the estimate with the fitted layer RC (first ECO: +22.7 ps) | rel2-base; rel-2 | cfd6540; a6044ba |
 | Hold at FF | no violation | routed, before the ECO: -115.4 ps on scan hops, 635 endpoints (rel-1: -124.6 ps from the `line_in_` pins); after the second ECO's repair, before its route: +5.0 ps on the estimate, with 1,021 hold buffers (design review M-5) | rel2-base; rel-2 | cfd6540; a6044ba |
-| Port register skew | within 62.5 ps of the mean | routed, before the ECO: 165.4 ps at SS (rel1-base, sign-off); after the tree fix, routed, before the ECO: 123.4 ps at SS and 85.6 ps at FF at `u_vq.g_fields[0].mac_q[24]`, the last register of scan chain 11, by the ECO check on sign-off's set of 3,329 registers (the flow's clock report, which left out the scan ports, read -34.1 to +57.0 ps); the second ECO's port register step moved the nine registers beyond 47.5 ps to within 44.6 ps, on the routed parasitics before the new wires | rel1-base; rel-2 | 87dd044; cfd6540, a6044ba |
+| Port register skew | within 62.5 ps of the mean | routed, before the ECO: 165.4 ps at SS (rel1-base, sign-off); after the tree fix, routed, before the ECO: 123.4 ps at SS and 85.6 ps at FF at `u_vq.g_fields[0].mac_q[24]`, the last register of scan chain 11, by sign-off (rel2-base-clocks; 99.0 ps at TT; 6 of 3,329 over at SS) and the ECO check alike (the flow's clock report, which left out the scan ports, read -34.1 to +57.0 ps); the second ECO's port register step moved the nine registers beyond 47.5 ps to within 44.6 ps, on the routed parasitics before the new wires | rel1-base; rel2-base-clocks; rel-2 | 87dd044; cfd6540; a6044ba |
 | Modes closed at SS and FF | func, shift, capture, mbist | routed, before the ECO: 15 of 96 slack items fail (setup at SS in func, capture and mbist; hold at every corner in all four modes) | rel2-base | cfd6540 |
 | Forwarding rate | 51.2 GB/s | 51.2 GB/s | bench run `workload` | 748dacf |
 | Forward latency | at most 4 cycles | 2 cycles | bench | 748dacf |
@@ -91,8 +91,10 @@ yet on a final block after an ECO.
   corner, and the netlist tests, all passing on rel-1's routed block.
 * The cause of the late west clock of rel-1 (design review L-1), fixed in
   the tree hook; on rel-2's routed block the flow's clock report puts the
-  clk port registers within -34.1 to +57.0 ps of the mean at SS (the ECO
-  check's wider register set still reads 130.9 ps, listed under Open). The
+  clk port registers within -34.1 to +57.0 ps of the mean at SS (sign-off's
+  wider register set, in the ECO check, reads 123.4 ps at SS at
+  `u_vq.g_fields[0].mac_q[24]`, which the ECO's port register step moves;
+  no routed figure yet, listed under Open). The
   global route stage's report of the clock at the port registers (L-2)
   matched the routed figures within 5 ps.
 * The setup lost from rel-2's global route to its routed block (+0.4 to
@@ -131,9 +133,11 @@ yet on a final block after an ECO.
   routed attempt has shown them yet. The next build keeps cells 1 um off the keep-out's
   open sides (f06ffe9), and its tree must keep clock nets off the
   keep-out.
-* Sign-off's clocks check on rel-2's routed block before the ECO: two
-  runs beside the ECO's router were lost to memory; a third, alone, is
-  in runs/rel-2.rst, section 11, as far as it got.
+* Sign-off's clocks figure after the ECO. On rel-2's routed block before
+  the ECO, sign-off (run rel2-base-clocks, 35 of 44 clocks items) reads
+  port register skew of clk 123.4 ps at SS, 99.0 ps at TT and 85.6 ps at
+  FF, at `u_vq.g_fields[0].mac_q[24]`, with 6 of 3,329 registers over
+  62.5 ps at SS; the ECO's port register step moves those six.
 * The hold repair's 1,021 buffers in the second ECO against 99 in the
   first (design review M-5), not traced.
 * The flow changes of 1b8f9e0 and f06ffe9 (layer RC, keep-out margin, port registers
