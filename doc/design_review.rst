@@ -816,8 +816,8 @@ pipeline model.
        the ECO (run rel2-base-clocks, alone after two runs lost to memory
        beside the router) reads 123.4 ps at SS, 99.0 ps at TT and 85.6 ps
        at FF at ``mac_q[24]``, six registers over at SS, the same figures
-       as the ECO check's, and ``u_rsp.err_stray_response`` within the
-       limit. Open: the routed figure after the ECO.
+       as the ECO check's, whose per-register figures put
+       ``u_rsp.err_stray_response`` (+57.0 ps) within the limit. Open: the routed figure after the ECO.
      - sign-off run rel2-base (slack, on rel-2's routed block before the
        ECO) and the flow-level trace of section 8 of the rel-2 record; scripts/trace_clock_path.tcl on the same block;
        scripts/eco_selftest (22 cases pass); rel-2's ECO at a6044ba;

@@ -272,12 +272,14 @@ skew of clk in func, capture and mbist at each corner: 123.4 ps at SS
 6 of 3,329 port registers over 62.5 ps), 99.0 ps at TT (407.2 ps against
 308.2 ps; 2 over) and 85.6 ps at FF (334.7 ps against 249.1 ps; 2 over).
 These are the ECO check's figures for the same block to 0.1 ps (section
-11). The six over at SS are those that the ECO check reads beyond
-62.5 ps: ``mac_q[24]`` (+123.4), ``u_vq.g_fields[3].mac_q[8]`` (+117.3),
+11). The report names only the worst register; by the count and by the
+ECO check's per-register figures, the six over at SS are those that the
+ECO check reads beyond 62.5 ps: ``mac_q[24]`` (+123.4), ``u_vq.g_fields[3].mac_q[8]`` (+117.3),
 ``u_vq.g_fields[10].mac_q[45]`` and ``[51]`` (+63.3, +63.0),
 ``u_fetch.g_value[13].value_q[41]`` (+63.0) and
-``u_fwd.east_data[1424]`` (-63.5); ``u_rsp.err_stray_response`` (+57.0
-at SS by the ECO check) is within the limit. Every other clocks item,
+``u_fwd.east_data[1424]`` (-63.5), which leaves
+``u_rsp.err_stray_response`` (+57.0 at SS by the ECO check) within the
+limit. Every other clocks item,
 clock slew at TT among them, passes. The two earlier runs, below, were
 lost.
 
