@@ -258,11 +258,13 @@ consumer never sets them.
 --------------------------------
 
 The engine has 64 IDs, so by Little's law it sustains one line a cycle as long
-as the mean time from allocation to release is at most 64 cycles (80 ns). When
-no ID is free ``line_in_ready`` falls, and the rate becomes 64 divided by the
-mean hold. An ID is held for the two cycles before its line leaves, the
-fabric's transit *F* to the consumer, and the consumer's time *C* from receipt
-to release. It is also held at least until it resolves.
+as an ID is held for at most 64 cycles on average. When no ID is free
+``line_in_ready`` falls, and the rate becomes 64 divided by the mean hold. An
+ID is held from its acceptance cycle *t* to its release cycle *t* + 2 + *F* +
+*C* inclusive, because a release frees the ID at the end of its cycle. *F* is
+the fabric's transit to the consumer, counted from the cycle in which the line
+leaves on ``line_out_``, and *C* is the consumer's time from receipt to
+release. An ID is also held at least until it resolves.
 
 The table below gives the budget for the two kinds of traffic that bound it.
 *R* is the residence of the first line of a group on a miss stream, at most
@@ -272,7 +274,7 @@ specification, section 10).
 =====================================  =========================================
 Traffic                                Condition for full rate
 =====================================  =========================================
-every lookup hits                      *F* + *C* <= 62 cycles (77.5 ns)
+every lookup hits                      *F* + *C* <= 61 cycles (76.25 ns)
 sequential misses at full rate         mean time from resolution to release
                                        <= 67.5 - *R* cycles, 35.5 cycles at
                                        *R* = 32
@@ -481,7 +483,8 @@ boundary-scan register. ``tms`` and ``tdi`` are sampled on the rising edge of
 ``tck`` and ``tdo`` changes on the falling edge. Every register shifts from
 ``tdi`` at its highest bit to ``tdo`` at bit 0, so bit 0 leaves first. ``tdo``
 is driven low outside Shift-IR and Shift-DR and is never left floating, so it
-cannot share a line with another TAP's ``tdo``. MBIST itself is specified in
+cannot share a line with another TAP's ``tdo``. After ``trst_n``, ``tdo`` keeps
+its value until the next falling edge of ``tck``. MBIST itself is specified in
 the IVE interface specification, section 8, and this section gives the map of
 the RTL.
 
@@ -602,7 +605,7 @@ are the captured 0001, bit 0 first. A data register of *n* bits is scanned with
    1, 1, 0 for the data macros, 1, 0, 1 for the tag macros. START is set in
    Update-DR.
 #. START reaches ``clk`` through two flops. The engine stops starting lookups,
-   holds ``line_in_ready`` low, drops fills and grants the macros once no
+   holds ``line_in_ready`` low, holds fills back and grants the macros once no
    lookup or fill is in flight. March C- then takes 2,560 ``clk`` cycles
    (3.2 us at 800 MHz) for either group or both, and DONE reaches ``tck``
    through two flops.

@@ -154,8 +154,8 @@ trst_n              in     1      TAP reset
 3.1 Acceptance and latency
 --------------------------
 
-A line accepted in cycle *t* is offered on ``line_out_`` from cycle *t* + 2
-when the output buffer is free, and lines leave in the order in which they were
+A line accepted in cycle *t* is offered on ``line_out_`` from cycle *t* + 2,
+or from the cycle after the line before it leaves if that is later, and lines leave in the order in which they were
 accepted. With ``line_out_ready`` held high the engine forwards one line every
 cycle (51.2 GB/s at 800 MHz), and every line leaves within four cycles of its
 acceptance. ``line_out_data`` and ``line_out_tag`` equal the accepted values.
@@ -195,9 +195,11 @@ sets the sticky bit ``EARLY_RELEASE`` in ``STATUS`` and frees the ID at the end
 of the cycle after its resolution. An ID counts as resolved for a release from
 the cycle of its pulse on ``poison_clear`` or ``poison_fault``. A release of a
 free ID, or a second release of an ID whose early release is pending, is
-ignored and sets the sticky bit ``STRAY_RELEASE``. With 64 IDs the engine
-sustains full rate as long as each ID is released within 64 cycles of its
-allocation on average.
+ignored and sets the sticky bit ``STRAY_RELEASE``. A release in the cycle in
+which its ID is allocated to a new line applies to the ID as it was before that
+allocation, so a release of a free ID is stray and the new line keeps its ID.
+With 64 IDs the engine sustains full rate as long as each ID is released on
+average no later than 63 cycles after the cycle of its allocation.
 
 3.3 Commit queries
 ------------------
@@ -237,7 +239,9 @@ data line at address *a*:
 Bases hold address bits [37:8], so their low eight bits are zero. A line
 *passes* when all of the following hold, and otherwise faults:
 
-#. ``a >> (3·LEVELS + 3)`` is zero (the line lies in the protected region);
+#. ``a >> (3·LEVELS + 3)`` is zero (the line lies in the protected region;
+   a line outside it is not looked up, issues no request and is not counted
+   in ``HITS``);
 #. ``line_in_mac`` equals its stored MAC in its MAC line;
 #. for every level *k* from 0 up to, but not including, the lowest level that
    is found in the metadata cache, the ``md_rsp_mac`` returned with the
@@ -326,9 +330,11 @@ can be spent from cycle *t* + 1.
 
 A request names a free-to-issue fetch slot in ``md_req_id``. At most one
 request is outstanding on each slot. The response for a slot arrives exactly
-once, in any order relative to other slots, and is never refused. A response
-whose ID has no outstanding request is a scheduler error, and the engine
-ignores it and sets the sticky bit ``STRAY_RESPONSE``.
+once, no earlier than the cycle after its request, in any order relative to
+other slots, and is never refused. A response on a slot in or before the cycle
+of its request is a scheduler error whose effect is free. A response whose ID
+has no outstanding request is a scheduler error, and the engine ignores it and
+sets the sticky bit ``STRAY_RESPONSE``.
 
 4.3 Walks and joins
 -------------------
@@ -340,7 +346,8 @@ joins it (and, if it passed, its held line
 supplies the MAC field). Only one walk allocates fetch slots at a time: a miss
 that needs a new slot waits in the lookup queue while another walk is still
 allocating, so two walks can never hold all the slots between them. A slot is
-reused only once no line or fetch still refers to it.
+reused only once no line or fetch still refers to it. How many of the 16 slots
+are in use at once is free, up to 16.
 
 4.4 Latency that sustains full rate
 -----------------------------------
@@ -413,6 +420,8 @@ write or read of an address that is not in the map completes and reads zero.
 ----------------
 
 Word addresses are given in hexadecimal. Reset values apply after ``rst_n``.
+Bits outside a register's fields read as zero, and writes to RO and RC
+registers are ignored.
 
 =========  ==============  ====  ========  ====================================
 Address    Name            Type  Reset     Description
@@ -434,7 +443,7 @@ Address    Name            Type  Reset     Description
 040        FAULT_ADDR_LO   RO    00000000  first fault: address bits [31:0]
 041        FAULT_ADDR_HI   RC    00000000  [5:0] address bits [37:32],
                                            [25:16] tag, [31] valid; a read
-                                           clears the log
+                                           clears both words to zero
 =========  ==============  ====  ========  ====================================
 
 ``CONFIG``, ``MAC_BASE`` and ``LEVEL_BASE0`` to ``LEVEL_BASE11`` are written
@@ -450,7 +459,8 @@ one. A read returns the root in use, not the holding register. Counters and the
 fault log count and record from the cycle after ``rst_n`` is released. ``HITS``
 counts lines whose MAC line and level-0 line were both found in the cache or in
 the registered MAC line. The all-ones ``poison_fault`` pulse after ``rst_n`` is
-neither counted in ``FAULTS`` nor logged.
+neither counted in ``FAULTS`` nor logged. When several lines fault in one cycle,
+which of them is logged is free.
 
 8. Memory BIST and TAP
 ======================
@@ -498,11 +508,14 @@ reset value of each register and the TAP sequence of a test.
 --------------------------------
 
 From the cycle in which the engine sees START until MBIST returns the macros,
-``line_in_ready`` is low, no lookup starts, and
-responses are checked but not written into the cache. When MBIST returns the
-macros, either at START = 0 or because ``trst_n`` aborts the test, every valid
-bit and the registered MAC line are cleared first, so every later lookup
-misses. Lines accepted before the start still resolve correctly.
+``line_in_ready`` is low, no lookup starts, and fills wait. Responses are still
+checked. When MBIST returns the macros, either at START = 0 or because
+``trst_n`` aborts the test, every valid bit and the registered MAC line are
+cleared first. At most two lines answered before the macros return may still
+be written into the cache after it, under the rules of section 3.4. Lines
+accepted before the start still resolve correctly. If START returns to 0
+before the engine has granted the macros, whether the cache is cleared is
+free.
 
 9. Resets
 =========
@@ -518,17 +531,27 @@ Reset         Minimum length       Effect of this reset alone
 rst_n         8 ``clk`` cycles     clears the queue, fetch table, cache valid
                                    bits, poison IDs, credits and registers.
                                    ``line_in_ready`` and ``inv_ready`` fall at
-                                   once. ``poison_fault`` is high on all 64
-                                   bits for one cycle, three or four cycles
-                                   after ``rst_n`` rises, which is the first
-                                   cycle in which ``line_in_ready`` can be
-                                   high. A
-                                   register access in flight completes after
-                                   the release, on the reset register file.
+                                   once. From the first ``clk`` edge after
+                                   ``rst_n`` falls until the all-ones pulse,
+                                   ``line_out_valid``, ``md_req_valid``,
+                                   ``commit_resp_valid``, ``poison_clear``
+                                   and ``poison_fault`` are low.
+                                   ``poison_fault`` is high on all 64 bits
+                                   for one cycle, three or four cycles after
+                                   ``rst_n`` rises, and ``line_in_ready`` is
+                                   high in that cycle unless a condition of
+                                   section 3.1 holds. A register access in
+                                   flight when ``rst_n`` asserts completes
+                                   and acts either before the reset or after
+                                   the release, on the reset register file,
+                                   so a write may be lost and a read may
+                                   return the value from before the reset.
 reg_rst_n     4 ``reg_clk``        ``reg_ack`` falls at once. An access in
               cycles               flight in the ``clk`` domain completes
                                    there, and its acknowledge is dropped.
-                                   The register file keeps its contents.
+                                   A write cut by ``reg_rst_n`` may or may
+                                   not be made. The register file keeps its
+                                   contents.
 trst_n        20 ns (no clock      TAP to Test-Logic-Reset, IDCODE selected,
               needed)              START cleared, so MBIST returns the macros
                                    (section 8.3).

@@ -276,11 +276,13 @@ to be filled, and clears the last MAC line register if it holds that set.
 -----------------------
 
 When the MBIST controller asks for the macros, the engine stops starting
-lookups, holds ``line_in_ready`` low and drops fills. It grants the macros once
-no lookup or fill is in flight. Responses are still checked while MBIST owns
-the macros. All valid flops and the last MAC line register are held cleared
-while the MBIST select is high, so the cache is empty when the macros return,
-whether START was cleared or ``trst_n`` aborted the test. A line accepted
+lookups, holds ``line_in_ready`` low and holds fills back. It grants the macros
+once no lookup or fill is in flight. Responses are still checked while MBIST
+owns the macros, and a line held in the response stage when the macros return
+is written into the cache afterwards, under the usual fill rules. All valid
+flops and the last MAC line register are held cleared while the MBIST select is
+high, so the cache is empty when the macros return, whether START was cleared
+or ``trst_n`` aborted the test. A line accepted
 before the request whose lookup has not started waits for the end of the test,
 and then misses.
 
