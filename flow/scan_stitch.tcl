@@ -31,8 +31,9 @@ namespace eval scan_stitch {
     return ""
   }
 
-  # Port that clocks a pin's net, through buffers and clock gates. An inverter
-  # or any other cell in the path leaves the clock unknown.
+  # Port that clocks a pin's net, through buffers, inverters and clock gates.
+  # Any other cell in the path leaves the clock unknown. Only the TAP's update
+  # flops, which stay off the chains, take tck through an inverter.
   proc clock_root {net} {
     for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
       foreach bterm [$net getBTerms] {
@@ -48,7 +49,7 @@ namespace eval scan_stitch {
       set cell [[$inst getMaster] getName]
       if {[string match ICG* $cell]} {
         set net [[$inst findITerm CLK] getNet]
-      } elseif {[regexp {^(BUF|HB)} $cell]} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $cell]} {
         set net [[$inst findITerm A] getNet]
       } else {
         return ""

@@ -94,7 +94,11 @@ module ive_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge rst_n) begin
+  // The instruction and MBIST_CTRL update on the falling edge of tck, in
+  // Update-IR and Update-DR, so that tck can stop low right after it. The kit
+  // has no falling-edge flop with an asynchronous reset, so these are
+  // DFFASRHQNx1 clocked through an inverter.
+  always_ff @(negedge tck or negedge rst_n) begin
     if (!rst_n) begin
       instruction <= IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -149,7 +153,7 @@ module ive_tap (
 
   // Only trst_n clears START, so passing through Test-Logic-Reset with tms
   // does not abort a running test.
-  always_ff @(posedge tck or negedge rst_n) begin
+  always_ff @(negedge tck or negedge rst_n) begin
     if (!rst_n) begin
       mbist_start  <= 1'b0;
       mbist_groups <= 2'b11;

@@ -89,36 +89,44 @@ proc is_register {inst} {
   return [expr {[$master isBlock] || [regexp {^(SDF|DFF|DLL|DHL)} [$master getName]]}]
 }
 
-# Clock port of a clock pin, through buffers and clock gates only
-proc clock_of {inst} {
+# Clock port of a clock pin and the inverters on the way, through buffers,
+# inverters and clock gates only. The TAP's update flops take tck through an
+# inverter.
+proc clock_trace {inst} {
   set iterm [$inst findITerm CLK]
   if {$iterm eq "NULL"} {
     set iterm [$inst findITerm clk]
   }
   if {$iterm eq "NULL"} {
-    return ""
+    return [list "" 0]
   }
   set net [$iterm getNet]
+  set inversions 0
   for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
+        return [list [$bterm getName] $inversions]
       }
     }
     set driver [driver_of $net]
     if {$driver eq ""} {
-      return ""
+      return [list "" 0]
     }
     set source [$driver getInst]
     if {[string match ICG* [[$source getMaster] getName]]} {
       set net [[$source findITerm CLK] getNet]
-    } elseif {[is_buffer $source]} {
+    } elseif {[is_buffer $source] || [is_inverter $source]} {
+      incr inversions [is_inverter $source]
       set net [[$source findITerm A] getNet]
     } else {
-      return ""
+      return [list "" 0]
     }
   }
-  return ""
+  return [list "" 0]
+}
+
+proc clock_of {inst} {
+  return [lindex [clock_trace $inst] 0]
 }
 
 # Scan inputs a net reaches through buffers and inverters, each as
@@ -242,9 +250,13 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  set clock [clock_of $inst]
+  lassign [clock_trace $inst] clock inversions
   if {$clock eq ""} {
-    fail clocks "$name ($cell) has no clock port through buffers and clock gates"
+    fail clocks "$name ($cell) has no clock port through buffers, inverters and clock gates"
+  }
+  # The chains and their lockup latches assume rising-edge scan flops
+  if {[string match SDF* $cell] && $inversions % 2} {
+    fail clocks "$name ($cell) is a scan flop clocked through an inverter"
   }
   set domain($name) $clock
   dict set registers $name $cell
