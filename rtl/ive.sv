@@ -259,6 +259,7 @@ module ive #(
   logic              mbist_grant;
   logic              mbist_sel;
   logic              mbist_done;
+  logic              mbist_done_seen;
   logic [90:0]       mbist_status;
   logic              mbist_data_ce;
   logic              mbist_data_we;
@@ -789,37 +790,39 @@ module ive #(
   // ---------------------------------------------------------------------------
 
   ive_mbist u_mbist (
-    .clk          (clk),
-    .rst_n        (rst_unit_n[UNIT_MBIST]),
-    .start_async  (mbist_start),
-    .groups_async (mbist_groups),
-    .mbist_req    (mbist_req),
-    .mbist_grant  (mbist_grant),
-    .mbist_sel    (mbist_sel),
-    .data_ce      (mbist_data_ce),
-    .data_we      (mbist_data_we),
-    .data_addr    (mbist_data_addr),
-    .data_wdata   (mbist_data_wdata),
-    .data_rdata   (data_rdata),
-    .tag_ce       (mbist_tag_ce),
-    .tag_we       (mbist_tag_we),
-    .tag_addr     (mbist_tag_addr),
-    .tag_wdata    (mbist_tag_wdata),
-    .tag_rdata    (tag_rdata),
-    .done         (mbist_done),
-    .status       (mbist_status)
+    .clk             (clk),
+    .rst_n           (rst_unit_n[UNIT_MBIST]),
+    .start_async     (mbist_start),
+    .groups_async    (mbist_groups),
+    .done_seen_async (mbist_done_seen),
+    .mbist_req       (mbist_req),
+    .mbist_grant     (mbist_grant),
+    .mbist_sel       (mbist_sel),
+    .data_ce         (mbist_data_ce),
+    .data_we         (mbist_data_we),
+    .data_addr       (mbist_data_addr),
+    .data_wdata      (mbist_data_wdata),
+    .data_rdata      (data_rdata),
+    .tag_ce          (mbist_tag_ce),
+    .tag_we          (mbist_tag_we),
+    .tag_addr        (mbist_tag_addr),
+    .tag_wdata       (mbist_tag_wdata),
+    .tag_rdata       (tag_rdata),
+    .done            (mbist_done),
+    .status          (mbist_status)
   );
 
   ive_tap u_tap (
-    .tck          (tck),
-    .rst_n        (rst_tap_n),
-    .tms          (tms),
-    .tdi          (tdi),
-    .tdo          (tdo),
-    .mbist_start  (mbist_start),
-    .mbist_groups (mbist_groups),
-    .mbist_done   (mbist_done),
-    .mbist_status (mbist_status)
+    .tck             (tck),
+    .rst_n           (rst_tap_n),
+    .tms             (tms),
+    .tdi             (tdi),
+    .tdo             (tdo),
+    .mbist_start     (mbist_start),
+    .mbist_groups    (mbist_groups),
+    .mbist_done      (mbist_done),
+    .mbist_done_seen (mbist_done_seen),
+    .mbist_status    (mbist_status)
   );
 
 endmodule

@@ -8,6 +8,7 @@ module ive_mbist (
 
   input  logic          start_async,
   input  logic [1:0]    groups_async,
+  input  logic          done_seen_async,
 
   output logic          mbist_req,
   input  logic          mbist_grant,
@@ -44,16 +45,26 @@ module ive_mbist (
   // ---------------------------------------------------------------------------
 
   logic       start;
+  logic       done_seen;
   state_t     state;
   logic       begin_test;
   logic       test_data;
   logic       test_tag;
 
+  // Neither synchronizer has a reset, so that a core reset cannot make START
+  // or the TAP's DONE look low for a few cycles.
   ive_sync #(.WIDTH(1)) u_start_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (start_async),
     .q     (start)
+  );
+
+  ive_sync #(.WIDTH(1)) u_done_seen_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (done_seen_async),
+    .q     (done_seen)
   );
 
   // GROUPS = 00 selects both groups
@@ -88,14 +99,13 @@ module ive_mbist (
   assign last_address = address == (descending ? 8'd0 : 8'd255);
   assign last_element = element == 3'd5;
   assign next_element = element + 3'd1;
-  assign begin_test   = start && state == REQUEST && mbist_grant;
+  assign begin_test   = start && state == REQUEST && mbist_grant && !done && !done_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state     <= IDLE;
       mbist_req <= 1'b0;
       mbist_sel <= 1'b0;
-      done      <= 1'b0;
       access    <= 1'b0;
       write     <= 1'b0;
       element   <= 3'd0;
@@ -104,7 +114,6 @@ module ive_mbist (
       state     <= IDLE;
       mbist_req <= 1'b0;
       mbist_sel <= 1'b0;
-      done      <= 1'b0;
       access    <= 1'b0;
     end else begin
       case (state)
@@ -114,7 +123,7 @@ module ive_mbist (
         end
 
         REQUEST: begin
-          if (mbist_grant) begin
+          if (begin_test) begin
             state     <= RUN;
             mbist_sel <= 1'b1;
             access    <= 1'b1;
@@ -143,7 +152,6 @@ module ive_mbist (
         DRAIN: begin
           if (!check) begin
             state <= FINISH;
-            done  <= 1'b1;
           end
         end
 
@@ -207,11 +215,31 @@ module ive_mbist (
   end
 
   // ---------------------------------------------------------------------------
+  // Done
+  // ---------------------------------------------------------------------------
+
+  // DONE is the qualifier of the status into tck, so it completes a
+  // four-phase handshake with the TAP's DONE, also across a core reset, which
+  // does not clear it. A test that the reset restarts first waits in REQUEST
+  // until the TAP has seen DONE high, drops it, and takes the macros once the
+  // TAP reads it low. START at 0 clears it at once, because the TAP needs
+  // more tck cycles to load MBIST_STATUS than DONE needs to cross.
+  always_ff @(posedge clk) begin
+    if (!start) begin
+      done <= 1'b0;
+    end else if (rst_n && state == DRAIN && !check) begin
+      done <= 1'b1;
+    end else if (rst_n && state == REQUEST && done_seen) begin
+      done <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Fail log and status
   // ---------------------------------------------------------------------------
 
   // The log is the status holding register. It has no reset, is cleared when
-  // the macros are granted and changes only while DONE is low.
+  // a test takes the macros and changes only while DONE is low on both sides.
   logic [MACROS-1:0] fail;
   logic [7:0]        first_address [MACROS];
 

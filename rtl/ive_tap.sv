@@ -12,6 +12,7 @@ module ive_tap (
   output logic        mbist_start,
   output logic [1:0]  mbist_groups,
   input  logic        mbist_done,
+  output logic        mbist_done_seen,
   input  logic [90:0] mbist_status
 );
 
@@ -119,13 +120,15 @@ module ive_tap (
   logic [91:0] data_shifted;
 
   // No reset: DONE follows mbist_done two tck cycles later whatever the TAP
-  // state.
+  // state. MBIST waits for it to read low before it starts a test.
   ive_sync #(.WIDTH(1)) u_done_sync (
     .clk   (tck),
     .rst_n (1'b1),
     .d     (mbist_done),
     .q     (done)
   );
+
+  assign mbist_done_seen = done;
 
   always_comb begin
     data_shifted = {1'b0, data_shift[91:1]};
