@@ -118,6 +118,8 @@ module ive_regs (
   // ---------------------------------------------------------------------------
 
   logic request_seen;
+  logic request_present;
+  logic read_taken;
   logic access;
   logic write;
   logic read;
@@ -127,6 +129,17 @@ module ive_regs (
     .rst_n (rst_n),
     .d     (request),
     .q     (request_seen)
+  );
+
+  // Unlike u_request_sync, this copy keeps following the request through a
+  // core reset, so that it tells a request held across the reset from a new
+  // one. The request stays low between two accesses for at least two reg_clk
+  // edges, much longer than the two clk cycles that it takes to cross.
+  ive_sync #(.WIDTH(1)) u_request_present_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (request),
+    .q     (request_present)
   );
 
   // The access is made once, in the first cycle of the synchronized request.
@@ -342,9 +355,21 @@ module ive_regs (
     endcase
   end
 
-  // Held without reset: reg_clk samples it while the completion crosses
+  // A core reset cuts the completion, whose tail can still reach read_hold
+  // after the release, and the access is then made again. read_taken keeps
+  // that second access from loading read_data. The two copies of the request
+  // can differ by a cycle, so it clears only with both low.
   always_ff @(posedge clk) begin
     if (access) begin
+      read_taken <= 1'b1;
+    end else if (!request_present && !request_seen) begin
+      read_taken <= 1'b0;
+    end
+  end
+
+  // Held without reset: reg_clk samples it while the completion crosses
+  always_ff @(posedge clk) begin
+    if (access && !read_taken) begin
       read_data <= read_value;
     end
   end
