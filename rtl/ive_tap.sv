@@ -12,6 +12,7 @@ module ive_tap (
   output logic        mbist_start,
   output logic [1:0]  mbist_groups,
   input  logic        mbist_done,
+  output logic        mbist_done_seen,
   input  logic [90:0] mbist_status
 );
 
@@ -94,7 +95,11 @@ module ive_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge rst_n) begin
+  // The instruction and MBIST_CTRL update on the falling edge of tck, in
+  // Update-IR and Update-DR, so that tck can stop low right after it. The kit
+  // has no falling-edge flop with an asynchronous reset, so these are
+  // DFFASRHQNx1 clocked through an inverter.
+  always_ff @(negedge tck or negedge rst_n) begin
     if (!rst_n) begin
       instruction <= IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -115,13 +120,15 @@ module ive_tap (
   logic [91:0] data_shifted;
 
   // No reset: DONE follows mbist_done two tck cycles later whatever the TAP
-  // state.
+  // state. MBIST waits for it to read low before it starts a test.
   ive_sync #(.WIDTH(1)) u_done_sync (
     .clk   (tck),
     .rst_n (1'b1),
     .d     (mbist_done),
     .q     (done)
   );
+
+  assign mbist_done_seen = done;
 
   always_comb begin
     data_shifted = {1'b0, data_shift[91:1]};
@@ -149,7 +156,7 @@ module ive_tap (
 
   // Only trst_n clears START, so passing through Test-Logic-Reset with tms
   // does not abort a running test.
-  always_ff @(posedge tck or negedge rst_n) begin
+  always_ff @(negedge tck or negedge rst_n) begin
     if (!rst_n) begin
       mbist_start  <= 1'b0;
       mbist_groups <= 2'b11;
