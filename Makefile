@@ -27,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RESULTS = $(FLOW_WORK)/results/asap7/$(FLOW_DESIGN)/base
 REPORTS = $(FLOW_WORK)/reports/asap7/$(FLOW_DESIGN)/base
 
-.PHONY: synth floorplan place cts grt route final gds eco eco-check eco-repair eco-route eco-final views ci-place check-constraints check-placed check-faults layout-image floorplan-image clean-flow
+.PHONY: synth floorplan place cts grt route final gds eco eco-check eco-repair eco-route eco-final views ci-place check-constraints check-scan-enable check-placed check-faults layout-image floorplan-image clean-flow
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -338,12 +338,16 @@ MODES  = flow func shift capture mbist
 ci-place: ci-flow
 	$(TIMED) $(MAKE) --no-print-directory -j 7 check-constraints check-placed check-scan-listed
 
-check-constraints: $(addprefix check-sdc-,$(MODES))
+check-constraints: $(addprefix check-sdc-,$(MODES)) check-scan-enable
 
 check-sdc-%:
 	@PLACED_ODB=$(PLACED) SDC_MODE=$* openroad -no_splash -exit scripts/check_constraints.tcl \
 	  > $(FLOW_WORK)/check_sdc_$*.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|NOTE)' $(FLOW_WORK)/check_sdc_$*.log; exit $$status
+
+# Some sign-off mode must time scan_en, in the ECO check and hand-off too.
+check-scan-enable: $(addprefix check-sdc-,$(MODES))
+	@scripts/check_scan_enable $(SIGNOFF_CONFIG) $(FLOW_WORK) "$(MODES)" "$(ECO_CHECK_MODES)" "$(HANDOFF_MODES)"
 
 check-placed:
 	PLACED_ODB=$(PLACED) SYNTH_ODB=$(RESULTS)/1_synth.odb \

@@ -144,6 +144,102 @@ if {$gated} {
   puts "NOTE $mode: $gated endpoints behind clock gates under case analysis are untimed in OpenSTA"
 }
 
+# ----------------------------------------------------------------------------
+# Reset pins and scan enable
+# ----------------------------------------------------------------------------
+
+proc case_value {port} {
+  return [sta::pin_case_logic_value [sta::get_port_pin_error port [get_ports $port]]]
+}
+
+proc timed_ends {from min_max} {
+  set ends {}
+  foreach path_end [find_timing_paths -from $from -path_delay $min_max -group_path_count 1000000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    dict set ends [get_full_name [$path_end pin]] 1
+  }
+  return $ends
+}
+
+proc first_names {names} {
+  set shown [lrange $names 0 2]
+  if {[llength $names] > 3} {
+    lappend shown "..."
+  }
+  return [join $shown ", "]
+}
+
+# Only while test_mode is held at 0 is each reset released through its
+# synchronizer. Otherwise the pin is data for the registers it reaches, so
+# every endpoint it reaches at setup must keep its hold or removal check.
+set test_mode_value [case_value test_mode]
+if {$test_mode_value eq "0"} {
+  puts "NOTE $mode resets: test_mode held at 0, each reset released through its synchronizer"
+} else {
+  foreach reset {rst_n reg_rst_n trst_n} {
+    set setup_ends [timed_ends [get_ports $reset] max]
+    set hold_ends  [timed_ends [get_ports $reset] min]
+    set missing {}
+    foreach end [dict keys $setup_ends] {
+      if {![dict exists $hold_ends $end]} {
+        lappend missing $end
+      }
+    }
+    if {![dict size $setup_ends]} {
+      puts "FAIL $mode $reset: no timed path from the pin"
+      set failed 1
+    } elseif {[llength $missing]} {
+      puts "FAIL $mode $reset: hold unchecked at [llength $missing] of [dict size $setup_ends] endpoints with test_mode at $test_mode_value ([first_names [lsort $missing]])"
+      set failed 1
+    } else {
+      puts "PASS $mode $reset: hold checked at all [dict size $setup_ends] endpoints with test_mode at $test_mode_value"
+    }
+  }
+}
+
+# scan_en drives the SE pin of every scan flop and clock gate. A mode that
+# leaves it free must time it to each of them at setup and hold.
+set enable_pins {}
+set gate_count 0
+foreach cell [get_cells *] {
+  set master [get_property $cell ref_name]
+  if {![string match SDF* $master] && ![string match ICG* $master]} {
+    continue
+  }
+  set pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == SE"]
+  if {$pin eq ""} {
+    puts "FAIL $mode scan_en: [get_full_name $cell] ($master) has no SE pin"
+    set failed 1
+    continue
+  }
+  lappend enable_pins [get_full_name $pin]
+  if {[string match ICG* $master]} {
+    incr gate_count
+  }
+}
+set enable_value [case_value scan_en]
+if {![llength $enable_pins]} {
+  puts "FAIL $mode scan_en: no scan flop or clock gate in the design"
+  set failed 1
+} elseif {$enable_value ne "X"} {
+  puts "NOTE $mode scan_en: held at $enable_value, untimed at [llength $enable_pins] SE pins"
+} else {
+  set setup_ends [timed_ends [get_ports scan_en] max]
+  set hold_ends  [timed_ends [get_ports scan_en] min]
+  set untimed {}
+  foreach pin $enable_pins {
+    if {![dict exists $setup_ends $pin] || ![dict exists $hold_ends $pin]} {
+      lappend untimed $pin
+    }
+  }
+  if {[llength $untimed]} {
+    puts "FAIL $mode scan_en: free, but untimed at setup or hold at [llength $untimed] of [llength $enable_pins] SE pins ([first_names $untimed])"
+    set failed 1
+  } else {
+    puts "PASS $mode scan_en: free, timed at setup and hold at all [llength $enable_pins] SE pins ([expr {[llength $enable_pins] - $gate_count}] scan flops, $gate_count clock gates)"
+  }
+}
+
 if {$failed} {
   exit 1
 }
