@@ -162,7 +162,7 @@ ECO_LOGS    = $(FLOW_WORK)/logs/asap7/$(FLOW_DESIGN)/$(ECO_VARIANT)
 ECO_NAMES_DIR   = $(ECO_RESULTS)/named
 ECO_SOURCE      = $(CURDIR)/$(ECO_NAMES_DIR)
 ECO_CHECK       = $(ECO_RESULTS)/6_eco_check.txt
-ECO_CHECK_MODES = func shift capture mbist
+ECO_CHECK_MODES = func shift capture mbist scan_enable
 ECO_CHECK_SDCS  = $(CURDIR)/constraints
 ECO_SCRIPT      = $(CURDIR)/flow/eco.tcl
 eco_needed      = { [ -f $(ECO_CHECK) ] || { echo "no $(ECO_CHECK), from make eco-check"; exit 1; }; \
@@ -333,7 +333,7 @@ bump-sources:
 # legalized placement. Each mode's constraints are checked in a session of
 # its own.
 PLACED = $(RESULTS)/3_place.odb
-MODES  = flow func shift capture mbist
+MODES  = flow func shift capture mbist scan_enable
 
 ci-place: ci-flow
 	$(TIMED) $(MAKE) --no-print-directory -j 7 check-constraints check-placed check-scan-listed

@@ -15,9 +15,11 @@ set clocks_timed_together 0
 # Mode
 # ----------------------------------------------------------------------------
 
-# Test mode bypasses the reset synchronizers and opens the clock gates.
+# Test mode bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
-# Capture takes the functional input of every scan flop.
+set reset_bypass 1
+# Capture takes the functional input of every scan flop, and each clock gate
+# follows its own enable.
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/common.sdc

@@ -74,8 +74,9 @@ set_port_budget $register [expr {0.4 * $register_period}] {reg_req reg_we reg_ad
 set tap [at_mean_arrival tck]
 set_port_budget $tap 2500 {tms tdi tdo}
 
-# Resets have a zero input delay only so that check_setup finds every input
-# constrained. Their paths are bounded below.
+# Resets have a zero input delay, so that check_setup finds every input
+# constrained. Their setup is bounded below. In the test modes the zero
+# minimum delay is also the hold reference, as for every other input.
 set_input_delay {*}$core     0 [get_ports rst_n]
 set_input_delay {*}$register 0 [get_ports reg_rst_n]
 set_input_delay {*}$tap      0 [get_ports trst_n]
@@ -84,13 +85,19 @@ set_input_delay {*}$tap      0 [get_ports trst_n]
 # Asynchronous inputs and crossings
 # ----------------------------------------------------------------------------
 
-# Each reset asserts asynchronously and is released through a synchronizer in
-# its own domain. Its paths, which include the forcing of ready and acknowledge
-# outputs, keep a bound of one cycle of that domain without a hold check.
+# Each reset asserts asynchronously. Its paths, which include the forcing of
+# ready and acknowledge outputs, keep a bound of one cycle of its domain.
 set_max_delay -ignore_clock_latency $core_period     -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency $register_period -from [get_ports reg_rst_n]
 set_max_delay -ignore_clock_latency $test_period     -from [get_ports trst_n]
-set_false_path -hold -from [get_ports {rst_n reg_rst_n trst_n}]
+
+# In the test modes (reset_bypass) the tester drives each reset like any
+# other input of a pattern, and its hold stays checked.
+if {!$reset_bypass} {
+  # Outside test mode each reset is released through a synchronizer in its
+  # own domain, which owns the hold.
+  set_false_path -hold -from [get_ports {rst_n reg_rst_n trst_n}]
+}
 
 if {!$clocks_timed_together} {
   # The register handshake and MBIST control cross through synchronizers, with

@@ -13,6 +13,7 @@ set clocks_timed_together 0
 
 # test_mode and scan_en have no case analysis here, so that the flow repairs
 # the scan enable and shift paths too. Each mode file holds them.
+set reset_bypass 1
 
 source constraints/common.sdc
 
@@ -20,9 +21,9 @@ source constraints/common.sdc
 # Test mode
 # ----------------------------------------------------------------------------
 
-# test_mode is static in every mode. Its paths to the reset bypass and the
-# clock gates keep a bound of one register-port cycle, without a hold check,
-# so that repair does not spend effort on them.
+# test_mode is static in every mode. Its paths to the reset bypass keep a
+# bound of one register-port cycle, without a hold check, so that repair
+# does not spend effort on them.
 set_max_delay -ignore_clock_latency $register_period -from [get_ports test_mode]
 set_false_path -hold -from [get_ports test_mode]
 
@@ -30,13 +31,20 @@ set_false_path -hold -from [get_ports test_mode]
 # Scan enable
 # ----------------------------------------------------------------------------
 
-# scan_en changes only while the chains shift. The capture, function and
-# MBIST modes hold it at 0 by case analysis, and the shift mode times it
-# against its own 10 ns shift clock with the shift budget of 40% of that
-# period at the port. No mode times it against the 1,250 ps period of clk.
-# Here it keeps that shift bound to the registers and clock gates of every
-# clock, which the flow repairs to. With the clk period as its bound (run
-# g6d2), the global route's repair ended at a clock gate's SE pin, -130.0 ps,
-# a path that no mode times. Hold stays checked.
-set_max_delay -ignore_clock_latency 4000 -from [get_ports scan_en] \
+# scan_en changes only between the shift and the capture of a pattern, on
+# the tester's 10 ns cycle, and the scan_enable mode times it so. Here the
+# chip's 40% of that cycle at the port and the cycle itself bound it to the
+# registers and clock gates of every clock, which the flow repairs to. With
+# the clk period as its bound (run g6d2), the global route's repair ended at
+# a clock gate's SE pin at -130.0 ps.
+set tester_period 10000
+set_input_delay {*}$core -max [expr {0.4 * $tester_period}] [get_ports scan_en]
+set_max_delay -ignore_clock_latency $tester_period -from [get_ports scan_en] \
   -to [get_clocks {clk reg_clk tck}]
+
+# The hold cuts between the clocks above would leave the SE pins of reg_clk
+# and tck untimed for hold from scan_en, whose delay counts from clk. The
+# tester drives it and every clock from one source, so it also takes a zero
+# minimum delay from reg_clk and tck.
+set_input_delay {*}$register -min 0 -add_delay [get_ports scan_en]
+set_input_delay {*}$tap      -min 0 -add_delay [get_ports scan_en]

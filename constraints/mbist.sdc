@@ -17,6 +17,7 @@ set clocks_timed_together 0
 
 # Scan is off while MBIST runs.
 set_case_analysis 0 [get_ports test_mode]
+set reset_bypass 0
 # Scan flops take their functional input.
 set_case_analysis 0 [get_ports scan_en]
 

@@ -17,9 +17,10 @@ set clocks_timed_together 1
 # Mode
 # ----------------------------------------------------------------------------
 
-# Test mode bypasses the reset synchronizers and opens the clock gates.
+# Test mode bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
-# Scan flops take their chain input.
+set reset_bypass 1
+# Scan flops take their chain input, and scan_en holds every clock gate open.
 set_case_analysis 1 [get_ports scan_en]
 
 source constraints/common.sdc

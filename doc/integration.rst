@@ -77,16 +77,26 @@ east                   ``line_out_``, ``poison_``,             clk        650 ps
                        ``commit_``
 invalidate             ``inv_``                                clk        550 ps
 register port          ``reg_``                                reg_clk    4 ns (40%)
-test controls, scan    ``test_mode``, ``scan_en``,             clk        500 ps (40%)
-                       ``scan_in``, ``scan_out``
+test control, scan     ``test_mode``, ``scan_in``,             clk        500 ps (40%)
+                       ``scan_out``
 TAP                    ``tms``, ``tdi``, ``tdo``               tck        2.5 ns
 =====================  ======================================  =========  ===============
 
 In the ``shift`` mode every clock runs at 10 ns, and the shares given as a
-percentage grow with it to 4 ns. The budgets assume a BUFx2_ASAP7_75t_L driving
-each input and a load of 3 fF on each output. The reset pins carry no budget,
-and each is bounded to one cycle of its own clock from the pin to the reset
-synchronizer and to the ready and acknowledge outputs that it forces low. In
+percentage grow with it to 4 ns. ``scan_en`` is constant in these four modes.
+It changes only in the tester cycle between the last shift and the first
+capture pulse, and its budget is 4 ns (40% of the 10 ns tester cycle) outside
+the block. The ``scan_enable`` mode times it so, with every clock at 10 ns, to
+the SE pin of every scan flop and clock gate.
+
+The budgets assume a BUFx2_ASAP7_75t_L driving each input and a load of 3 fF on
+each output. The reset pins carry no budget, and each is bounded to one cycle
+of its own clock from the pin to the reset synchronizer and to the ready and
+acknowledge outputs that it forces low. Their hold is not checked in the
+``func`` and ``mbist`` modes, where each reset is released through its
+synchronizer. In the test modes the synchronizers are bypassed (section 3.2),
+and the hold from each reset pin is checked as for any other input, against
+a minimum delay of zero. In
 the layout of flow-5b the clock of 41 of the 3,271 port registers arrives up to
 83.7 ps from the mean, more than the 62.5 ps that sign-off allows (runs ive-5b
 and ive-5c, open item).
@@ -675,7 +685,8 @@ SPEF, SS, FF       parasitics of the final layout, extracted  flat chip timing w
                    with the kit's one set of extraction       of the Liberty view
                    rules
 SDC                constraints of the ``func``, ``shift``,    timing of the block in each mode, with
-                   ``capture`` and ``mbist`` modes            the port budgets of section 2.2
+                   ``capture``, ``mbist`` and                 the port budgets of section 2.2
+                   ``scan_enable`` modes
 =================  =========================================  ==========================================
 
 The parity column matters because every scan flop shifts through its inverted

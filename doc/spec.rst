@@ -380,21 +380,23 @@ after ``rst_n`` rises.
 4.4 Modes
 ---------
 
-Four modes are timed, each at SS and FF, and sign-off adds TT. The table below
+Five modes are timed, each at SS and FF, and sign-off adds TT. The table below
 gives the settings of each mode.
 
-=========  ===========  =========  =============================================
-Mode       test_mode    scan_en    Clocks
-=========  ===========  =========  =============================================
-func       0            0          clk 1.25 ns, reg_clk 10 ns, tck 40 ns,
-                                   asynchronous
-shift      1            1          all three at 10 ns from one tester source,
-                                   timed together
-capture    1            0          clk 1.25 ns, reg_clk 10 ns, tck 40 ns,
-                                   asynchronous
-mbist      0            0          as ``func``, with the MBIST select held at 1
-                                   by case analysis
-=========  ===========  =========  =============================================
+===========  ===========  =========  =============================================
+Mode         test_mode    scan_en    Clocks
+===========  ===========  =========  =============================================
+func         0            0          clk 1.25 ns, reg_clk 10 ns, tck 40 ns,
+                                     asynchronous
+shift        1            1          all three at 10 ns from one tester source,
+                                     timed together
+capture      1            0          clk 1.25 ns, reg_clk 10 ns, tck 40 ns,
+                                     asynchronous
+mbist        0            0          as ``func``, with the MBIST select held at 1
+                                     by case analysis
+scan_enable  1            free       as ``shift``, for the change of ``scan_en``
+                                     between shift and capture
+===========  ===========  =========  =============================================
 
 5. Memories
 ===========

@@ -10,7 +10,7 @@ HANDOFF_CHAINS  ?= $(CHAINS)
 # cross it; blocked: the keep-out obstructed whole
 HANDOFF_KEEPOUT ?= open
 
-HANDOFF_MODES   = func shift capture mbist
+HANDOFF_MODES   = func shift capture mbist scan_enable
 HANDOFF_CORNERS = ss ff
 HANDOFF_LOGS    = $(HANDOFF)/logs
 HANDOFF_CHECKS  = $(HANDOFF)/checks

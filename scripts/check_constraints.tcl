@@ -43,6 +43,8 @@ if {[info exists ::env(SDC_FAULT)]} {
   switch $::env(SDC_FAULT) {
     unmatched     { with_output_to_variable reading { set_load 3 [get_ports no_such_port] } }
     unclocked     { delete_clock [get_clocks tck] }
+    reset_hold    { set_false_path -hold -from [get_ports {rst_n reg_rst_n trst_n}] }
+    enable_hold   { set_false_path -hold -from [get_ports scan_en] }
     default {
       puts "FAIL $mode: unknown SDC_FAULT $::env(SDC_FAULT)"
       exit 1
@@ -71,7 +73,7 @@ foreach {step text} [list "read_sdc" $reading "check_setup" $setup] {
   }
 }
 
-# Case analysis can hold a clock gate open (test_mode on SE) or shut (an
+# Case analysis can hold a clock gate open (scan_en at 1 on SE) or shut (an
 # enable that is constant in the mode, such as under the MBIST select).
 # OpenSTA then passes no clock edge through the gate and leaves the registers
 # behind it unclocked, although sign-off times them. Their endpoints, and the

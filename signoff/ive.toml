@@ -50,17 +50,38 @@ sdc  = ["constraints/capture.sdc"]
 name = "mbist"
 sdc  = ["constraints/mbist.sdc"]
 
+[[mode]]
+name = "scan_enable"
+sdc  = ["constraints/scan_enable.sdc"]
+
+# ----------------------------------------------------------------------------
+# Clocks of the scan enable's mode
+# ----------------------------------------------------------------------------
+
+# As in shift, the tester drives every clock at 10 ns from one source.
+[[timing.clock]]
+name           = ["*"]
+modes          = ["scan_enable"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.038]
+
 # ----------------------------------------------------------------------------
 # Port budgets of the test modes
 # ----------------------------------------------------------------------------
 
-# Shift runs every clock at 10 ns from the tester, so every port keeps the
-# west budget.
+# Shift and the scan enable's mode run every clock at 10 ns from the tester,
+# so every port keeps the west budget.
 [[timing.port]]
 name      = ["*"]
-modes     = ["shift"]
+modes     = ["shift", "scan_enable"]
 input_ns  = [0.0, 0.45]
 output_ns = [0.0, 0.45]
+
+# scan_en changes on the tester's 10 ns cycle and keeps 40% of it.
+[[timing.port]]
+name      = ["scan_en"]
+modes     = ["scan_enable"]
+input_pct = [0.0, 40.0]
 
 [[timing.port]]
 name      = ["tms", "tdi", "tdo"]
@@ -104,7 +125,7 @@ reason = "each reset pin reaches only its domain's reset synchronizer"
 [[crossing]]
 scheme = "other"
 from   = ["rst_n", "reg_rst_n", "trst_n"]
-modes  = ["shift", "capture"]
+modes  = ["shift", "capture", "scan_enable"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives each reset directly"
 
 [[crossing]]
