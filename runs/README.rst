@@ -45,6 +45,7 @@ rel-1    2026-12-27  87dd044  final report             +30.0     0.00      -18.6
 rel-1e   2026-12-28  2b3aabf  ECO route, stopped       +14.4     0.00      +5.0           n/a       33      n/a
 cts-3    2026-12-28  cfd6540  clock tree, killed       n/a       n/a       n/a            n/a       n/a     n/a
 rel-2    2026-12-28  cfd6540  ECO route, stopped       +22.7     0.00      +5.0           76        3       n/a
+place-3  2026-12-30  5947060  placement                +19.6     0.00      not timed      n/a       n/a     n/a
 =======  ==========  =======  =======================  ========  ========  =============  ========  ======  ==========
 
 Area is the synthesized cell area with the macros (place-2), or the standard
@@ -87,6 +88,9 @@ before the ECO read setup -156.9 ps at SS in the final report and in
 sign-off run rel2-base.
 Runs flow-7a to flow-7f build the RTL of 07627a5 with the flow files of
 their commits.
+Run place-3 is the synthesis and placement of CI (`make ci-flow`) on the
+constraints before f86609f, and its setup is that of scripts/report_timing.tcl
+on the placement parasitics with the flow constraints of f86609f.
 The figures of eco-5b are those of trial 11, its only complete route:
 timing from the final report on the routed block, the overflow of the
 global route in its route session (which routed only the 1,557 nets
@@ -136,3 +140,5 @@ something is in this folder:
   on the routed block (runs rel1-handoff and rel1-ntest)
 * history.rst: the CI rehearsals since the failure on a full build disk,
   and the netlist tests and hand-off views of flow-5b
+* place-3.rst: the timing of ``scan_en`` in the new ``scan_enable`` mode
+  and the hold from the reset pins in shift and capture, on a placement

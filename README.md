@@ -54,7 +54,9 @@ yet on a final block after an ECO.
 | Core clock at SS | 800 MHz (1.25 ns) | routed, before the ECO: -156.9 ps, 154 endpoints (rel-1: -88.9 ps); after the second ECO's repair, before its route: +30.0 ps on the estimate with the fitted layer RC (first ECO: +22.7 ps) | rel2-base; rel-2 | cfd6540; a6044ba |
 | Hold at FF | no violation | routed, before the ECO: -115.4 ps on scan hops, 635 endpoints (rel-1: -124.6 ps from the `line_in_` pins); after the second ECO's repair, before its route: +5.0 ps on the estimate, with 1,021 hold buffers (design review M-5) | rel2-base; rel-2 | cfd6540; a6044ba |
 | Port register skew | within 62.5 ps of the mean | routed, before the ECO: 165.4 ps at SS (rel1-base, sign-off); after the tree fix, routed, before the ECO: 123.4 ps at SS and 85.6 ps at FF at `u_vq.g_fields[0].mac_q[24]`, the last register of scan chain 11, by sign-off (rel2-base-clocks; 99.0 ps at TT; 6 of 3,329 over at SS) and the ECO check alike (the flow's clock report, which left out the scan ports, read -34.1 to +57.0 ps); the second ECO's port register step moved the nine registers beyond 47.5 ps to within 44.6 ps, on the routed parasitics before the new wires | rel1-base; rel2-base-clocks; rel-2 | 87dd044; cfd6540; a6044ba |
-| Modes closed at SS and FF | func, shift, capture, mbist | routed, before the ECO: 15 of 96 slack items fail (setup at SS in func, capture and mbist; hold at every corner in all four modes) | rel2-base | cfd6540 |
+| Modes closed at SS and FF | func, shift, capture, mbist, scan_enable | routed, before the ECO: 15 of 96 slack items fail (setup at SS in func, capture and mbist; hold at every corner in all four modes; the scan_enable mode and the reset pins' hold in shift and capture came later) | rel2-base | cfd6540 |
+| `scan_en` in the scan_enable mode | 4 ns (40% of the 10 ns tester cycle) outside the block; met at SS and FF | placement estimate, ideal clocks: setup +4,719.1 ps at SS and +5,232.9 ps at FF, hold +39.6 ps at SS and +15.3 ps at FF; latest SE arrival 5,185.2 ps at SS (1,185.2 ps inside the block) and 4,693.6 ps at FF, at `u_fwd.east_data[712]` | place-3 | f86609f |
+| Hold from the reset pins in shift and capture | no violation at SS and FF | placement estimate, ideal clocks, before hold repair: misses at the synchronizers' first-stage clears, `rst_n` -6.4 ps at SS and -10.5 ps at FF, `reg_rst_n` -4.1 and -9.4 ps, `trst_n` -2.4 ps at FF (+9.8 ps at SS); every other endpoint at least +14.7 ps | place-3 | f86609f |
 | Forwarding rate | 51.2 GB/s | 51.2 GB/s | bench run `workload` | 748dacf |
 | Forward latency | at most 4 cycles | 2 cycles | bench | 748dacf |
 | Queue depth, round trip | 24 to 48; 32 cycles at 32 entries | 24; 24 cycles at 24 entries | bench run `miss` | 748dacf |
@@ -156,6 +158,10 @@ yet on a final block after an ECO.
   is recorded in runs/status-5.rst).
 * Weakness W-1 of the design review (a duplicate response in the next
   cycle is not counted as stray).
+* Hold from the reset pins in shift and capture misses by up to 10.5 ps
+  at FF on the placement of run place-3 (removal at the synchronizers'
+  clears, ideal clocks, before the tree stage's hold repair); no routed
+  figure yet.
 * Every item in signoff/pending. Own checks listed there run through
   `scripts/run_listed`, which passes a failing one only while its row stands.
 
