@@ -27,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RESULTS = $(FLOW_WORK)/results/asap7/$(FLOW_DESIGN)/base
 REPORTS = $(FLOW_WORK)/reports/asap7/$(FLOW_DESIGN)/base
 
-.PHONY: synth floorplan place cts grt route final gds eco eco-check eco-repair eco-route eco-final views ci-place check-constraints check-placed check-faults layout-image floorplan-image clean-flow
+.PHONY: synth floorplan place cts grt route final gds eco eco-check eco-repair eco-route eco-final views ci-place check-constraints check-scan-enable check-placed check-faults layout-image floorplan-image clean-flow
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -162,7 +162,7 @@ ECO_LOGS    = $(FLOW_WORK)/logs/asap7/$(FLOW_DESIGN)/$(ECO_VARIANT)
 ECO_NAMES_DIR   = $(ECO_RESULTS)/named
 ECO_SOURCE      = $(CURDIR)/$(ECO_NAMES_DIR)
 ECO_CHECK       = $(ECO_RESULTS)/6_eco_check.txt
-ECO_CHECK_MODES = func shift capture mbist
+ECO_CHECK_MODES = func shift capture mbist scan_enable
 ECO_CHECK_SDCS  = $(CURDIR)/constraints
 ECO_SCRIPT      = $(CURDIR)/flow/eco.tcl
 eco_needed      = { [ -f $(ECO_CHECK) ] || { echo "no $(ECO_CHECK), from make eco-check"; exit 1; }; \
@@ -333,17 +333,21 @@ bump-sources:
 # legalized placement. Each mode's constraints are checked in a session of
 # its own.
 PLACED = $(RESULTS)/3_place.odb
-MODES  = flow func shift capture mbist
+MODES  = flow func shift capture mbist scan_enable
 
 ci-place: ci-flow
 	$(TIMED) $(MAKE) --no-print-directory -j 7 check-constraints check-placed check-scan-listed
 
-check-constraints: $(addprefix check-sdc-,$(MODES))
+check-constraints: $(addprefix check-sdc-,$(MODES)) check-scan-enable
 
 check-sdc-%:
 	@PLACED_ODB=$(PLACED) SDC_MODE=$* openroad -no_splash -exit scripts/check_constraints.tcl \
 	  > $(FLOW_WORK)/check_sdc_$*.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|NOTE)' $(FLOW_WORK)/check_sdc_$*.log; exit $$status
+
+# Some sign-off mode must time scan_en, in the ECO check and hand-off too.
+check-scan-enable: $(addprefix check-sdc-,$(MODES))
+	@scripts/check_scan_enable $(SIGNOFF_CONFIG) $(FLOW_WORK) "$(MODES)" "$(ECO_CHECK_MODES)" "$(HANDOFF_MODES)"
 
 check-placed:
 	PLACED_ODB=$(PLACED) SYNTH_ODB=$(RESULTS)/1_synth.odb \
