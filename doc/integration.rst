@@ -589,9 +589,9 @@ TAP controller state          ``trst_n``, or five ``tck``        Test-Logic-Rese
 instruction                   ``trst_n``, Test-Logic-Reset       0001 (IDCODE)
 MBIST_CTRL                    ``trst_n`` only                    110 (START 0,
                                                                  GROUPS 11)
-MBIST sequencer and DONE      ``rst_n``, or START at 0           idle, DONE 0
-FAIL and ADDR log             the grant of the macros at the     zero
-                              start of each test
+MBIST sequencer               ``rst_n``, or START at 0           idle
+DONE                          START at 0                         0
+FAIL and ADDR log             the start of each test             zero
 data shift register           none, loaded in Capture-DR
 ============================  =================================  =====================
 
@@ -612,8 +612,8 @@ are the captured 0001, bit 0 first. A data register of *n* bits is scanned with
    32-bit scan now reads IDCODE.
 #. Load MBIST_CTRL (``tdi`` 0, 0, 0, 1).
 #. Scan MBIST_CTRL with START = 1 and the groups: ``tdi`` 1, 1, 1 for both,
-   1, 1, 0 for the data macros, 1, 0, 1 for the tag macros. START is set in
-   Update-DR.
+   1, 1, 0 for the data macros, 1, 0, 1 for the tag macros. START is set on
+   the falling edge of ``tck`` in Update-DR, so ``tck`` may stop low after it.
 #. START reaches ``clk`` through two flops. The engine stops starting lookups,
    holds ``line_in_ready`` low, holds fills back and grants the macros once no
    lookup or fill is in flight. March C- then takes 2,560 ``clk`` cycles
@@ -628,7 +628,12 @@ are the captured 0001, bit 0 first. A data register of *n* bits is scanned with
 
 A new test needs START to go to 0 and back to 1. ``trst_n`` during a test
 aborts it and returns the macros as in the last step. ``rst_n`` during a test
-starts it again after the release, because START is held on ``tck``.
+starts it again after the release, because START is held on ``tck``. ``rst_n``
+does not clear DONE, so a status scan after it reads either the finished
+result with DONE 1 or DONE 0 while the test runs again. Before it takes the
+macros, the restarted test waits until DONE has reached ``tck`` and been seen
+low there again, which takes a few ``tck`` cycles, so with ``tck`` stopped it
+waits with ``line_in_ready`` low.
 
 The testbench drives the TAP through its own tasks, and the runs in the table
 below check the values of this section.

@@ -493,14 +493,20 @@ only meaningful with DONE set.
 8.2 Test sequence
 -----------------
 
-Writing START = 1 (Update-DR) starts a March C- test on the selected groups,
+The instruction register and MBIST_CTRL take their new value on the falling
+edge of ``tck`` in Update-IR and Update-DR, and the engine sees START two or
+three ``clk`` cycles later, whether or not ``tck`` runs on. Writing START = 1
+(Update-DR) starts a March C- test on the selected groups,
 both at once by default. The test writes and reads every word of each macro
 with the elements up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0),
 down(r0) and compares all bits. DONE rises when every selected macro has
 finished. PASS is high when no selected macro failed, and a macro's address
 field holds the first address at which it read a wrong value (zero when it did
 not fail). Writing START = 0 returns the macros to the engine and clears DONE.
-A new test needs START to go to 0 and back to 1.
+A new test needs START to go to 0 and back to 1. ``rst_n`` does not clear DONE.
+While START stays 1, the test runs again after the release of ``rst_n``, and
+until it takes the macros MBIST_STATUS reads the finished result with DONE 1,
+then DONE 0 until the rerun ends.
 The IVE integration notes, section 10, give the register map bit by bit, the
 reset value of each register and the TAP sequence of a test.
 

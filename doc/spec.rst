@@ -328,12 +328,17 @@ register read data         clk        reg_clk    holding register without
 MBIST START                tck        clk        two-flop synchronizer
 MBIST GROUPS               tck        clk        qualified by START
 MBIST DONE                 clk        tck        two-flop synchronizer
+MBIST DONE as seen in tck  tck        clk        two-flop synchronizer
 MBIST status (91 bits)     clk        tck        holding register without
                                                  reset, qualified by DONE
 =========================  =========  =========  =============================
 
-The holding registers have no reset, so a reset on the source side cannot
-change them while their qualifier is still crossing.
+The holding registers have no reset, and a reset on the source side cannot
+change them while their qualifier is still crossing. A request loads the read
+data once, at its first access, and a core reset during its acknowledge does
+not make the access again until the request has been seen low. DONE has no
+core reset, and a test that the core reset restarts clears the status only
+once DONE has been seen in ``tck`` and then seen low there.
 
 4.3 Resets
 ----------
@@ -363,7 +368,10 @@ logic. ``reg_ack`` is gated by the ``u_rst_sync_reg`` output, which falls as
 soon as ``reg_rst_n`` is asserted. The TAP controller state, its instruction
 register and the MBIST START and GROUPS bits are the exception. IEEE 1149.1
 requires ``trst_n`` to act without ``tck``, so these flops are DFFASRHQNx1
-with an asynchronous reset from ``u_rst_sync_tap``. Its own flops are cleared
+with an asynchronous reset from ``u_rst_sync_tap``. The instruction register,
+START and GROUPS update on the falling edge of ``tck``, as IEEE 1149.1 requires
+in Update-IR and Update-DR, and the kit has no falling-edge flop with an
+asynchronous reset, so they are clocked through an inverter. Its own flops are cleared
 by ``trst_n`` without a clock and release the TAP on the second rising edge of
 ``tck`` after ``trst_n`` rises. The TAP stays in Test-Logic-Reset until then,
 as it does anyway while ``tms`` is high. The minimum length of each reset is
@@ -465,9 +473,8 @@ adds 0.073 um2 a flop, about 1,200 um2 in all, which the placement density of
 section 7.4 absorbs.
 
 A DLLx1 lockup latch, clocked by the clock of the flop before it, is placed
-wherever a chain passes from one clock to another. Flops on the falling edge of
-``tck``, such as the ``tdo`` flop, are placed at the head of their chain, ahead
-of the rising-edge flops. The first stage of each synchronizer captures an
+wherever a chain passes from one clock to another. Every scan flop takes the
+rising edge of its clock. The first stage of each synchronizer captures an
 asynchronous value in ``capture`` mode, so its captured bit is treated as
 unknown. No chain ends on such a stage, so that a metastable capture settles in
 the next flop before it reaches ``scan_out``. Chains are ordered around the
@@ -491,6 +498,7 @@ TAP state and IR         DFFASRHQNx1  reset through ``u_rst_sync_tap`` without
 MBIST START and GROUPS   DFFASRHQNx1  reset through ``u_rst_sync_tap`` without
                                       ``tck``, so MBIST can never wake up
                                       owning the macros
+``tdo`` flop             DFFLQ        on the falling edge of ``tck``
 ready of ``line_in_``    DFFASRHQNx1  cleared through ``u_rst_sync_core``, so
 and ``inv_``                          the port falls with the reset without a
 (``u_fwd.ready_q``,                   path from the reset through logic
