@@ -103,6 +103,14 @@ bench-cases:
 	$(BESIDE) scripts/run_listed fill_burst scripts/bench_case +test=fill_burst +seed=11
 	$(BESIDE) scripts/run_listed fill_traffic scripts/bench_case +test=fill_traffic +seed=12
 	$(BESIDE) scripts/run_listed fill_same_set scripts/bench_case +test=fill_same_set +seed=13
+	$(BESIDE) scripts/run_listed md_starvation scripts/bench_case +test=md_starvation +seed=14
+	$(BESIDE) scripts/run_listed rsp_duplicate scripts/bench_case +test=rsp_duplicate +seed=15
+	$(BESIDE) scripts/run_listed mac_refetch scripts/bench_case +test=mac_refetch +seed=16
+	$(BESIDE) scripts/run_listed tap_update_edge scripts/bench_case +test=tap_update_edge +seed=17 \
+	  +sram_stuck=u_data_w1_2:c3:77:1 +sram_couple=u_tag_w1:12:e7:9:0:1
+	$(BESIDE) scripts/run_listed mbist_status_reset scripts/bench_case +test=mbist_status_reset +seed=18 \
+	  +sram_stuck=u_data_w1_2:c3:77:1
+	$(BESIDE) scripts/run_listed regs_read_reset scripts/bench_case +test=regs_read_reset +seed=19
 
 EARLY_JOBS ?= 8
 

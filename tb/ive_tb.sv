@@ -28,14 +28,28 @@ module ive_tb;
 
   longint cycle;
 
+  // One rising edge of reg_clk, numbered from the first, can be moved by
+  // reg_jitter_ns; the falling edges stay on the grid
+  longint reg_edges;
+  longint reg_jitter_edge = -1;
+  real    reg_jitter_ns   = 0.0;
+
   initial begin
     #(0.3);
     forever #(clk_period / 2) clk = ~clk;
   end
 
   initial begin
+    real shift;
     #(1.1 + 0.37 * (seed % 7));
-    forever #(reg_period / 2) reg_clk = ~reg_clk;
+    forever begin
+      shift = (reg_edges + 1 == reg_jitter_edge) ? reg_jitter_ns : 0.0;
+      #(reg_period / 2 + shift);
+      reg_clk = 1'b1;
+      reg_edges++;
+      #(reg_period / 2 - shift);
+      reg_clk = 1'b0;
+    end
   end
 
   // TCK stops low when tck_run falls
@@ -249,14 +263,26 @@ module ive_tb;
   int           latency_min = 20;
   int           latency_max = 20;
   int           credit_pct = 100;
+  int           credit_grant = 16;
   int           credit_balance;
   int           credit_pending;
   bit           credits_started;
   bit           inject_stray_response;
   int           stray_response_id;
   longint       request_cycle_of [addr_t];
+  int           request_count [addr_t];
   int           requests_total;
   int           faults_total;
+
+  // A response answered a second time in the next cycle
+  bit           duplicate_armed;
+  bit           duplicate_other;
+  bit           duplicate_next;
+  addr_t        duplicate_addr;
+  int           duplicate_id;
+  line_t        duplicate_data;
+  mac_t         duplicate_mac;
+  longint       duplicate_cycles [2];
 
   // Fabric
   int           ready_pct = 100;
@@ -308,6 +334,15 @@ module ive_tb;
   int           residence_max;
   longint       residence_from_line;
 
+  // Acceptance and resolution of every line
+  typedef struct {
+    longint    accept;
+    longint    resolve;
+    addr_t     addr;
+  } wait_record_t;
+  bit           record_waits;
+  wait_record_t wait_records [$];
+
   // Watch of one cache set: lines taken, MAC line requests and responses
   bit           set_watch_on;
   int           set_watch_index;
@@ -341,11 +376,18 @@ module ive_tb;
     latency_min           = 20;
     latency_max           = 20;
     credit_pct            = 100;
+    credit_grant          = 16;
     credit_balance        = 0;
     credit_pending        = 0;
     credits_started       = 1'b0;
     inject_stray_response = 1'b0;
     stray_response_id     = 0;
+    duplicate_armed       = 1'b0;
+    duplicate_other       = 1'b0;
+    duplicate_next        = 1'b0;
+    duplicate_addr        = '0;
+    duplicate_id          = 0;
+    duplicate_cycles      = '{-1, -1};
     requests_total        = 0;
     faults_total          = 0;
     ready_pct             = 100;
@@ -374,6 +416,10 @@ module ive_tb;
     measure_residence     = 1'b0;
     residence_max         = 0;
     residence_from_line   = 0;
+    record_waits          = 1'b0;
+    reg_edges             = 0;
+    reg_jitter_edge       = -1;
+    reg_jitter_ns         = 0.0;
     set_watch_on          = 1'b0;
     set_watch_index       = 0;
     reg_busy              = 1'b0;
@@ -452,6 +498,7 @@ module ive_tb;
     repeat_release_pid = -1;
     held_pids.delete();
     inject_stray_response = 1'b0;
+    duplicate_next        = 1'b0;
   endfunction
 
   // ==========================================================================
@@ -480,6 +527,10 @@ module ive_tb;
     slot_due[id]           = cycle + $urandom_range(latency_max, latency_min);
     slot_fill[id]          = 1'b1;
     request_cycle_of[md_req_addr] = cycle;
+    if (request_count.exists(md_req_addr))
+      request_count[md_req_addr]++;
+    else
+      request_count[md_req_addr] = 1;
     count_misses++;
     requests_total++;
     progress_cycle = cycle;
@@ -638,6 +689,8 @@ module ive_tb;
       faults_total++;
       fault_records.push_back('{cycle, line.addr, line.tag});
     end
+    if (record_waits)
+      wait_records.push_back('{line.accept_cycle, cycle, line.addr});
     if (measure_residence && accepted_total >= residence_from_line) begin
       residence = int'(cycle - line.accept_cycle);
       if (residence > residence_max)
@@ -886,7 +939,7 @@ module ive_tb;
     if (rst_n && !release_pending) begin
       if (!credits_started) begin
         credits_started = 1'b1;
-        credit_pending  = 16;
+        credit_pending  = credit_grant;
       end
       if (credit_pending > 0 && credit_balance < 16 && $urandom_range(99) < credit_pct) begin
         md_req_credit <= 1'b1;
@@ -896,7 +949,14 @@ module ive_tb;
       foreach (slot_busy[s])
         if (slot_busy[s] && slot_due[s] <= cycle + 1)
           candidates.push_back(s);
-      if (inject_stray_response) begin
+      if (duplicate_next) begin
+        duplicate_next      = 1'b0;
+        duplicate_cycles[1] = cycle + 1;
+        md_rsp_valid <= 1'b1;
+        md_rsp_id    <= 4'(duplicate_id);
+        md_rsp_data  <= duplicate_data;
+        md_rsp_mac   <= duplicate_mac;
+      end else if (inject_stray_response) begin
         inject_stray_response = 1'b0;
         md_rsp_valid <= 1'b1;
         md_rsp_id    <= 4'(stray_response_id);
@@ -915,6 +975,14 @@ module ive_tb;
         md_rsp_id    <= 4'(choice);
         md_rsp_data  <= memory.line_data(slot_addr[choice]);
         md_rsp_mac   <= memory.line_mac(slot_addr[choice]);
+        if (duplicate_armed && slot_addr[choice] == duplicate_addr) begin
+          duplicate_armed     = 1'b0;
+          duplicate_next      = 1'b1;
+          duplicate_id        = choice;
+          duplicate_cycles[0] = cycle + 1;
+          duplicate_data      = duplicate_other ? random_line() : memory.line_data(slot_addr[choice]);
+          duplicate_mac       = duplicate_other ? mac_t'({$urandom, $urandom}) : memory.line_mac(slot_addr[choice]);
+        end
       end
     end
 
@@ -4015,6 +4083,489 @@ module ive_tb;
     check_counters();
   endtask
 
+  // --------------------------------------------------------------------------
+  // Request order under one credit
+  // --------------------------------------------------------------------------
+
+  // Random reads in a region of 2^15 lines at 6 levels, so that most lines
+  // miss and walk through shared upper levels, with one credit and every
+  // request answered 60 cycles after it. A line may wait for the work ahead
+  // of it at its acceptance, at most a full queue and fetch table of walks,
+  // (QUEUE_DEPTH + 16) walks of 7 fetches of 63 cycles, but newer lines must
+  // not keep passing it (IVE design specification, section 3.3). The depth
+  // is a parameter of the build, so it is measured.
+  task automatic test_md_starvation();
+    int           depth;
+    int           bound;
+    int           requests_before;
+    int           longest;
+    int           worst;
+    int           passed;
+    wait_record_t line;
+
+    reset_all();
+    measure_queue_depth(depth);
+    bound = (depth + 16) * 7 * 63;
+
+    credit_grant = 1;
+    core_reset();
+    configure(6);
+    latency_min      = 60;
+    latency_max      = 60;
+    source_valid_pct = 40;
+    time_limit_ns    = 2.0e6;
+    wait_records.delete();
+    record_waits     = 1'b1;
+    requests_before  = requests_total;
+    for (int i = 0; i < 1500; i++)
+      push_line(38'h9_0000 + addr_t'($urandom_range(32767)));
+    wait_quiet(1500000);
+    record_waits = 1'b0;
+
+    if (wait_records.size() != 1500) begin
+      fail($sformatf("md starvation: %0d of 1500 lines resolved", wait_records.size()));
+      return;
+    end
+    longest = -1;
+    worst   = 0;
+    foreach (wait_records[i])
+      if (wait_records[i].resolve - wait_records[i].accept > longest) begin
+        longest = int'(wait_records[i].resolve - wait_records[i].accept);
+        worst   = i;
+      end
+    line   = wait_records[worst];
+    passed = 0;
+    foreach (wait_records[i])
+      if (wait_records[i].accept > line.accept && wait_records[i].resolve < line.resolve)
+        passed++;
+    $display("md starvation: queue depth %0d, 1500 lines, %0d metadata requests on one credit; longest wait %0d cycles, line %010x accepted in cycle %0d, %0d lines accepted after it resolved first; bound %0d cycles",
+             depth, requests_total - requests_before, longest, line.addr, line.accept, passed, bound);
+    if (requests_total - requests_before < 1500)
+      fail($sformatf("md starvation: only %0d metadata requests for 1500 random lines, so the walks did not compete",
+                     requests_total - requests_before));
+    if (longest > bound)
+      fail($sformatf("line %010x accepted in cycle %0d waited %0d cycles to resolve while %0d lines accepted after it resolved first; the work ahead of it, (%0d + 16) walks of 7 fetches of 63 cycles, is %0d cycles",
+                     line.addr, line.accept, longest, passed, depth, bound));
+    credit_grant = 16;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Duplicate responses
+  // --------------------------------------------------------------------------
+
+  // The response on the slot of a MAC line or of a level-0 line answered
+  // again in the next cycle, with the same data or other data. No request
+  // is outstanding on the slot then, so the repeat is ignored and sets
+  // STRAY_RESPONSE (IVE interface specification, section 4.2), and a later
+  // read of the group resolves as memory says.
+  task automatic duplicate_response(bit level0, bit other);
+    addr_t     first;
+    addr_t     target;
+    string     kind;
+    string     data;
+    string     label;
+    bit [31:0] status;
+    bit        ok;
+
+    core_reset();
+    configure(3);
+    first = 38'h0d00;
+    if (level0) begin
+      kind   = "level-0";
+      target = memory.counter_line(0, first);
+    end else begin
+      kind   = "MAC";
+      target = memory.mac_line(first);
+    end
+    data  = other ? "other" : "the same";
+    label = $sformatf("%s line %010x answered again in the next cycle with %s data", kind, target, data);
+
+    duplicate_addr   = target;
+    duplicate_other  = other;
+    duplicate_cycles = '{-1, -1};
+    duplicate_armed  = 1'b1;
+    push_line(first + 3, 1'b0, OUT_CLEAR);
+    wait_directed(label, 600);
+    directed_clear();
+    wait_quiet();
+    if (duplicate_cycles[0] < 0 || duplicate_cycles[1] != duplicate_cycles[0] + 1) begin
+      fail($sformatf("%s: no repeat in the cycle after the response (cycles %0d and %0d)", label, duplicate_cycles[0],
+                     duplicate_cycles[1]));
+      duplicate_armed = 1'b0;
+      return;
+    end
+
+    push_line(first, 1'b0, OUT_CLEAR);
+    wait_directed($sformatf("%s in cycle %0d, then a read of the group", label, duplicate_cycles[1]), 600);
+    directed_clear();
+    wait_quiet();
+
+    reg_access(1'b0, REG_STATUS, '0, status, ok);
+    if (!ok)
+      fail("STATUS read not acknowledged");
+    else if (!status[STATUS_STRAY_RESPONSE])
+      fail($sformatf("%s (slot %0d, cycles %0d and %0d): STATUS reads %03b, STRAY_RESPONSE not set", label,
+                     duplicate_id, duplicate_cycles[0], duplicate_cycles[1], status[2:0]));
+    $display("duplicate response: %s on slot %0d in cycles %0d and %0d, STATUS %03b", label, duplicate_id,
+             duplicate_cycles[0], duplicate_cycles[1], status[2:0]);
+    reg_write(REG_STATUS, 32'h7);
+  endtask
+
+  task automatic test_rsp_duplicate();
+    reset_all();
+    duplicate_response(1'b0, 1'b0);
+    duplicate_response(1'b0, 1'b1);
+    duplicate_response(1'b1, 1'b0);
+    duplicate_response(1'b1, 1'b1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // MAC line under a stream of its own group
+  // --------------------------------------------------------------------------
+
+  // Lines of one group offered in every cycle on a cold cache, for the
+  // scheduler latency and 40 cycles more. The group's level-1 to level-3
+  // lines fall in other sets than its MAC and level-0 lines, so nothing can
+  // evict the MAC line once it is written on arrival (IVE interface
+  // specification, section 3.4), and it is requested once.
+  task automatic mac_refetch_trial(addr_t group, int latency, output int requests);
+    addr_t mac;
+    addr_t x;
+
+    core_reset();
+    configure(4);
+    mac = memory.mac_line(group);
+    for (int k = 1; k < 4; k++) begin
+      x = memory.counter_line(k, group);
+      if (x[7:0] == mac[7:0])
+        fail($sformatf("mac refetch: level-%0d line %010x shares set %02x with MAC line %010x", k, x, mac[7:0], mac));
+    end
+    latency_min = latency;
+    latency_max = latency;
+    request_count.delete();
+
+    for (int j = 0; j < latency + 200; j++)
+      push_line(group + addr_t'(j % 8));
+    while (!line_in_valid)
+      @(posedge clk);
+    wait_clk(latency + 40);
+
+    // The line on offer is held until it is taken, the rest withdrawn
+    @(negedge clk);
+    while (source_queue.size() > (line_in_valid ? 1 : 0))
+      void'(source_queue.pop_back());
+    wait_quiet();
+
+    requests = request_count.exists(mac) ? request_count[mac] : 0;
+    $display("mac refetch: latency %0d, MAC line %010x requested %0d times", latency, mac, requests);
+    if (requests != 1)
+      fail($sformatf("MAC line %010x requested %0d times at scheduler latency %0d, with lines of its group offered in every cycle for %0d cycles on a cold cache, expected once",
+                     mac, requests, latency, latency + 40));
+    latency_min = 20;
+    latency_max = 20;
+  endtask
+
+  task automatic test_mac_refetch();
+    int    requests;
+    int    repeated;
+    string latencies;
+
+    reset_all();
+    repeated  = 0;
+    latencies = "";
+    for (int latency = 1; latency <= 24; latency++) begin
+      mac_refetch_trial(38'h0618, latency, requests);
+      if (requests != 1) begin
+        repeated++;
+        latencies = {latencies, $sformatf(" %0d", latency)};
+      end
+    end
+    $display("mac refetch: MAC line requested other than once at %0d of 24 latencies:%s", repeated, latencies);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // TAP update edge
+  // --------------------------------------------------------------------------
+
+  // MBIST_CTRL scanned from Run-Test/Idle, returning at the falling edge of
+  // tck in Update-DR. tck stops low after that edge when asked. tms is low
+  // for the rising edge that leaves Update-DR.
+  task automatic scan_control_to_update(bit start, bit [1:0] groups, bit stop);
+    bit       value;
+    bit [2:0] bits;
+    bits = {groups, start};
+    tap_step(1'b1, 1'b0, value);
+    tap_step(1'b0, 1'b0, value);
+    tap_step(1'b0, 1'b0, value);
+    for (int i = 0; i < 3; i++)
+      tap_step(i == 2, bits[i], value);
+    tap_step(1'b1, 1'b0, value);
+    if (stop)
+      tck_run = 1'b0;
+    @(negedge tck);
+    tms = 1'b0;
+  endtask
+
+  // START and GROUPS are loaded at the falling edge of tck in Update-DR
+  // (IEEE 1149.1), and START reaches clk in two or three cycles. The MBIST
+  // request and the ready flop add one cycle each, so line_in_ready must read
+  // low from the sixth clk edge after the falling edge on, with tck running
+  // or stopped. A scan of START = 0 with tck stopped must return the macros.
+  localparam int UPDATE_READY_EDGES = 6;
+
+  task automatic update_trial(bit [1:0] groups, bit stop);
+    bit [91:0] status;
+    bit [91:0] expected;
+    string     clock;
+    string     label;
+    int        fell;
+    int        rose;
+    int        polls;
+
+    clock = stop ? "stopped" : "running";
+    label = $sformatf("MBIST_CTRL scanned with tdi 1, %0d, %0d and tck %s after the falling edge in Update-DR",
+                      groups[0], groups[1], clock);
+    tap_instruction(IR_MBIST_CTRL);
+    mbist_note_start();
+    scan_control_to_update(1'b1, groups, stop);
+    fell = -1;
+    for (int n = 1; n <= 200; n++) begin
+      @(posedge clk);
+      if (!line_in_ready && fell < 0)
+        fell = n;
+      if (line_in_ready && fell >= 0) begin
+        fail($sformatf("%s: line_in_ready low at clk edge %0d and high again at edge %0d", label, fell, n));
+        break;
+      end
+    end
+    $display("tap update edge: %s: line_in_ready low from clk edge %0d", label, fell);
+    if (fell < 0)
+      fail($sformatf("%s: line_in_ready still high 200 clk cycles later, so MBIST did not start", label));
+    else if (fell > UPDATE_READY_EDGES)
+      fail($sformatf("%s: line_in_ready low only from clk edge %0d, expected by edge %0d", label, fell,
+                     UPDATE_READY_EDGES));
+    tck_run = 1'b1;
+
+    // GROUPS as scanned
+    polls = 0;
+    do begin
+      mbist_status(status);
+      polls++;
+    end while (!status[0] && polls < 20);
+    expected = mbist_expected(groups, sram_faults);
+    if (status != expected)
+      fail($sformatf("%s: status %023x, expected %023x for GROUPS %02b", label, status, expected, groups));
+
+    // START = 0 with tck stopped
+    tap_instruction(IR_MBIST_CTRL);
+    scan_control_to_update(1'b0, groups, 1'b1);
+    rose = -1;
+    for (int n = 1; n <= 200 && rose < 0; n++) begin
+      @(posedge clk);
+      if (line_in_ready)
+        rose = n;
+    end
+    $display("tap update edge: START = 0 with tck stopped: line_in_ready high from clk edge %0d", rose);
+    if (rose < 0)
+      fail($sformatf("MBIST_CTRL scanned with tdi 0, %0d, %0d and tck stopped after the falling edge in Update-DR: line_in_ready still low 200 clk cycles later, so MBIST kept the macros",
+                     groups[0], groups[1]));
+    tck_run = 1'b1;
+    wait_clk(16);
+    mbist_note_return();
+  endtask
+
+  task automatic test_tap_update_edge();
+    reset_all();
+    if (mbist_expected(2'b01, sram_faults) == mbist_expected(2'b11, sram_faults)
+        || mbist_expected(2'b10, sram_faults) == mbist_expected(2'b11, sram_faults))
+      fail("tap update edge: GROUPS shows in the status only with a fault in a data macro and one in a tag macro");
+    update_trial(2'b11, 1'b1);
+    update_trial(2'b01, 1'b1);
+    update_trial(2'b10, 1'b0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // MBIST status across a core reset
+  // --------------------------------------------------------------------------
+
+  // A scan of MBIST_STATUS with rst_n asserted for 8 clk cycles from lead ns
+  // before its Capture-DR edge, which is two and a half tck periods after
+  // the falling edge that starts the scan. The reset restarts the test, since
+  // START is held on tck. With DONE set the status must be that of a finished
+  // test (IVE interface specification, section 8.1; design specification,
+  // section 4.2), and the rerun must end with the same result.
+  task automatic status_across_reset(real lead, bit [91:0] expected);
+    bit [127:0] out;
+    bit [91:0]  status;
+    int         polls;
+
+    fork
+      tap_dr(92, '0, out);
+      begin
+        @(negedge tck);
+        #(2.5 * tck_period - lead);
+        rst_n = 1'b0;
+        repeat (8) @(posedge clk);
+        #(clk_period * 0.41);
+        rst_n = 1'b1;
+      end
+    join
+    status = out[91:0];
+    $display("mbist status: rst_n %0.0f ns before Capture-DR: DONE %0d PASS %0d FAIL %010b", lead, status[0],
+             status[1], status[11:2]);
+    if (status[0] && status != expected)
+      fail($sformatf("MBIST_STATUS scanned with rst_n asserted %0.0f ns before its Capture-DR edge reads DONE 1, PASS %0d, FAIL %010b (%023x), not the finished test's %023x",
+                     lead, status[1], status[11:2], status, expected));
+
+    wait_engine_ready();
+    polls = 0;
+    do begin
+      mbist_status(status);
+      polls++;
+    end while (!status[0] && polls < 20);
+    if (status != expected)
+      fail($sformatf("MBIST_STATUS after the test restarted by rst_n %0.0f ns before a Capture-DR edge reads %023x, expected %023x",
+                     lead, status, expected));
+  endtask
+
+  task automatic test_mbist_status_reset();
+    bit [91:0] expected;
+    bit [91:0] status;
+    int        polls;
+
+    reset_all();
+    expected = mbist_expected(2'b11, sram_faults);
+    if (expected[1])
+      fail("mbist status: no macro fault planted (+sram_stuck), so the test cannot read PASS 0");
+    mbist_control(1'b1, 2'b11);
+    polls = 0;
+    do begin
+      mbist_status(status);
+      polls++;
+    end while (!status[0] && polls < 20);
+    if (status != expected)
+      fail($sformatf("MBIST_STATUS of the finished test reads %023x, expected %023x", status, expected));
+    for (int lead = 5; lead <= 95; lead += 5)
+      status_across_reset(real'(lead), expected);
+    mbist_control(1'b0, 2'b11);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register read across a core reset
+  // --------------------------------------------------------------------------
+
+  // A read of MAC_BASE, after a write of 2aaa5555, with rst_n asserted for 8
+  // clk cycles from lead ns after reg_req rises. Returns the read data and the
+  // reg_clk edge, counted from the request, at which reg_ack rose. The edge
+  // numbered jitter_edge is moved by jitter ns.
+  task automatic read_across_reset(real lead, int jitter_edge, real jitter, output bit [31:0] value,
+                                   output int ack_edge);
+    longint first_edge;
+    int     waited;
+
+    reg_write(REG_MAC_BASE, 32'h2aaa_5555);
+    while (reg_busy)
+      @(posedge reg_clk);
+    reg_busy = 1'b1;
+    @(posedge reg_clk);
+    #(1.0);
+    first_edge = reg_edges;
+    if (jitter != 0.0) begin
+      reg_jitter_edge = first_edge + jitter_edge;
+      reg_jitter_ns   = jitter;
+    end
+    reg_we    = 1'b0;
+    reg_addr  = REG_MAC_BASE;
+    reg_wdata = '0;
+    reg_req   = 1'b1;
+    value     = '0;
+    ack_edge  = -1;
+    fork
+      begin
+        #(lead);
+        rst_n = 1'b0;
+        repeat (8) @(posedge clk);
+        #(clk_period * 0.41);
+        rst_n = 1'b1;
+      end
+      begin
+        // Sampled just after each edge, where reg_ack and reg_rdata have taken it
+        waited = 0;
+        do begin
+          @(posedge reg_clk);
+          #(0.001);
+          waited++;
+        end while (!reg_ack && waited < 400);
+        if (reg_ack) begin
+          ack_edge = int'(reg_edges - first_edge);
+          value    = reg_rdata;
+        end
+      end
+    join
+    @(posedge reg_clk);
+    #(1.0);
+    reg_req = 1'b0;
+    waited  = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (reg_ack && waited < 400);
+    reg_busy        = 1'b0;
+    reg_jitter_edge = -1;
+    reg_jitter_ns   = 0.0;
+    wait_engine_ready();
+  endtask
+
+  // Each read is made again with the reg_clk edge that took the data moved a
+  // clk period earlier and later. The crossing has no synchronizer, so the
+  // data must not change at the clk edges on either side of that edge
+  // (design specification, section 4.2), and the read returns the value from
+  // before the reset or the reset value either way.
+  task automatic test_regs_read_reset();
+    bit [31:0] value [3];
+    int        ack_edge [3];
+    real       jitter [3];
+    real       lead;
+    int        checked;
+    int        moved;
+    int        unstable;
+
+    reset_all();
+    jitter   = '{0.0, -clk_period, clk_period};
+    checked  = 0;
+    moved    = 0;
+    unstable = 0;
+    for (int step = 0; step <= 80; step++) begin
+      lead = 10.0 + 0.5 * step;
+      for (int j = 0; j < 3; j++) begin
+        read_across_reset(lead, ack_edge[0], jitter[j], value[j], ack_edge[j]);
+        if (ack_edge[j] < 0) begin
+          fail($sformatf("MAC_BASE read with rst_n asserted %0.1f ns after reg_req rose not acknowledged", lead));
+          break;
+        end
+        if (value[j] != 32'h2aaa_5555 && value[j] != 32'h0)
+          fail($sformatf("MAC_BASE read with rst_n asserted %0.1f ns after reg_req rose returns %08x, neither 2aaa5555 nor its reset value",
+                         lead, value[j]));
+        if (j == 0)
+          continue;
+        if (ack_edge[j] != ack_edge[0]) begin
+          moved++;
+          continue;
+        end
+        checked++;
+        if (value[j] != value[0]) begin
+          unstable++;
+          fail($sformatf("MAC_BASE read with rst_n asserted %0.1f ns after reg_req rose: reg_ack rose at reg_clk edge %0d with reg_rdata %08x, and %08x with that edge moved %0.3f ns, so the read data changed within a clk period of the edge that took it",
+                         lead, ack_edge[0], value[0], value[j], jitter[j]));
+        end
+      end
+    end
+    $display("register read across rst_n: 81 reset times, %0d edge moves compared, %0d with other data, %0d where the acknowledge moved",
+             checked, unstable, moved);
+    if (checked == 0)
+      fail("register read across rst_n: no edge move could be compared");
+  endtask
+
   initial begin
     int fault_address;
     void'($value$plusargs("period_ns=%f", clk_period));
@@ -4071,20 +4622,26 @@ module ive_tb;
     void'($urandom(seed));
     $display("IVE bench: test %s, seed %0d, clk %0.3f ns", test_name, seed, clk_period);
     case (test_name)
-      "workload":      test_workload();
-      "miss":          test_miss();
-      "random":        test_random();
-      "commit":        test_commit();
-      "invalidate":    test_invalidate();
-      "regs":          test_regs();
-      "mbist":         test_mbist();
-      "tap":           test_tap();
-      "resets":        test_resets();
-      "storm":         test_storm();
-      "fill_burst":    test_fill_burst();
-      "fill_traffic":  test_fill_traffic();
-      "fill_same_set": test_fill_same_set();
-      default:         fail($sformatf("unknown test %s", test_name));
+      "workload":           test_workload();
+      "miss":               test_miss();
+      "random":             test_random();
+      "commit":             test_commit();
+      "invalidate":         test_invalidate();
+      "regs":               test_regs();
+      "mbist":              test_mbist();
+      "tap":                test_tap();
+      "resets":             test_resets();
+      "storm":              test_storm();
+      "fill_burst":         test_fill_burst();
+      "fill_traffic":       test_fill_traffic();
+      "fill_same_set":      test_fill_same_set();
+      "md_starvation":      test_md_starvation();
+      "rsp_duplicate":      test_rsp_duplicate();
+      "mac_refetch":        test_mac_refetch();
+      "tap_update_edge":    test_tap_update_edge();
+      "mbist_status_reset": test_mbist_status_reset();
+      "regs_read_reset":    test_regs_read_reset();
+      default:              fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
     wait_released();
