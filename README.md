@@ -158,9 +158,8 @@ yet on a final block after an ECO.
   is recorded in runs/status-5.rst).
 * Weakness W-1 of the design review (a duplicate response in the next
   cycle is not counted as stray), shown by bench case `rsp_duplicate`.
-* Bench cases `md_starvation`, `mac_refetch`, `tap_update_edge`,
-  `mbist_status_reset` and `regs_read_reset` fail on the RTL and are listed
-  in signoff/pending with their figures.
+* Bench cases `md_starvation` and `mac_refetch` fail on the RTL and are
+  listed in signoff/pending with their figures.
 * Hold from the reset pins in shift and capture misses by up to 10.5 ps
   at FF on the placement of run place-3 (removal at the synchronizers'
   clears, ideal clocks, before the tree stage's hold repair); no routed
