@@ -273,14 +273,19 @@ module ive_fetch (
   logic        issue_pending;
   logic        issue_ctr;
   logic        issue_mac;
+  logic [15:0] issue_after;
+  logic [15:0] pending_after;
 
-  // Older pending slots go first, then a counter line allocated this cycle
+  // Pending slots go first, in turn from the one after the last pending slot
+  // issued, then a counter line allocated this cycle. Lowest slot first
+  // would let newer walks on low slots pass an older slot without bound.
   always_comb begin
+    pending_after = req_pending & issue_after;
     issue_pending = |req_pending;
     issue_ctr     = !issue_pending && alloc_ctr_valid;
     issue_mac     = !issue_pending && !alloc_ctr_valid && alloc_mac_valid;
     issue         = (credit_count != 5'd0) && (issue_pending || alloc_ctr_valid || alloc_mac_valid);
-    issue_slot    = first_set(req_pending);
+    issue_slot    = (|pending_after) ? first_set(pending_after) : first_set(req_pending);
     issue_addr    = addr[issue_slot];
     if (issue_ctr) begin
       issue_slot = alloc_ctr_slot;
@@ -296,9 +301,13 @@ module ive_fetch (
       credit_in    <= 1'b0;
       credit_count <= 5'd0;
       md_req_valid <= 1'b0;
+      issue_after  <= '1;
     end else begin
       credit_in    <= md_req_credit;
       md_req_valid <= issue;
+      if (issue && issue_pending) begin
+        issue_after <= ~((16'd2 << issue_slot) - 16'd1);
+      end
       if (credit_in && !issue && credit_count != 5'd16) begin
         credit_count <= credit_count + 5'd1;
       end else if (!credit_in && issue) begin
