@@ -21,8 +21,7 @@ the ports, and T-4 is still open. Rows T-5 to T-8 are structural setup paths
 that remained after those fixes in run flow-6d, at SS on the parasitics of its
 global route before repair, and on the placement parasitics of its clock tree
 stage in the project's own OpenROAD session. Their fixes keep every cycle at
-the ports as well. Row W-1 was found by reading the RTL while
-those fixes were made. Rows F-1 to F-8 are faults found in the floorplan of
+the ports as well. Rows F-1 to F-8 are faults found in the floorplan of
 the IVE design specification, section 7, as it was re-derived from the
 measured design, by working cases through it against the records of runs
 flow-6d, flow-7c, flow-7e and flow-7f. F-2 is fixed, and run rel-1 closed
@@ -413,20 +412,6 @@ pipeline model.
        kept). On the synthesized netlists of 07627a5 and 161d912 (SS, no
        wires) the logic from the pin to the second gate fell from 274 ps in
        ten cells to 253 ps in eight, a small gain; no layout timed
-   * - W-1
-     - A response for a slot whose response arrived in the previous cycle (a
-       duplicate from the scheduler) is taken as a response, because the slot
-       still counts as waiting until the end of its fresh cycle. The
-       duplicate becomes the held line, the slot compares again with its
-       MAC, and ``STRAY_RESPONSE`` is not set, against the IVE interface
-       specification, section 4.2. A duplicate two or more cycles later is
-       ignored and counted as stray.
-     - minor
-     - Open. Leaving the slot of the fresh line out of ``slot_waiting`` would
-       fix it. It changes the behaviour after this scheduler error and is not
-       made without a failing test.
-     - not covered: the testbench sends stray responses only for slots
-       without a request
    * - F-1
      - The fill data leaves the response stage in the west band, and each data
        macro takes it through the MBIST multiplexer of its wrapper. The

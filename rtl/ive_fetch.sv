@@ -223,7 +223,9 @@ module ive_fetch (
   assign slot_addr     = addr;
   assign slot_resolved = resolved;
   assign slot_fail     = failed;
-  assign slot_waiting  = busy & req_out & ~rsp_got;
+  // A slot stops waiting in its fresh cycle, before rsp_got is set, so that
+  // a duplicate response in that cycle is stray
+  assign slot_waiting  = busy & req_out & ~rsp_got & ~rsp_now;
 
   // A MAC line is a fill candidate from its response cycle on. Back-to-back
   // responses push it out of the response stage at the end of the next
