@@ -210,6 +210,7 @@ module ive_mdc (
   logic [7:0]        fill_set_q;
   logic [29:0]       fill_tag_q;
   logic [1:0]        fill_victim_q;
+  logic [1:0]        fill_valid_bits_q;
 
   logic              lq_hold;
   logic              block;
@@ -484,9 +485,13 @@ module ive_mdc (
   logic        line_region;
   logic        line_cover;
   logic        line_macro;
+  logic        line_macro_ok;
   logic        line_go;
   logic        fill_ok;
   logic        fill_go;
+  logic        fill_ready;
+  logic        fill_free;
+  logic        fill_line_set;
   logic [1:0]  victim;
   logic        s1_update;
   logic [1:0]  fill_way_bits;
@@ -511,24 +516,36 @@ module ive_mdc (
   // the end of this cycle with another group's line.
   assign line_cover  = (group_valid && group_key == lq_addr[37:3] && !(l1_valid && l1_macro))
                        || (l1_valid && l1_macro && l1_line[37:3] == lq_addr[37:3]);
-  assign line_macro  = line_ok && !line_region && !line_cover && !inv_go && !walk_go && !fill_go;
-  assign line_go     = line_ok && (line_region || line_cover || line_macro);
-  assign lq_issue    = line_go;
+
+  // A covered line of the set being filled waits out the fill cycle
+  assign line_macro_ok = !line_region && !line_cover && !inv_go && !walk_go;
+  assign line_macro    = line_ok && line_macro_ok && !fill_go;
+  assign line_go       = line_ok && (line_region || (line_cover && !fill_line_set)
+                                     || ((line_cover || line_macro_ok) && !fill_go));
+  assign lq_issue      = line_go;
 
   assign line_mac_tag = cfg_mac_base + {3'b000, lq_addr[37:11]};
   assign line_l0_tag  = cfg_level_base[29:0] + {3'b000, lq_addr[37:11]};
 
   assign s1_issue_walk = walk_go && !inv_go && !fill_go;
 
-  // A fill may not change the set that a lookup in flight reads through the
-  // group register, or the register would no longer match the cache. It
-  // also waits while the lookup stage updates its set, so that the victim
-  // chosen a cycle earlier is still the right way.
-  assign s1_update = s1_owner != OWNER_NONE;
-  assign fill_ok   = fill_valid_q && slot_fill_ready[fill_slot_q] && !block
-                     && !(line_ok && lq_addr[10:3] == fill_set_q)
-                     && !(l1_valid && l1_macro && l1_line[10:3] == fill_set_q)
-                     && !(s1_update && s1_set == fill_set_q);
+  // A fill that replaces a valid line waits for the lookups of its set, so
+  // that lines in flight keep their ways and the victim chosen a cycle
+  // earlier stays the least recent. A fill into a free way waits only for
+  // an invalidate of its set, because a stream of lines of its own set
+  // would hold it until a later response pushes its line out. A lookup that
+  // read the set before such a fill joins the held line.
+  assign s1_update     = s1_owner != OWNER_NONE;
+  assign fill_free     = !(&fill_valid_bits_q);
+  assign fill_line_set = lq_addr[10:3] == fill_set_q;
+  assign fill_ready    = fill_valid_q && slot_fill_ready[fill_slot_q] && !block
+                         && !(s1_owner == OWNER_INV && s1_set == fill_set_q)
+                         && (fill_free
+                             || (!(l1_valid && l1_macro && l1_line[10:3] == fill_set_q)
+                                 && !(s1_update && s1_set == fill_set_q)));
+
+  // The late line_ok meets the flop terms in the last gate
+  assign fill_ok       = fill_ready && !(line_ok && fill_line_set && !fill_free);
 
   // A fill goes ahead of the walk and new lines, because the next response
   // can push its held line out of the response stage.
@@ -561,13 +578,14 @@ module ive_mdc (
 
   // Fill candidate, older held line first. The victim way is chosen here, a
   // cycle ahead of the macro write, and the candidate is dropped for a cycle
-  // when the lookup stage changes its set at the end of this one. Both held
-  // lines are looked up in parallel, and the fill of this cycle only picks
-  // between them, so that the issue decision stays off the valid bit read.
-  // A fill to the candidate's set in this cycle is forwarded rather than
-  // dropping the candidate, because a gap of one cycle in a burst of
-  // responses loses a held line. That fill leaves its way valid and makes
-  // the other way the victim.
+  // when the lookup stage changes that choice at the end of this one (an
+  // invalidate, or the LRU bit of a full set). Both held lines are looked
+  // up in parallel, and the fill of this cycle only picks between them, so
+  // that the issue decision stays off the valid bit read. A fill to the
+  // candidate's set in this cycle is forwarded rather than dropping the
+  // candidate, because a gap of one cycle in a burst of responses loses a
+  // held line. That fill leaves its way valid and makes the other way the
+  // victim.
   logic [1:0]       line_id_ready;
   logic [1:0][3:0]  line_id;
   logic [1:0][7:0]  line_set;
@@ -583,7 +601,6 @@ module ive_mdc (
   logic [1:0]       cand_victim;
   logic             cand_hazard;
   logic             cand_forward;
-  logic [1:0]       fill_valid_bits_q;
 
   assign line_id[0] = line0_id;
   assign line_id[1] = line1_id;
@@ -592,7 +609,8 @@ module ive_mdc (
     for (int h = 0; h < 2; h++) begin
       line_set[h]         = slot_addr[line_id[h]][7:0];
       line_valid_bits[h]  = valid_bits[line_set[h]];
-      line_s1_hazard[h]   = s1_update && s1_set == line_set[h];
+      line_s1_hazard[h]   = s1_update && s1_set == line_set[h]
+                            && (s1_owner == OWNER_INV || &line_valid_bits[h]);
       line_fill_hazard[h] = fill_set_q == line_set[h];
       if (!line_valid_bits[h][0]) begin
         line_victim[h] = 2'b01;
@@ -891,8 +909,9 @@ module ive_mdc (
       if (inv_first && group_key[7:0] == inv_addr_q[7:0]) begin
         group_valid <= 1'b0;
       end
+      // A lookup of a set being filled read it before the fill
       if (group_load) begin
-        group_valid <= 1'b1;
+        group_valid <= !(fill_go && l1_line[10:3] == fill_set_q);
       end
     end
   end

@@ -152,10 +152,9 @@ yet on a final block after an ECO.
 * Design review row F-6 (clock nets in the keep-out) is not settled.
 * The fill bus to the data macros (design review T-4) and the lookup
   result's path to the queue's compare are still in the RTL.
-* Bench case `fill_same_set` fails after three attempted fixes (the limit
-  is recorded in runs/status-5.rst).
-* Weakness W-1 of the design review (a duplicate response in the next
-  cycle is not counted as stray).
+* The RTL changes to request order, stray responses and fills into a free
+  way are not yet synthesized or timed. A fill that replaces a valid line
+  still waits for the lookups of its set.
 * Every item in signoff/pending. Own checks listed there run through
   `scripts/run_listed`, which passes a failing one only while its row stands.
 
