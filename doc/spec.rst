@@ -200,7 +200,10 @@ dependency matrix. Otherwise a slot is allocated, and the walk looks up the
 next level in a later lookup cycle. Lookups are granted in this order: fills
 and invalidates, then the walk, then new lines.
 
-A request leaves on ``md_req_`` when its slot holds a credit. On the response
+A request leaves on ``md_req_`` when a credit is held. Slots that wait for a
+credit are issued in turn, from the slot after the last one issued, so a
+waiting slot goes out after at most 15 others. With no slot waiting, a slot
+allocated in the cycle goes out at once, the counter line first. On the response
 cycle each entry that waits on the slot captures its own 64-bit field of a MAC
 line, and each slot whose parent is that slot captures its expected MAC. A
 slot's compare checks ``md_rsp_mac`` against that expected MAC (a cached copy,
@@ -208,7 +211,10 @@ the parent's fetched line, or the root). MAC lines are taken as fetched and
 are written into the cache on arrival. A counter line is written into the cache
 only when its slot resolves as passed while the line is still held in the
 response stage, and is otherwise dropped. A fill that finds the line present
-writes no second copy.
+writes no second copy. A fill into a free way waits only for an invalidate of
+its set, and a line of that set that the last MAC line register would serve
+waits for the fill cycle. A fill that replaces a valid line also waits for the
+lookups of its set, so that lines in flight keep the ways that they found.
 
 3.3 Walks and joins
 -------------------
