@@ -3217,9 +3217,10 @@ module ive_tb;
 
   // A read raised in the reg_clk cycle in which reg_ack of the read before
   // it fell, just after rst_n asserts. The four-phase handshake sets no gap
-  // between transfers (section 7.1), and a register access in flight under
-  // rst_n completes after the release, on the reset register file (section
-  // 9). So CONFIG reads its reset value, not the data of the read before.
+  // between transfers (section 7.1), and a register access raised while
+  // rst_n is asserted is made after the release, on the reset register file
+  // (section 9). So CONFIG reads its reset value, not the data of the read
+  // before.
   task automatic back_to_back_read_across_reset(int hold);
     bit [31:0] first_value;
     bit [31:0] second_value;
