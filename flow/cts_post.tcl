@@ -419,14 +419,36 @@ set ports_reached [port_registers]
 set port_band  35e-12
 set stage_slow 16e-12
 
+# The clock gate that a clock net lies behind, through tree buffers, if any
+proc clock_gate_above {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
 set hoisted {}
 set removed 0
+set gates_hoisted 0
+set delay_removed 0
 for {set pass 1} {$pass <= 4} {incr pass} {
   lassign [register_arrivals] arrivals means
   set slow [corner_by_mean $means slow]
   set mean [dict get $means $slow]
   set early {}
   set late  {}
+  set port_nets {}
   set low   0.0
   set high  0.0
   dict for {name corners} $arrivals {
@@ -437,6 +459,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     set low    [expr {min($low, $offset)}]
     set high   [expr {max($high, $offset)}]
     set iterm  [[$block findInst $name] findITerm CLK]
+    dict lappend port_nets [[$iterm getNet] getName] $offset
     if {$offset < -$port_band} {
       dict lappend early [[$iterm getNet] getName] [list $iterm $offset]
     } elseif {$offset > $port_band} {
@@ -455,6 +478,52 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     clock_chain [$block findNet $net_name] $sinks $count {*}[clock_pin_centre $sinks]
   }
 
+  # The tree builder balances a clock gate against the ungated registers with
+  # delay buffers ahead of its clock pin, without the gated branch's own
+  # depth, so every register behind such a gate can come out late. In run
+  # rel-3 five of them stood ahead of the response stage's line gate, whose
+  # port registers were 86 ps late at SS. A gate whose port registers are all
+  # late takes its clock from ahead of the nearest delay buffer, one buffer a
+  # pass, and its registers' groups wait for the next pass.
+  set gate_offsets {}
+  dict for {net_name offsets} $port_nets {
+    set gate [clock_gate_above [$block findNet $net_name]]
+    if {$gate ne ""} {
+      dict lappend gate_offsets [$gate getName] {*}$offsets
+    }
+  }
+  set gated_late {}
+  dict for {gate_name offsets} $gate_offsets {
+    if {[tcl::mathfunc::min {*}$offsets] <= $port_band} {
+      continue
+    }
+    set gate     [$block findInst $gate_name]
+    set clock_in [$gate findITerm CLK]
+    set driver   [net_driver [$clock_in getNet]]
+    if {$driver eq "" || ![string match delaybuf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set delay [$driver getInst]
+    set delay_net [[$delay findITerm Y] getNet]
+    $clock_in disconnect
+    $clock_in connect [[$delay findITerm A] getNet]
+    dict set gated_late $gate_name 1
+    incr gates_hoisted
+    incr moves
+
+    set loads 0
+    foreach iterm [$delay_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {!$loads} {
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delay_net
+      incr delay_removed
+    }
+  }
+
   # A late group is fed from the net above its driver's input, so that one
   # new buffer takes the place of two. That net must be driven by a buffer,
   # because a clock gate's output is too weak for another load and wire
@@ -465,6 +534,10 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       continue
     }
     set net    [$block findNet $net_name]
+    set gate   [clock_gate_above $net]
+    if {$gate ne "" && [dict exists $gated_late [$gate getName]]} {
+      continue
+    }
     set sinks  [lmap item $items {lindex $item 0}]
     set driver [[net_driver $net] getInst]
     if {![string match BUF* [[$driver getMaster] getName]]} {
@@ -504,6 +577,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   estimate_parasitics -placement
 }
 puts "Clock tuning buffers: $::clock_tune_buffers added, $removed leaf buffers removed"
+puts "Clock gates fed ahead of a delay buffer: $gates_hoisted, $delay_removed delay buffers removed"
 
 detailed_placement
 global_connect
