@@ -1,0 +1,109 @@
+.. ===========================================================================
+.. rel-3.rst : run rel-3, the layout of the mended RTL
+.. ===========================================================================
+
+====================================================
+Run rel-3: the layout of the mended RTL, to the tree
+====================================================
+
+1. What ran
+===========
+
+Run rel-3 is the new layout for the RTL and constraint mends of 8a61ed5,
+e2ff86e and f86609f (request order, duplicate responses, MAC line fills,
+the TAP update edge, MBIST DONE across a core reset, register read data
+under a core reset, the ``scan_enable`` mode and the reset pins' hold in
+the test modes). Run rel-2's build folder is no longer available, so its
+ECO could not go on, and the mends need every stage from synthesis anyway.
+
+The stages ran with the stamped targets (`make stage-cts`, `make
+stage-grt`) on eight threads, in a clone whose flow inputs are those of
+bfb490e: synthesis to placement first from 51bf78c with the fetch and
+cache RTL of 8a61ed5 (the same content), and the tree twice. The first
+tree (session 20261230-031756) left the response stage's port registers
+late (section 3), so its global route was stopped in its sixth overflow
+pass and the tree ran again with the hook of bfb490e (session
+20261230-042015). A CI rehearsal of 1196720 ran beside synthesis and
+placement. The table is scripts/stage_table on build/flow/stage_times.tsv.
+
+==========  ===============  =======  =======  =======
+Stage       Session          Seconds  Threads  Peak GB
+==========  ===============  =======  =======  =======
+synth       20261230-031756  424      8        0.70
+floorplan   20261230-031756  73       8        1.05
+place       20261230-031756  1,094    8        2.19
+cts         20261230-042015  1,534    8        3.26
+==========  ===============  =======  =======  =======
+
+2. Synthesis and placement
+==========================
+
+Synthesis gives 100,935 cells and 24,560 um2 with the macros (rel-1:
+100,030). The floorplan is unchanged: die 249.91 x 192.24 um, core
+utilization 53.75%.
+
+3. Tree
+=======
+
+The tree hook's report of the first tree, on placement parasitics:
+
+::
+
+    Port registers, pass 1: -79.7 to +87.5 ps at slow, 72 early nets, 31 late nets
+    Port registers, pass 2: -40.1 to +85.7 ps at slow, 2 early nets, 23 late nets
+    Port registers, pass 3: -28.2 to +85.6 ps at slow, 0 early nets, 23 late nets
+    Clock clk      slow  mean  434.3 ps, 13374 registers, 3330 at ports from  -28.3 to  +86.8 ps, 54 beyond 62.5 ps, latest u_rsp.fresh_mac[21]
+
+scripts/trace_clock_path.tcl on that tree put the late registers behind
+the response stage's line gate ``u_rsp.u_cg_line0``, whose clock pin the
+tree builder had fed through five of its own delay buffers
+(``delaybuf_41_clk`` to ``delaybuf_37_clk``) after ``branchbuf_51``, and
+whose gated branch then adds a root and a leaf buffer of its own. The
+builder balances the gate as if it were a register. The hook's move of a
+late group up one net cannot take that delay out, because it lies above
+the gate. The same registers led the hold repair: ``md_rsp_mac`` to
+``u_rsp.fresh_mac[3]`` at -142.1 ps, and 3,871 hold buffers on 3,124
+endpoints (1,000 s of the stage).
+
+With bfb490e a gate whose port registers are all late takes its clock
+from ahead of the nearest of those delay buffers, one buffer a pass. The
+second tree:
+
+::
+
+    Port registers, pass 1: -79.7 to +87.5 ps at slow, 72 early nets, 31 late nets
+    Port registers, pass 2: -39.3 to +67.3 ps at slow, 2 early nets, 6 late nets
+    Port registers, pass 3: -27.4 to +67.1 ps at slow, 0 early nets, 3 late nets
+    Port registers, pass 4: -27.6 to +67.0 ps at slow, 0 early nets, 17 late nets
+    Clock gates fed ahead of a delay buffer: 3, 1 delay buffers removed
+    Clock clk      slow  mean  433.7 ps, 13374 registers, 3330 at ports from  -27.7 to  +66.9 ps, 2 beyond 62.5 ps, latest u_fetch.g_addr[12].addr_q[8]
+
+The following table sets the two trees side by side (placement
+parasitics; setup at SS, hold at FF, flow constraints).
+
+==================================  ====================  ====================
+Figure                              First tree            Second tree
+==================================  ====================  ====================
+clk port registers, SS              -28.3 to +86.8 ps     -27.7 to +66.9 ps
+port registers beyond 62.5 ps, SS   54                    2
+clk port registers, FF              -19.4 to +50.6 ps     -18.9 to +36.4 ps
+fetch compare skew, SS / FF         +29.6 / +19.0 ps      +37.6 / +31.0 ps
+setup before / after repair         -187.9 / +5.4 ps      -186.9 / +6.5 ps
+hold before / after repair          -142.1 / -2.1 ps      -124.1 / -0.5 ps
+hold buffers (endpoints)            3,871 (3,124)         3,615 (3,114)
+clock slew at register pins         31.7 ps               31.2 ps
+==================================  ====================  ====================
+
+Two registers of the fetch table's address field 12 stay beyond 62.5 ps
+at SS. The hold repair still inserts three times rel-2's 1,215 buffers.
+Its worst endpoints in the second tree are scan hops into the fetch
+table's address registers (``u_fetch.g_addr[14].addr_q[11]/SI`` at
+-124.1 ps) and the response stage's port registers; the cause is not
+traced.
+
+4. Not run
+==========
+
+The global route of the second tree was started at 04:49 and the
+detailed route, the final report, the ECO, sign-off, the netlist tests
+and the hand-off views have not run on this layout.

@@ -17,28 +17,25 @@ hooks, with ten SRAM macros, full scan, MBIST and an IEEE 1149.1 TAP.
 the block with no router violation, and sign-off of that routed block
 (runs rel1-base, rel1-named and rel1-named2) found DRC, LVS, routing,
 crossings, power and IR drop clean and slack, electrical and clocks open.
-Its ECO (run rel-1e, runs/rel-1-eco.rst) did not finish its route. Run
-rel-2, `make signoff` from a clean checkout of cfd6540 with the fix of
-rel-1's late west clock, is routed with no router violation; sign-off of
-its routed block before the ECO (run rel2-base, slack only) reads setup
--156.9 ps at SS and hold -115.4 ps at FF, on scan hops, with rel-1's hold
-misses from the `line_in_` pins gone. Its ECO ran twice from that block. The second, at a6044ba (with the
-ECO's step for the port registers of clk, the move of cells out of the
-key-fuse keep-out's 1 um margin and the fitted layer RC), reached setup
-+30.0 ps and hold +5.0 ps on the estimate before routing, and moved the
-nine clk port registers beyond 47.5 ps of the mean to within 44.6 ps
-(sign-off's set of 3,329 registers, on the routed parasitics before the
-new wires; the worst before it, `u_vq.g_fields[0].mac_q[24]`, was 123.4 ps
-late at SS). No ECO route has given a final block:
-seven attempts over the two ECOs ended at the pass limit with 2 to 29
-violations, nearly all at the keep-out's north-west corner, where the
-ECO's global route takes nets with pins on both sides of the keep-out,
-gated clock nets of the queue among them, through it (runs/rel-2.rst,
-sections 6, 10 and 11; design review M-2). rel-2 therefore has no
-sign-off verdict, netlist tests or hand-off views of its own. The next
-step is `make signoff` in rel-2's build folder on the branch that
-carries its ECO, whose route now takes 100 overflow passes in its global
-route (design review M-2).
+Run rel-2 (cfd6540, runs/rel-2.rst) routed with no router violation and
+read setup -156.9 ps at SS and hold -115.4 ps at FF before its ECO; no
+route of its ECO ended without violations, and its build folder is no
+longer available. The ECO scripts that it ran stand at 090b3a1 (branch
+rel-2-eco, recorded in this history), and the ECO stage of `make signoff`
+is the same flow for the next layout.
+
+The RTL now carries six mends, each with a bench case that failed before
+it and passes after it: pending metadata requests issued in turn,
+a duplicate response in the next cycle taken as stray, MAC line fills into
+a free way no longer held back by lookups of the set, the TAP's update on
+the falling edge of `tck`, MBIST DONE kept across a core reset, and the
+register read data loaded once a request. Sign-off has a fifth mode,
+`scan_enable`, which times `scan_en`, and the reset pins keep their hold
+check in the test modes. These need a new layout, run rel-3
+(runs/rel-3.rst), which has run through the clock tree at bfb490e; its
+global route, detailed route, ECO and sign-off have not run. The next
+step is `make signoff` in a clean checkout with rel-3's build folder, or
+from a clean build folder (about nine hours with the ECO and sign-off).
 
 ## 1. Targets and results
 
@@ -47,31 +44,33 @@ that made it and the commit that the run built. Runs rel1-base and
 rel1-named2 (on a copy with the tuning nets renamed) judged the routed block
 of rel-1 before the ECO, and run rel2-base (slack only) that of rel-2. The netlist tests and hand-off views ran on the
 renamed copy of that routed block (runs rel1-ntest and rel1-handoff), not
-yet on a final block after an ECO.
+yet on a final block after an ECO. Run rel-3, the layout of the mended RTL,
+has figures up to its clock tree, and CI rehearsal ci-r1 (`bash .ci/run`
+on 1196720) those of the bench, coverage and mutants.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Core clock at SS | 800 MHz (1.25 ns) | routed, before the ECO: -156.9 ps, 154 endpoints (rel-1: -88.9 ps); after the second ECO's repair, before its route: +30.0 ps on the estimate with the fitted layer RC (first ECO: +22.7 ps) | rel2-base; rel-2 | cfd6540; a6044ba |
 | Hold at FF | no violation | routed, before the ECO: -115.4 ps on scan hops, 635 endpoints (rel-1: -124.6 ps from the `line_in_` pins); after the second ECO's repair, before its route: +5.0 ps on the estimate, with 1,021 hold buffers (design review M-5) | rel2-base; rel-2 | cfd6540; a6044ba |
-| Port register skew | within 62.5 ps of the mean | routed, before the ECO: 165.4 ps at SS (rel1-base, sign-off); after the tree fix, routed, before the ECO: 123.4 ps at SS and 85.6 ps at FF at `u_vq.g_fields[0].mac_q[24]`, the last register of scan chain 11, by sign-off (rel2-base-clocks; 99.0 ps at TT; 6 of 3,329 over at SS) and the ECO check alike (the flow's clock report, which left out the scan ports, read -34.1 to +57.0 ps); the second ECO's port register step moved the nine registers beyond 47.5 ps to within 44.6 ps, on the routed parasitics before the new wires | rel1-base; rel2-base-clocks; rel-2 | 87dd044; cfd6540; a6044ba |
+| Port register skew | within 62.5 ps of the mean | routed, before the ECO: 165.4 ps at SS (rel1-base, sign-off); after the tree fix, routed, before the ECO: 123.4 ps at SS and 85.6 ps at FF at `u_vq.g_fields[0].mac_q[24]`, the last register of scan chain 11, by sign-off (rel2-base-clocks; 99.0 ps at TT; 6 of 3,329 over at SS) and the ECO check alike (the flow's clock report, which left out the scan ports, read -34.1 to +57.0 ps); the second ECO's port register step moved the nine registers beyond 47.5 ps to within 44.6 ps, on the routed parasitics before the new wires; rel-3's tree, placement parasitics: -27.7 to +66.9 ps at SS, 2 of 3,330 beyond 62.5 ps (`u_fetch.g_addr[12].addr_q[8]`), -18.9 to +36.4 ps at FF | rel1-base; rel2-base-clocks; rel-2; rel-3 | 87dd044; cfd6540; a6044ba; bfb490e |
 | Modes closed at SS and FF | func, shift, capture, mbist, scan_enable | routed, before the ECO: 15 of 96 slack items fail (setup at SS in func, capture and mbist; hold at every corner in all four modes; the scan_enable mode and the reset pins' hold in shift and capture came later) | rel2-base | cfd6540 |
 | `scan_en` in the scan_enable mode | 4 ns (40% of the 10 ns tester cycle) outside the block; met at SS and FF | placement estimate, ideal clocks: setup +4,719.1 ps at SS and +5,232.9 ps at FF, hold +39.6 ps at SS and +15.3 ps at FF; latest SE arrival 5,185.2 ps at SS (1,185.2 ps inside the block) and 4,693.6 ps at FF, at `u_fwd.east_data[712]` | place-3 | f86609f |
 | Hold from the reset pins in shift and capture | no violation at SS and FF | placement estimate, ideal clocks, before hold repair: misses at the synchronizers' first-stage clears, `rst_n` -6.4 ps at SS and -10.5 ps at FF, `reg_rst_n` -4.1 and -9.4 ps, `trst_n` -2.4 ps at FF (+9.8 ps at SS); every other endpoint at least +14.7 ps | place-3 | f86609f |
-| Forwarding rate | 51.2 GB/s | 51.2 GB/s | bench run `workload` | 748dacf |
+| Forwarding rate | 51.2 GB/s | 51.2 GB/s | bench run `workload` in ci-r1 | 1196720 |
 | Forward latency | at most 4 cycles | 2 cycles | bench | 748dacf |
 | Queue depth, round trip | 24 to 48; 32 cycles at 32 entries | 24; 24 cycles at 24 entries | bench run `miss` | 748dacf |
-| Instances | about 100,000 (corrected plan); ceiling 144,000 | 100,030 after synthesis | rel-1 | 87dd044 |
+| Instances | about 100,000 (corrected plan); ceiling 144,000 | 100,935 after synthesis (rel-1: 100,030) | rel-3 | bfb490e |
 | Outline | die at most 48,050 um2, fixed | 249.91 x 192.24 um (48,043 um2) | rel-1 | 87dd044 |
 | Keep-out | south edge, W/4 by H/5 at W/3; no cells or signal wires | no cells (flow-5b); 3 global route overflows in it (rel-1) | check_placed on flow-5b; rel-1 | eb614e6; 87dd044 |
 | Pin edges | W, E, N; no south pins | 1,251 W, 705 E, 162 N, 0 S | check_placed | eb614e6 |
-| Scan | 16 chains within one flop, lockups at clock changes, no long hops | 16 chains, longest hop 19.17 um (limit 25.65 um) | check_scan in the CI rehearsal | 34a629e |
+| Scan | 16 chains within one flop, lockups at clock changes, no long hops | 16 chains, longest hop 21.98 um (limit 25.65 um) | check_scan in ci-r1 | 1196720 |
 | Clock slew at TT | at most 60 ps at register clock pins | routed, before the ECO: passes | rel1-base | 87dd044 |
 | Routing | no overflow on M1 to M7, no router violation | global route: 69 overflows; detailed route: no violation after 27 passes (rel-2's route: none after 29); the ECO's route: 17 left at the limit in the second ECO's attempt 1, at the keep-out's north-west corner | rel-1; rel-2 | 87dd044; cfd6540, a6044ba |
 | IR drop | 2.4% at the workload (3% at 1.25 times it) | 1.35% (9.42 mV) at 66.6 mW | rel1-named2 | 87dd044 |
 | DRC and LVS | clean | no DRC marker in 100 of 500 windows; no short or open traced (the kit has no device extraction) | rel1-base | 87dd044 |
-| RTL coverage | 90% lines and branches | 100% lines, 99.79% branches (474 of 475) | `make function` | 748dacf |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 20 of 20 | `make function` | 748dacf |
-| Hand-chosen mutants | caught | 24 of 24 | `make rtl-mutants` in the CI rehearsal | cdb61c4 |
+| RTL coverage | 90% lines and branches | 99.82% lines (1,113 of 1,115), 99.59% branches (484 of 486) | `make function` in ci-r1 | 1196720 |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 19 of 20 (control mutant 97 survives, section 3) | `make function` in ci-r1 | 1196720 |
+| Hand-chosen mutants | caught | 24 of 24 | `make rtl-mutants` in ci-r1 | 1196720 |
 | TAP and MBIST on the final netlist | reset, IDCODE, BYPASS, MBIST per group with the failing address | all pass, the TMS reset from an all-ones power-up too (routed block before the ECO) | rel1-ntest | 2b3aabf |
 | Hand-off views | each built and read back, hold arcs at both corners | all built and read back; early and late Liberty give every port's setup and hold within 0.01 ps of the flat netlist at SS and FF; 11 of 11 damaged views caught (routed block before the ECO) | rel1-handoff | c75f3e2 |
 
@@ -110,84 +109,84 @@ yet on a final block after an ECO.
   clock report left out the scan chains' ends. The tree hook and the ECO
   check now count them as sign-off does (1b8f9e0), and the ECO's clock
   steps with no sign-off figure behind them are out.
+* Six RTL faults mended, each with a bench case that failed on the RTL
+  before its mend and passes after it (ci-r1): `md_starvation` (pending
+  metadata requests issued in turn: on one credit the longest wait is
+  3,707 cycles against the bound of 17,640, where it was 225,924), `rsp_duplicate`, `mac_refetch`, `tap_update_edge`,
+  `mbist_status_reset` and `regs_read_reset`. `fill_same_set` passes too,
+  and design review row W-1 is gone.
+* `scan_en` is timed in sign-off's `scan_enable` mode, the ECO check and
+  the hand-off SDCs, against one budget of 4 ns (IVE integration notes,
+  section 2.2), and the reset pins' hold cut applies in func and mbist
+  only. `make check-constraints` and scripts/check_scan_enable fail on the
+  constraints from before (run place-3).
+* The tree builder's delay buffers ahead of a clock gate whose port
+  registers are all late are skipped by the tree hook (bfb490e): on
+  rel-3's tree, 54 clk port registers beyond 62.5 ps at SS became 2.
 
 ## 3. Open
 
-* Run rel-2: the ECO's route, then its final report, timing views,
-  sign-off run, netlist tests, hand-off views and IR drop on its final
-  block. Release 1.0 waits for it. Seven attempts over its two ECOs
-  ended at the pass limit (the first ECO: 9, 2, 3 and 3 violations, and
-  one ended in pass 44 with 7; the second, at a6044ba and 01f8933: 17 and
-  29), and a resumed attempt that reroutes every net within 2 um of the
-  violations (4d11289) did worse than one that reroutes their nets alone.
-* The violations at the key-fuse keep-out's north-west corner (design
-  review M-2): the ECO's global route takes nets with pins on both sides
-  of the keep-out below its north side through it, gated clock nets of
-  the queue that the tree built across it among them (the route stage's
-  hook buffers only signal nets north of it). On attempt 3's 318 nets a
-  global route of 100 overflow passes, in place of 15, left no overflow
-  where 15 left 433, 71 gcells of it inside the keep-out (probe on attempt
-  2's routed block); the ECO's route now takes 100, and only the cells
-  that the ECO made or resized leave the keep-out's margin. With both,
-  the global route of the repaired block of 4a465de (probe, as attempt 1
-  runs it) overflowed by 190 in place of 633, 12 gcells inside the
-  keep-out in place of 84, and no clock net of the queue is rerouted; no
-  routed attempt has shown them yet. The next build keeps cells 1 um off the keep-out's
-  open sides (f06ffe9), and its tree must keep clock nets off the
-  keep-out.
-* Sign-off's clocks figure after the ECO. On rel-2's routed block before
-  the ECO, sign-off (run rel2-base-clocks, 35 of 44 clocks items) reads
-  port register skew of clk 123.4 ps at SS, 99.0 ps at TT and 85.6 ps at
-  FF, at `u_vq.g_fields[0].mac_q[24]`, with 6 of 3,329 registers over
-  62.5 ps at SS; the ECO's port register step moves those six.
-* The hold repair's 1,021 buffers in the second ECO against 99 in the
+* Run rel-3, the layout of the mended RTL: the global route, the detailed
+  route, the final report, the ECO, the timing views, the sign-off run,
+  the netlist tests, the hand-off views and IR drop. Release 1.0 waits
+  for it. Its tree (bfb490e, placement parasitics) leaves 2 of 3,330 clk
+  port registers beyond 62.5 ps at SS (+66.9 ps at
+  `u_fetch.g_addr[12].addr_q[8]`), and its hold repair inserts 3,615
+  buffers, three times rel-2's 1,215, mostly on scan hops into the fetch
+  table's address registers and at the `md_rsp_` port registers; the
+  cause is not traced (runs/rel-3.rst, section 3).
+* The ECO's route at the key-fuse keep-out (design review M-2): on rel-2's
+  block the ECO's global route took nets with pins on both sides of the
+  keep-out, gated clock nets of the queue among them, through it, and no
+  ECO route ended without violations there. The ECO's global route now
+  takes 100 overflow passes, and only the cells that the ECO made or
+  resized leave the keep-out's margin; no routed ECO has shown them yet.
+  The tree can still build clock nets across the keep-out (design review
+  F-6).
+* The hold repair's 1,021 buffers in rel-2's second ECO against 99 in the
   first (design review M-5), not traced.
-* The flow changes of 1b8f9e0 and f06ffe9 (layer RC, keep-out margin, port registers
-  of the tree) are not yet shown on a build; they change every stage from
-  synthesis on.
-* Routed slack of rel-2 and slew and port register skew of rel-1, before
-  the ECO, in signoff/pending with their figures.
-* The detailed router peaks at 43 to 44 GB on eight or twelve threads, so
-  the route stages run alone on this machine.
-* Setup lost from the tree to the global route (rel-1): +30.0 ps after the
-  tree, -289.7 ps before the stage's repair, -35.0 ps after it.
-* Design review row F-6 (clock nets in the keep-out) is not settled.
-* The fill bus to the data macros (design review T-4) and the lookup
-  result's path to the queue's compare are still in the RTL.
-* The RTL changes to request order, stray responses and fills into a free
-  way are not yet synthesized or timed. A fill that replaces a valid line
-  still waits for the lookups of its set.
+* Timing of the RTL mends: synthesized and placed in rel-3, not yet
+  routed. A fill that replaces a valid line still waits for the lookups of
+  its set, so its line can still be pushed out of the response stage
+  before its fill under other traffic than that of the listed cases.
+* Control mutant 97 of the sign-off mutants check survives in ci-r1:
+  `s1_set == line_set[h]` stuck at 1 in `u_mdc.line_s1_hazard`, where a
+  fill into a full set would wait for lookups of any set; the twelve bench
+  runs do not count its extra fetches.
+* Weak points of the new bench cases: `md_starvation` runs at the bench's
+  queue depth of 24 only; the instruction register's update edge cannot
+  be seen at the ports, so `tap_update_edge` covers START and GROUPS;
+  `regs_read_reset` moves the sampling `reg_clk` edge by one `clk` period
+  either way and checks that the read does not change, since in RTL
+  simulation a read always returns one of the two allowed values.
 * Hold from the reset pins in shift and capture misses by up to 10.5 ps
   at FF on the placement of run place-3 (removal at the synchronizers'
   clears, ideal clocks, before the tree stage's hold repair); no routed
   figure yet.
+* Routed slack of rel-2 and slew and port register skew of rel-1, before
+  the ECO, in signoff/pending with their figures; they stand until rel-3
+  is signed off.
+* The detailed router peaks at 43 to 46 GB of the machine's 47 GB, so the
+  route stages run alone.
+* Setup lost from the tree to the global route (rel-1): +30.0 ps after the
+  tree, -289.7 ps before the stage's repair, -35.0 ps after it.
+* The fill bus to the data macros (design review T-4) and the lookup
+  result's path to the queue's compare are still in the RTL.
 * Every item in signoff/pending. Own checks listed there run through
   `scripts/run_listed`, which passes a failing one only while its row stands.
 
 ## 4. Continuous integration
 
-The test command is `make ci`, which .ci/run calls. A CI run takes about 28
-minutes (1,670 s in the rehearsal of `bash .ci/run` on 34a629e, beside the
-first stages of rel-1), against the 20 minutes that CI aims at. Most of
-that time is the synthesis and global placement item (1,473 s), which runs
-with the sign-off flow's settings so that the floorplan, scan and early
-sign-off checks judge the shipped netlist. Those settings cost about 810 s
-more on the longest chain than the area script and density-only placement
-that CI used before (logs of flow-6d against the CI rehearsal of 1c87114).
-CI passed on 5f0a273 in 1,961 s and on the landing of 6edaff5 in 1,805 s.
-This landing changes the flow's floorplan and placement hooks, which `make
-ci` runs. A rehearsal of `bash .ci/run` on 5333883 failed in its placement:
-a placement blockage beside the keep-out held the endcaps and taps of the
-split rows, and the detailed placer's check refused them (DPL-0033); every
-other item passed. The margin became a row cut (f06ffe9). Two rehearsals
-of it run side by side passed the placement, its checks, the early
-sign-off and the scan shift, but the kernel killed compilers of the
-hand-chosen mutants for memory in both, so they do not count. A rehearsal of 3d63817 passed alone in 1,561 s with 8.1 GB in build/, and
-CI passed on the landing of 18795c7 in 2,014 s. The commits since then
-change flow/eco.tcl, flow/eco_route.tcl, scripts/eco_selftest and
-documents, none of which `make ci` runs, so no rehearsal was run for
-this landing; scripts/eco_selftest, which exercises the ECO's route, passed
-its 22 cases on 6030047 (runs/history.rst).
+The test command is `make ci`, which .ci/run calls. A CI run takes about 30
+minutes, against the 20 minutes that CI aims at: the rehearsal ci-r1 of
+`bash .ci/run` on 1196720 passed in 1,910 s, beside rel-3's synthesis and
+placement on eight threads, with 8.8 GB in build/. Most of that time is
+the synthesis and global placement item (1,679 s), which runs with the
+sign-off flow's settings so that the floorplan, scan and early sign-off
+checks judge the shipped netlist. The listed bench cases took 280 s, the
+sign-off command's bench, coverage and mutants 646 s, and the two groups
+of hand-chosen mutants 905 s and 929 s beside them. CI passed on the
+landing of 0ad849c in 1,535 s.
 
 ## 5. RTL freeze
 
