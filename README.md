@@ -206,6 +206,12 @@ a report, a review or a failing test, and is listed here with it.
 | 3816da1 | the fetch slot compare takes its operand without the counter allocation of the cycle | run flow-6d: the lookup result reached every `u_fetch.compare_ok` flop through `alloc_ctr_valid`, 28.4 ps of slack after the tree on placement parasitics at SS, -283.0 ps routed in flow-5b (IVE design review, finding T-7) |
 | c6717c4 | the core reset reaches each of eight units through a stage of its own, a scan flop beside the unit in scan test | run flow-6d, global route's parasitics at SS at the start of repair: in capture the reset pin reached `u_mbist.mismatch[0]` through the test-mode multiplexer and the whole reset tree, -241.6 ps (IVE design review, finding T-6) |
 | 9401bc3 | the response stage's gate enables select from per-slot vectors kept as nets | run flow-6d: the gate of the second held line had 32.2 ps of slack after the tree on placement parasitics at SS, with eight levels behind `md_rsp_id`, 189.1 ps over routed in flow-5b (IVE design review, finding T-8) |
+| c7921e0 | pending metadata requests issued in turn from the slot after the last one issued | bench case `md_starvation` failed: on one credit a line waited 225,924 cycles while 1,195 newer lines resolved first, against the design specification, section 3.3 |
+| 7ee0b2c | a fetch slot stops waiting for a response in its response cycle | bench case `rsp_duplicate` failed: a duplicate response in the next cycle was taken as data and `STRAY_RESPONSE` stayed 0, against the IVE interface specification, section 4.2 |
+| 8a61ed5 | a fill into a free way waits only for an invalidate of its set | bench cases `mac_refetch` and `fill_same_set` failed: a MAC line was fetched again under a stream of its own group, against the IVE interface specification, section 3.4 |
+| d6b494b | the instruction register, START and GROUPS update on the falling edge of `tck` | bench case `tap_update_edge` failed: with `tck` stopped after the falling edge in Update-DR, MBIST never started, against IEEE 1149.1 |
+| 8b818a3 | MBIST DONE keeps its value across a core reset and completes a handshake with the TAP | bench case `mbist_status_reset` failed: a core reset before Capture-DR read DONE 1, PASS 1 and an empty log after a failing test |
+| e2ff86e | the register read data is loaded once a request | bench case `regs_read_reset` failed: a core reset during a read's completion rewrote the read data within a `clk` period of the `reg_clk` edge that samples it |
 
 ## 6. Tools
 
