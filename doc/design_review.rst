@@ -30,7 +30,8 @@ findings of the second closure round, from reading the records of flow-6d,
 with the change or measurement that answers each. Rows L-1 to L-8 are the
 findings of the third closure round, from reading the routed block of run
 rel-1. Rows M-1 to M-5 are the findings of reading the records of run
-rel-2, each with its change or the run that answers it. Testbench runs are named
+rel-2, each with its change or the run that answers it, and rows M-6 and
+M-7 those of run rel-3's tree. Testbench runs are named
 as in the testbench, and the two Murphi models are the message model and the
 pipeline model.
 
@@ -905,3 +906,28 @@ pipeline model.
        cells add rerouted nets in the queue. Open: the trace, on the
        estimate of the repaired block, before the next build's ECO.
      - run rel-2 (ECO logs at 6edaff5 and a6044ba)
+   * - M-6
+     - The tree builder balances a clock gate against the ungated
+       registers with delay buffers ahead of the gate's clock pin, without
+       the depth of the gated branch below it. On rel-3's first tree the
+       response stage's line gate stood behind five of them, and the port
+       registers behind it were up to 86.8 ps late at SS (54 beyond
+       62.5 ps). The tree hook's move of a late group up one net cannot
+       take out delay that lies above the gate.
+     - major
+     - Fixed in the tree hook (bfb490e): a gate whose port registers are
+       all late takes its clock from ahead of the nearest delay buffer,
+       one a pass. On rel-3's second tree 2 registers stay beyond 62.5 ps
+       (+66.9 ps, fetch table address field 12). Routed figure open.
+     - run rel-3 (tree logs of both sessions)
+   * - M-7
+     - The tree stage's hold repair on rel-3 inserted 3,615 buffers on
+       3,114 endpoints, against 1,215 on rel-2's tree, mostly on scan hops
+       into the fetch table's address registers (worst -124.1 ps) and at
+       the ``md_rsp_`` port registers.
+     - minor
+     - Not traced. Between the two builds the fitted layer RC, the port
+       register set of the tree hook, the keep-out margin, the RTL mends
+       and the flow constraints for ``scan_en`` and the reset pins
+       changed.
+     - run rel-3 (tree log of 20261230-042015)
