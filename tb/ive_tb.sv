@@ -3792,6 +3792,146 @@ module ive_tb;
                 $sformatf("a MAC, a level-0 and a MAC line while hits in set %02x held its fills", lines[0][7:0]));
   endtask
 
+  // A MAC line returned into a set that another group fills, while a stream
+  // of hits in other sets makes a macro lookup in every cycle. Group other
+  // shares the set of group first and holds both its ways, and groups
+  // first + 8 and first + 16 have sets of their own. The three MAC lines
+  // return in consecutive cycles, so the third pushes the first out of the
+  // response stage unless it has been written by then. A fill that replaces
+  // a valid line waits only for the lookups of its own set (design
+  // specification, section 3.2), and the stream never looks that set up. So
+  // each MAC line is written on arrival (IVE interface specification,
+  // section 3.4) and is requested once. Nothing is invalidated, since the
+  // cache starts cold after a core reset.
+  task automatic fill_full_set_under_lookups(addr_t first, addr_t other, addr_t busy_first, int busy_groups);
+    addr_t  groups [3];
+    addr_t  macs [$];
+    addr_t  outside [$];
+    int     set_index;
+    int     mac_slot [$];
+    int     counter_slot [$];
+    int     passes;
+    int     requests_before;
+    int     accepted_before;
+    int     waited;
+    int     found;
+    int     requests;
+    longint start;
+    longint last;
+    longint returned [$];
+
+    core_reset();
+    configure(4);
+    groups = '{first, first + 8, first + 16};
+    foreach (groups[g])
+      macs.push_back(memory.mac_line(groups[g]));
+    set_index = int'(macs[0][7:0]);
+
+    // Geometry: the MAC and level-0 lines of group other alone share the set
+    if (memory.mac_line(other)[7:0] != macs[0][7:0] || memory.counter_line(0, other)[7:0] != macs[0][7:0])
+      fail($sformatf("fill full set: group %010x does not share set %02x with group %010x", other, set_index,
+                     first));
+    outside = '{macs[1], macs[2]};
+    for (int k = 1; k < memory.depth(); k++) begin
+      outside.push_back(memory.counter_line(k, other));
+      foreach (groups[g])
+        outside.push_back(memory.counter_line(k, groups[g]));
+    end
+    for (int j = 0; j < busy_groups; j++) begin
+      outside.push_back(memory.mac_line(busy_first + 8 * j));
+      for (int k = 0; k < memory.depth(); k++)
+        outside.push_back(memory.counter_line(k, busy_first + 8 * j));
+    end
+    foreach (outside[i])
+      if (int'(outside[i][7:0]) == set_index)
+        fail($sformatf("fill full set: line %010x falls in set %02x", outside[i], set_index));
+
+    // Group other and the stream's groups cached along their walks
+    passes = 0;
+    do begin
+      requests_before = requests_total;
+      push_line(other + passes % 8);
+      for (int j = 0; j < busy_groups; j++)
+        push_line(busy_first + 8 * j + passes % 8);
+      wait_quiet();
+      passes++;
+    end while (requests_total != requests_before && passes < 6);
+    if (requests_total != requests_before)
+      fail($sformatf("fill full set: reads of groups %010x and %010x still fetch after %0d passes", other,
+                     busy_first, passes));
+
+    // One read of each group, with the responses held back
+    request_count.delete();
+    latency_min = 100000;
+    latency_max = 100000;
+    foreach (groups[g])
+      push_line(groups[g] + 3);
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      found = 0;
+      foreach (macs[m])
+        found += request_count.exists(macs[m]);
+    end while (found < macs.size() && waited < 400);
+    wait_clk(24);
+    latency_min = 20;
+    latency_max = 20;
+    foreach (macs[m]) begin
+      found = -1;
+      foreach (slot_busy[s])
+        if (slot_busy[s] && slot_addr[s] == macs[m])
+          found = s;
+      if (found < 0) begin
+        fail($sformatf("fill full set: no request for MAC line %010x on a cold cache", macs[m]));
+        return;
+      end
+      mac_slot.push_back(found);
+    end
+    foreach (slot_busy[s])
+      if (slot_busy[s] && !(slot_addr[s] inside {macs}))
+        counter_slot.push_back(s);
+
+    // The stream, then the MAC lines in consecutive cycles and the counter
+    // lines after them
+    requests_before = requests_total;
+    accepted_before = accepted_total;
+    for (int j = 0; j < 4 * busy_groups; j++)
+      push_line(busy_first + 8 * (j % busy_groups) + (j / busy_groups) % 8);
+    while (accepted_total < accepted_before + 32)
+      @(posedge clk);
+    start = cycle + 2;
+    foreach (mac_slot[m])
+      slot_due[mac_slot[m]] = start + m;
+    foreach (counter_slot[i])
+      slot_due[counter_slot[i]] = start + 8 + i;
+    last = start + 8 + counter_slot.size();
+    while (cycle < last + 2)
+      @(posedge clk);
+    if (source_queue.size() == 0)
+      fail($sformatf("fill full set: the stream of hits ran dry before the last response (cycle %0d)", cycle));
+    wait_quiet();
+    if (requests_total != requests_before)
+      fail($sformatf("fill full set: %0d requests from a stream of hits", requests_total - requests_before));
+    foreach (macs[m])
+      returned.push_back(response_cycle.exists(macs[m]) ? response_cycle[macs[m]] : -1);
+
+    // A second read of each group
+    foreach (groups[g])
+      push_line(groups[g] + 5);
+    wait_quiet();
+    foreach (macs[m]) begin
+      requests = request_count.exists(macs[m]) ? request_count[macs[m]] : 0;
+      $display("fill full set: MAC line %010x of set %02x returned in cycle %0d, requested %0d times", macs[m],
+               macs[m][7:0], returned[m], requests);
+      if (requests != 1)
+        fail($sformatf("MAC line %010x, returned in cycle %0d (cycle %0d of a burst of three under a lookup of another set in every cycle) into set %02x %s, was requested %0d times, expected once with nothing invalidated",
+                       macs[m], returned[m], m, macs[m][7:0],
+                       m == 0 ? $sformatf("with both ways held by group %010x", other) : "with a free way",
+                       requests));
+    end
+  endtask
+
   task automatic test_storm();
     addr_t  first;
     longint span;
@@ -3888,6 +4028,11 @@ module ive_tb;
     // A MAC line held back by lookups in its own set when a level-0 line and
     // another MAC line follow it: the level-0 line gives way
     fill_behind_set_lookups(38'h7d40, 38'h7540);
+    check_counters();
+
+    // A MAC line returned into a full set under lookups of other sets, with
+    // two MAC lines behind it: it is written before they push it out
+    fill_full_set_under_lookups(38'h0500, 38'h0d00, 38'h4200, 64);
     check_counters();
   endtask
 
