@@ -69,7 +69,7 @@ on 1196720) those of the bench, coverage and mutants.
 | IR drop | 2.4% at the workload (3% at 1.25 times it) | 1.35% (9.42 mV) at 66.6 mW | rel1-named2 | 87dd044 |
 | DRC and LVS | clean | no DRC marker in 100 of 500 windows; no short or open traced (the kit has no device extraction) | rel1-base | 87dd044 |
 | RTL coverage | 90% lines and branches | 99.82% lines (1,113 of 1,115), 99.59% branches (484 of 486) | `make function` in ci-r1 | 1196720 |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 19 of 20 (control mutant 97 survives, section 3) | `make function` in ci-r1 | 1196720 |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 20 of 20 | `make function` in ci-r2 | 87ab741 |
 | Hand-chosen mutants | caught | 24 of 24 | `make rtl-mutants` in ci-r1 | 1196720 |
 | TAP and MBIST on the final netlist | reset, IDCODE, BYPASS, MBIST per group with the failing address | all pass, the TMS reset from an all-ones power-up too (routed block before the ECO) | rel1-ntest | 2b3aabf |
 | Hand-off views | each built and read back, hold arcs at both corners | all built and read back; early and late Liberty give every port's setup and hold within 0.01 ps of the flat netlist at SS and FF; 11 of 11 damaged views caught (routed block before the ECO) | rel1-handoff | c75f3e2 |
@@ -120,6 +120,12 @@ on 1196720) those of the bench, coverage and mutants.
   section 2.2), and the reset pins' hold cut applies in func and mbist
   only. `make check-constraints` and scripts/check_scan_enable fail on the
   constraints from before (run place-3).
+* Control mutant 97 of the sign-off mutants check (`s1_set == line_set[h]`
+  stuck at 1 in `u_mdc.line_s1_hazard`) survived the twelve bench runs in
+  ci-r1. The storm run now checks that a MAC line returned into a full set
+  under lookups of other sets is requested once (01416de), which fails on
+  that mutant at seeds 1 to 6 and 10, and ci-r2 catches 20 of 20 control
+  mutants.
 * The tree builder's delay buffers ahead of a clock gate whose port
   registers are all late are skipped by the tree hook (bfb490e): on
   rel-3's tree, 54 clk port registers beyond 62.5 ps at SS became 2.
@@ -149,10 +155,6 @@ on 1196720) those of the bench, coverage and mutants.
   routed. A fill that replaces a valid line still waits for the lookups of
   its set, so its line can still be pushed out of the response stage
   before its fill under other traffic than that of the listed cases.
-* Control mutant 97 of the sign-off mutants check survives in ci-r1:
-  `s1_set == line_set[h]` stuck at 1 in `u_mdc.line_s1_hazard`, where a
-  fill into a full set would wait for lookups of any set; the twelve bench
-  runs do not count its extra fetches.
 * Weak points of the new bench cases: `md_starvation` runs at the bench's
   queue depth of 24 only; the instruction register's update edge cannot
   be seen at the ports, so `tap_update_edge` covers START and GROUPS;
