@@ -118,3 +118,10 @@ Sign-off's clocks check of rel-2's routed block before the ECO (run
 rel2-base-clocks, third run, alone beside global route probes) finished
 in 5,450 s: OPEN, 35 of 44 items, port register skew of clk 123.4 ps at
 SS at ``u_vq.g_fields[0].mac_q[24]`` (runs/rel-2.rst, section 7).
+
+The mended RTL was rehearsed twice with `bash .ci/run`, CI set and HOME
+unset, each in a fresh clone with an empty build folder: ci-r1 on 1196720
+passed in 1,910 s beside rel-3's synthesis and placement (19 of 20 control
+mutants caught, mutant 97 surviving), and ci-r2 on 87ab741, with the storm
+run's full-set fill check, passed in 1,750 s beside rel-3's global route
+(20 of 20 control mutants).

@@ -2,9 +2,9 @@
 .. rel-3.rst : run rel-3, the layout of the mended RTL
 .. ===========================================================================
 
-====================================================
-Run rel-3: the layout of the mended RTL, to the tree
-====================================================
+==============================================================
+Run rel-3: the layout of the mended RTL, to the global route
+==============================================================
 
 1. What ran
 ===========
@@ -33,6 +33,7 @@ synth       20261230-031756  424      8        0.70
 floorplan   20261230-031756  73       8        1.05
 place       20261230-031756  1,094    8        2.19
 cts         20261230-042015  1,534    8        3.26
+grt         20261230-044946  5,198    8        5.35
 ==========  ===============  =======  =======  =======
 
 2. Synthesis and placement
@@ -101,9 +102,29 @@ table's address registers (``u_fetch.g_addr[14].addr_q[11]/SI`` at
 -124.1 ps) and the response stage's port registers; the cause is not
 traced.
 
-4. Not run
+4. Global route
+===============
+
+The global route of the second tree (session 20261230-044946) took
+5,198 s and peaked at 5.35 GB. Its slew repair inserted 1,848 buffers in
+983 nets, and its setup repair ended at -81.3 ps at SS
+(``u_mdc.l2_field[7]``, 488 endpoints, -3.21 ns in all). Its clock report,
+on its own parasitics after the repair:
+
+::
+
+    Clock clk      slow  mean  441.7 ps, 13374 registers, 3330 at ports from  -38.1 to +240.9 ps, 78 beyond 62.5 ps, latest u_fwd.west_tag[0]
+    Clock clk      fast  mean  264.8 ps, 13374 registers, 3330 at ports from  -29.9 to +224.6 ps, 48 beyond 62.5 ps, latest u_fwd.west_tag[0]
+
+The forward path's west register ``u_fwd.west_tag[0]`` is 240.9 ps late
+at SS, and its scan input leads the hold misses (-190.8 ps after the
+stage's hold repair). The tree's report on placement parasitics had it
+within the band, so the clock wire to it changed from the tree to the
+global route; the cause is not traced. This block is not fit for the
+detailed route.
+
+5. Not run
 ==========
 
-The global route of the second tree was started at 04:49 and the
-detailed route, the final report, the ECO, sign-off, the netlist tests
+The detailed route, the final report, the ECO, sign-off, the netlist tests
 and the hand-off views have not run on this layout.

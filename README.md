@@ -32,10 +32,11 @@ the falling edge of `tck`, MBIST DONE kept across a core reset, and the
 register read data loaded once a request. Sign-off has a fifth mode,
 `scan_enable`, which times `scan_en`, and the reset pins keep their hold
 check in the test modes. These need a new layout, run rel-3
-(runs/rel-3.rst), which has run through the clock tree at bfb490e; its
-global route, detailed route, ECO and sign-off have not run. The next
-step is `make signoff` in a clean checkout with rel-3's build folder, or
-from a clean build folder (about nine hours with the ECO and sign-off).
+(runs/rel-3.rst), which has run through the global route at bfb490e.
+Its global route leaves setup -81.3 ps at SS and the forward path's west
+clock 240.9 ps late at the port registers, so the detailed route, ECO and
+sign-off have not run. The next step is the trace of that late clock
+from the tree to the global route, then `make signoff`.
 
 ## 1. Targets and results
 
@@ -140,7 +141,12 @@ on 1196720) those of the bench, coverage and mutants.
   `u_fetch.g_addr[12].addr_q[8]`), and its hold repair inserts 3,615
   buffers, three times rel-2's 1,215, mostly on scan hops into the fetch
   table's address registers and at the `md_rsp_` port registers; the
-  cause is not traced (runs/rel-3.rst, section 3).
+  cause is not traced (runs/rel-3.rst, section 3). Its global route ends
+  at setup -81.3 ps at SS (488 endpoints), with the forward path's west
+  register `u_fwd.west_tag[0]` 240.9 ps late at SS (78 port registers
+  beyond 62.5 ps) and hold -190.8 ps at its scan input, so the block is
+  not fit for the detailed route; the cause of the late west clock at
+  global route is not traced (section 4).
 * The ECO's route at the key-fuse keep-out (design review M-2): on rel-2's
   block the ECO's global route took nets with pins on both sides of the
   keep-out, gated clock nets of the queue among them, through it, and no
