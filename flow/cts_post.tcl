@@ -438,7 +438,25 @@ proc clock_gate_above {net} {
   }
 }
 
+# Distance in microns from a point (database units) to the nearest pin of a
+# net, which is about the wire that a new load on the net adds
+proc pin_distance {net point} {
+  lassign $point px py
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set best ""
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {(abs($x - $px) + abs($y - $py)) / double($micron)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return [expr {$best eq "" ? 1e9 : $best}]
+}
+set hoist_reach $leaf_span
+
 set hoisted {}
+set too_far 0
 set removed 0
 set gates_hoisted 0
 set delay_removed 0
@@ -528,7 +546,12 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   # new buffer takes the place of two. That net must be driven by a buffer,
   # because a clock gate's output is too weak for another load and wire
   # (each load added there made the whole gated branch later). A group is
-  # moved once only.
+  # moved once only. The feed must also have a pin within hoist_reach of the
+  # group: in run rel-3 a group of the forward path's west tag registers was
+  # fed from a branch buffer 138 um away, a wire that placement parasitics
+  # read as in band and the global route as 239 ps of delay. The net just
+  # above the driver is taken when the one above that is too far, and the
+  # group stays where it is when both are.
   dict for {net_name items} $late {
     if {[dict exists $hoisted $net_name]} {
       continue
@@ -545,16 +568,23 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       dict set hoisted $net_name 1
       continue
     }
+    set centre [clock_pin_centre $sinks]
     set feed  [[$driver findITerm A] getNet]
     set upper [net_driver $feed]
     if {$upper ne "" && [string match BUF* [[[$upper getInst] getMaster] getName]]} {
       set above [[[$upper getInst] findITerm A] getNet]
       set top   [net_driver $above]
-      if {$top ne "" && [string match BUF* [[[$top getInst] getMaster] getName]]} {
+      if {$top ne "" && [string match BUF* [[[$top getInst] getMaster] getName]]
+          && [pin_distance $above $centre] <= $hoist_reach} {
         set feed $above
       }
     }
-    set moved [clock_chain $feed $sinks 1 {*}[clock_pin_centre $sinks]]
+    if {[pin_distance $feed $centre] > $hoist_reach} {
+      incr too_far
+      dict set hoisted $net_name 1
+      continue
+    }
+    set moved [clock_chain $feed $sinks 1 {*}$centre]
     dict set hoisted [$moved getName] 1
     incr moves
 
@@ -578,6 +608,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 }
 puts "Clock tuning buffers: $::clock_tune_buffers added, $removed leaf buffers removed"
 puts "Clock gates fed ahead of a delay buffer: $gates_hoisted, $delay_removed delay buffers removed"
+puts "Late groups left in place, no feed within $hoist_reach um: $too_far"
 
 detailed_placement
 global_connect

@@ -41,6 +41,14 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "Non-default rules taken off $cleared clock nets"
 
+# The tree is built and tuned with clock wires estimated on M5 (cts_pre.tcl).
+# Left to the signal layers, the global route of run rel-3 put 37% of the
+# clock guides' length on M2 and M3, whose fitted resistance is 1.8 times
+# M5's, and the long nets of the gated trees came out later than the tree
+# had them. Clock nets route on M4 to M7, the kit's lowest clock layer up.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock M4-$::env(MAX_ROUTING_LAYER)
+
 # ----------------------------------------------------------------------------
 # Nets along the south edge
 # ----------------------------------------------------------------------------
