@@ -150,8 +150,8 @@ puts "ECO: [dict size $slow_nets] clock nets over $clock_slew_limit ps at SS at 
 # moved: a late one to the net of a buffer up to four levels earlier in its
 # own tree that a buffer drives (never a clock gate's own output, whose
 # small driver would slow the whole gated branch, and never ahead of the
-# gate, so its gating stays), an early one
-# behind a buffer of its own at its clock pin; of the choices, the one with
+# gate, so its gating stays) or to a nearby leaf net below the same gate
+# (below), an early one behind a buffer of its own at its clock pin; of the choices, the one with
 # the smallest deviation over the corners is kept, the register's present
 # net included.
 source /opt/signoff/sdc.tcl
@@ -259,6 +259,98 @@ dict for {pin corners} $latencies {
 puts [format "ECO: clk mean arrival %s; %d port registers beyond %.1f ps of it" \
         [join [lmap {c t} $means {format "%.1f ps at %s" $t $c}] ", "] [dict size $movers] $skew_target]
 
+# The clock gate above a clock net, through tree buffers; "" for none.
+proc eco_gate_above {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [[$driver getInst] getName]
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+# A late register may also take a nearby leaf net of its own gate's tree.
+# The tree builder can cluster a register with others far away: in run
+# rel-3, u_fwd.west_tag[0] sat on a leaf net driven 130 um west of it,
+# while the leaf net of the other nine west tag registers lay within 25 um.
+# That wire detoured round the congested corner of the key-fuse keep-out
+# and made the register 245.7 ps late at SS on the global route, and no
+# buffer ahead of it in its own tree lies near it. Leaf nets are clock nets
+# driven by a tree buffer with a register sink; those with a register sink
+# within ECO_PORT_NEAR (20 um unless set) of the register and the same
+# clock gate above are tried, nearest first, at most ECO_PORT_NEAR_TRIES
+# (4 unless set) of them.
+set port_near       [expr {[info exists ::env(ECO_PORT_NEAR)] ? $::env(ECO_PORT_NEAR) : 20.0}]
+set port_near_tries [expr {[info exists ::env(ECO_PORT_NEAR_TRIES)] ? $::env(ECO_PORT_NEAR_TRIES) : 4}]
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set driver $candidate
+    } elseif {[regexp {^(SDF|DFF)} [[[$candidate getInst] getMaster] getName]]} {
+      lassign [$candidate getAvgXY] found x y
+      lappend sinks [list $x $y]
+    }
+  }
+  if {$driver ne "" && [llength $sinks]
+      && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    lappend leaf_nets [list $net $sinks]
+  }
+}
+
+proc eco_near_leaf_nets {iterm home leaf_nets reach tries micron} {
+  lassign [$iterm getAvgXY] found px py
+  set gate [eco_gate_above $home]
+  set near {}
+  foreach entry $leaf_nets {
+    lassign $entry net sinks
+    if {$net eq $home} {
+      continue
+    }
+    set best ""
+    foreach sink $sinks {
+      lassign $sink x y
+      set distance [expr {(abs($x - $px) + abs($y - $py)) / double($micron)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+      }
+    }
+    if {$best <= $reach} {
+      lappend near [list $net $best]
+    }
+  }
+  set found {}
+  foreach entry [lsort -real -index 1 $near] {
+    if {[llength $found] >= $tries} {
+      break
+    }
+    set net [lindex $entry 0]
+    if {[eco_gate_above $net] eq $gate} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
 set early_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set port_buffers 0
 dict for {name entry} $movers {
@@ -292,6 +384,15 @@ dict for {name entry} $movers {
       if {$upper eq "" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} {
         break
       }
+      $iterm disconnect
+      $iterm connect $net
+      set dev [eco_clk_deviation $pin $means]
+      if {$dev < $best_dev} {
+        set best_dev $dev
+        set best_net $net
+      }
+    }
+    foreach net [eco_near_leaf_nets $iterm $home $leaf_nets $port_near $port_near_tries $micron] {
       $iterm disconnect
       $iterm connect $net
       set dev [eco_clk_deviation $pin $means]

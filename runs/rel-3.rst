@@ -118,10 +118,29 @@ on its own parasitics after the repair:
 
 The forward path's west register ``u_fwd.west_tag[0]`` is 240.9 ps late
 at SS, and its scan input leads the hold misses (-190.8 ps after the
-stage's hold repair). The tree's report on placement parasitics had it
-within the band, so the clock wire to it changed from the tree to the
-global route; the cause is not traced. This block is not fit for the
-detailed route.
+stage's hold repair, -41.3 ns in all). The tree's report on placement
+parasitics had it within the band. The global route left 499 overflows
+after its 15 passes, 290 of them in the 25 um square at the key-fuse
+keep-out's north-west corner. This block is not fit for the detailed
+route.
+
+scripts/trace_clock_path.tcl on the global route (TRACE_VIEW grt) and a
+look at the tree's nets in 4_cts.odb found two causes:
+
+* The tree hook's port register step had moved the register's late group
+  up two nets, onto ``branchclk_22``, whose driver and ten other pins lie
+  at x = 5 to 19 um, while the group lies at x = 150 um. The hook placed
+  the group's new buffer ``clktune_331`` at the group, so the move added a
+  138 um wire to that net. Placement parasitics read it as in band; on the
+  global route the buffer's arc took 238.8 ps at SS.
+* The global router put 12,302 um of clock guides on M2 and 12,922 um on
+  M3, 37% of the clock guides' length, while the tree is built and tuned
+  with clock wires estimated on M5. The fitted resistance of M2 and M3
+  (flow/layer_rc.tcl) is 1.8 times M5's.
+
+Commit b0546b6 mends both: a late group moves only onto a net with a pin
+within 24 um of the group (else one net up, else not at all), and the
+global route stage routes clock nets on M4 to M7.
 
 5. Not run
 ==========
