@@ -125,25 +125,97 @@ keep-out's north-west corner. This block is not fit for the detailed
 route.
 
 scripts/trace_clock_path.tcl on the global route (TRACE_VIEW grt) and a
-look at the tree's nets in 4_cts.odb found two causes:
+look at the tree's nets in 4_cts.odb found the path of the delay:
 
-* The tree hook's port register step had moved the register's late group
-  up two nets, onto ``branchclk_22``, whose driver and ten other pins lie
-  at x = 5 to 19 um, while the group lies at x = 150 um. The hook placed
-  the group's new buffer ``clktune_331`` at the group, so the move added a
-  138 um wire to that net. Placement parasitics read it as in band; on the
-  global route the buffer's arc took 238.8 ps at SS.
+* The tree builder clustered ``u_fwd.west_tag[0]`` (x = 150 um) on the
+  leaf net ``clknet_leaf_24_u_fwd.u_cg_west.gated_clk``, driven from
+  x = 20 um; the other nine west tag registers sit on a leaf net of the
+  same gate within 25 um of it. The leaf split gave the register a buffer
+  of its own at its place, fed over that 130 um wire.
+* The tree hook's port register step then moved the register's group up
+  two nets, onto ``branchclk_22``, whose driver and ten other pins lie at
+  x = 5 to 19 um, and placed the group's new buffer ``clktune_331`` at the
+  group, so the move added a second long wire. Placement parasitics read
+  it as in band; on the global route the buffer's arc took 238.8 ps at SS.
 * The global router put 12,302 um of clock guides on M2 and 12,922 um on
-  M3, 37% of the clock guides' length, while the tree is built and tuned
-  with clock wires estimated on M5. The fitted resistance of M2 and M3
-  (flow/layer_rc.tcl) is 1.8 times M5's.
+  M3, 37% of the clock guides' length, while the tree is tuned with clock
+  wires estimated on M5.
 
-Commit b0546b6 mends both: a late group moves only onto a net with a pin
-within 24 um of the group (else one net up, else not at all), and the
-global route stage routes clock nets on M4 to M7.
+Commit b0546b6 lets a late group move only onto a net with a pin within
+24 um of the group (else one net up, else not at all), and gives the
+global route stage ``set_routing_layers -clock M4-M7``.
 
-5. Not run
+5. Third tree and global route
+==============================
+
+The tree and the global route ran again at b0546b6 (sessions
+20261230-142712 and 20261230-145100 of stage_times.tsv), on eight threads.
+
+==========  =======  =======  =======
+Stage       Seconds  Threads  Peak GB
+==========  =======  =======  =======
+cts         1,426    8        3.27
+grt         4,520    8        5.28
+==========  =======  =======  =======
+
+The tree hook's report, placement parasitics:
+
+::
+
+    Port registers, pass 1: -79.7 to +87.5 ps at slow, 72 early nets, 31 late nets
+    Port registers, pass 2: -39.0 to +67.5 ps at slow, 2 early nets, 8 late nets
+    Port registers, pass 3: -27.6 to +67.4 ps at slow, 0 early nets, 5 late nets
+    Port registers, pass 4: -27.7 to +67.4 ps at slow, 0 early nets, 6 late nets
+    Late groups left in place, no feed within 24.0 um: 0
+    Clock clk      slow  mean  433.3 ps, 13374 registers, 3330 at ports from  -27.8 to  +67.2 ps, 4 beyond 62.5 ps, latest u_fetch.g_addr[12].addr_q[8]
+    Clock clk      fast  mean  251.7 ps, 13374 registers, 3330 at ports from  -18.7 to  +36.7 ps, 0 beyond 62.5 ps, latest u_fwd.west_tag[0]
+
+The tree's repair took setup from -186.6 to +6.7 ps and hold from -124.1
+to -2.2 ps, with 3,784 hold buffers on 3,097 endpoints.
+
+The global route left 487 overflows after 15 passes (M2 97, M3 55, M4
+147, M5 41, M6 132, M7 15), 269 of them in the 25 um square at the
+key-fuse keep-out's north-west corner, among 579 nets there: repair
+buffers' nets, the write clocks of the verification queue's fields and 19
+of the stage's own nets around the keep-out. The slew repair inserted
+1,814 buffers in 950 nets; the setup repair went from 196 endpoints to -15.0 ps at SS,
+-23.6 ps in all on 4 endpoints (``u_fetch.compare_ok[6]``), and found no
+hold miss beyond its 200 ps margin. Its clock report:
+
+::
+
+    Clock clk      slow  mean  449.6 ps, 13374 registers, 3330 at ports from  -39.7 to +245.7 ps, 16 beyond 62.5 ps, latest u_fwd.west_tag[0]
+    Clock clk      fast  mean  262.0 ps, 13374 registers, 3330 at ports from  -29.6 to +215.0 ps, 20 beyond 62.5 ps, latest u_fwd.west_tag[0]
+    Fetch compare skew slow  worst  +55.2 ps over 16 slots
+    Fetch compare skew fast  worst  +46.3 ps over 16 slots
+
+Port registers beyond 62.5 ps at SS fell from 78 to 16. The tag register
+is still 245.7 ps late: the trace puts 205.9 ps on ``clktune_331``, now
+fed one net up from ``clknet_leaf_24``, whose wire of the first cause
+carries 66.6 fF for a box of 145 x 12.7 um, about twice the wire that box
+needs; the route detours round the keep-out's congested corner. The
+layer setting changed nothing measurable: the clock guides on M2 and M3
+are 12,275 and 12,927 um, as before, although the block records M4 to M7
+as the clock layers; the comment in flow/global_route_pre.tcl that says
+clock nets route on M4 to M7 is therefore not true of the result, and is
+to be corrected with the next change to that stage's inputs (a change now
+would redo the stage and the detailed route).
+
+The ECO's port register step (flow/eco.tcl, fc70a00) now also tries a
+nearby leaf net below the register's own clock gate. Read on this
+database, it finds ``clktune_net_328``, the net of the other nine tag
+registers, for ``u_fwd.west_tag[0]``.
+
+The detailed route was started on this global route with its 487
+overflows, against the rule of the flow that the global route be free of
+overflow first: a further global route of 100 passes (which cleared the
+ECO's overflow in rel-2) would redo the stage's 75 minutes and leave too
+little of the session for the 3-hour detailed route. Setup at -15.0 ps is
+within reach of the ECO, and the one late register has an ECO move.
+
+6. Not run
 ==========
 
-The detailed route, the final report, the ECO, sign-off, the netlist tests
-and the hand-off views have not run on this layout.
+The final report, the ECO, sign-off, the netlist tests and the hand-off
+views have not run on this layout. The detailed route runs at the time of
+this record (section 5).
