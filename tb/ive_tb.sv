@@ -2,7 +2,11 @@
 // ive_tb.sv : self-checking top-level testbench of the IVE engine
 // ============================================================================
 
-module ive_tb;
+// QUEUE_DEPTH sets the engine's queue depth for a build of the bench; the
+// tests other than md_starvation assume the default.
+module ive_tb #(
+  parameter int QUEUE_DEPTH = 24
+);
 
   import ive_ref_pkg::*;
 
@@ -144,7 +148,9 @@ module ive_tb;
   logic          tdi;
   logic          tdo;
 
-  ive dut (.*);
+  ive #(
+    .QUEUE_DEPTH (QUEUE_DEPTH)
+  ) dut (.*);
 
   // ==========================================================================
   // Failures and watchdog
