@@ -213,9 +213,20 @@ ECO's overflow in rel-2) would redo the stage's 75 minutes and leave too
 little of the session for the 3-hour detailed route. Setup at -15.0 ps is
 within reach of the ECO, and the one late register has an ECO move.
 
+The detailed route (session 20261230-161340, 12 threads) was stopped
+after 10,778 s, in its 15th pass, with 342 violations (445 after pass 9,
+379 after pass 10, 355 after pass 12). Of the 379 in the report of pass
+10, 333 lie in the 25 um square at the keep-out's north-west corner, most
+at the corner itself, (83.3, 38.4) um: 174 shorts, many against the
+keep-out's routing obstruction, 105 end-of-line keep-outs, 44 metal
+spacings, and cut spacings. The passes took about 6 minutes each and cut
+about 7 violations a pass by the end, so the route was not converging at
+the corner, where the global route had left 269 of its overflows. The
+corner's overflow has to go at the global route.
+
 6. Not run
 ==========
 
 The final report, the ECO, sign-off, the netlist tests and the hand-off
-views have not run on this layout. The detailed route runs at the time of
-this record (section 5).
+views have not run on this layout; its detailed route was stopped
+(section 5).

@@ -37,9 +37,10 @@ check in the test modes. These need a new layout, run rel-3
 SS, the latest `u_fwd.west_tag[0]` at +245.7 ps on a tree wire that the
 ECO's port register step (fc70a00) moves to a nearby leaf net, and 487
 global route overflows, most at the key-fuse keep-out's north-west corner.
-Its detailed route was started with those overflows (runs/rel-3.rst,
-section 5); the ECO and sign-off have not run. The next step is
-`make signoff` in the same build, which goes on from the routed block.
+Its detailed route, started with those overflows, jammed at that corner
+and was stopped in its 15th pass with 342 violations (runs/rel-3.rst,
+section 5); the ECO and sign-off have not run. The next step is a global
+route free of overflow at the keep-out's corner, then `make signoff`.
 
 ## 1. Targets and results
 
@@ -136,8 +137,7 @@ on 1196720) those of the bench, coverage and mutants.
 
 ## 3. Open
 
-* Run rel-3, the layout of the mended RTL: the detailed route (running at
-  the time of this record), the final report, the ECO, the timing views,
+* Run rel-3, the layout of the mended RTL: the detailed route, the final report, the ECO, the timing views,
   the sign-off run, the netlist tests, the hand-off views and IR drop.
   Release 1.0 waits for it. Its third tree (b0546b6, placement
   parasitics) leaves 4 of 3,330 clk port registers beyond 62.5 ps at SS
@@ -150,8 +150,11 @@ on 1196720) those of the bench, coverage and mutants.
   16 port registers beyond 62.5 ps at SS, `u_fwd.west_tag[0]` at +245.7
   ps on a 130 um leaf wire of the tree builder's that the ECO's port
   register step is to move (section 5). The detailed route was started
-  with those overflows, against the flow's rule, for lack of session time
-  for another global route.
+  with those overflows, against the flow's rule, and was stopped after
+  10,778 s in its 15th pass with 342 violations, 333 of the 379 of pass 10
+  at the keep-out's north-west corner; it was not converging there. The
+  next global route needs that corner cleared first (runs/rel-3.rst,
+  section 5).
 * flow/global_route_pre.tcl says that clock nets route on M4 to M7; the
   block records those layers, but the clock guides on M2 and M3 stayed at
   12,275 and 12,927 um, as without the setting (runs/rel-3.rst, section
@@ -172,8 +175,11 @@ on 1196720) those of the bench, coverage and mutants.
   rel-3, not yet signed off. A fill that replaces a valid line still waits for the lookups of
   its set, so its line can still be pushed out of the response stage
   before its fill under other traffic than that of the listed cases.
-* Weak points of the new bench cases: `md_starvation` runs at the bench's
-  queue depth of 24 only; the instruction register's update edge cannot
+* Weak points of the new bench cases: `md_starvation` runs at queue
+  depths 24 and 48 (`md_starvation_q48`, a bench built with QUEUE_DEPTH 48:
+  before the request order mend a 195,577-cycle wait with 1,030 later lines
+  resolving first, after it 3,686 cycles and none, against the 28,224-cycle
+  bound), at one seed each; the instruction register's update edge cannot
   be seen at the ports, so `tap_update_edge` covers START and GROUPS;
   `regs_read_reset` moves the sampling `reg_clk` edge by one `clk` period
   either way and checks that the read does not change, since in RTL
