@@ -104,7 +104,7 @@ bench-cases:
 	$(BESIDE) scripts/run_listed fill_traffic scripts/bench_case +test=fill_traffic +seed=12
 	$(BESIDE) scripts/run_listed fill_same_set scripts/bench_case +test=fill_same_set +seed=13
 	$(BESIDE) scripts/run_listed md_starvation scripts/bench_case +test=md_starvation +seed=14
-	BENCH_CASE_WORK=build/bench_case_q48 BENCH_CASE_PARAMS=-GQUEUE_DEPTH=48 \
+	BENCH_CASE_WORK=build/bench_case_q48 BENCH_CASE_QUEUE_DEPTH=48 \
 	  $(BESIDE) scripts/run_listed md_starvation_q48 scripts/bench_case +test=md_starvation +seed=14
 	$(BESIDE) scripts/run_listed rsp_duplicate scripts/bench_case +test=rsp_duplicate +seed=15
 	$(BESIDE) scripts/run_listed mac_refetch scripts/bench_case +test=mac_refetch +seed=16

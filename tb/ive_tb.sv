@@ -2,11 +2,7 @@
 // ive_tb.sv : self-checking top-level testbench of the IVE engine
 // ============================================================================
 
-// QUEUE_DEPTH sets the engine's queue depth for a build of the bench; the
-// tests other than md_starvation assume the default.
-module ive_tb #(
-  parameter int QUEUE_DEPTH = 24
-);
+module ive_tb;
 
   import ive_ref_pkg::*;
 
@@ -148,9 +144,7 @@ module ive_tb #(
   logic          tdi;
   logic          tdo;
 
-  ive #(
-    .QUEUE_DEPTH (QUEUE_DEPTH)
-  ) dut (.*);
+  ive dut (.*);
 
   // ==========================================================================
   // Failures and watchdog
