@@ -206,7 +206,9 @@ The test command is `make ci`, which .ci/run calls. A CI run takes about 30
 minutes, against the 20 minutes that CI aims at: the rehearsal ci-r1 of
 `bash .ci/run` on 1196720 passed in 1,910 s, beside rel-3's synthesis and
 placement on eight threads, with 8.8 GB in build/; ci-r3 on b0546b6
-passed in 1,713 s beside rel-3's third tree. Most of that time is
+passed in 1,713 s beside rel-3's third tree, and ci-r5 on b250616 in
+1,481 s alone (ci-r4 on fbe7952 failed: the bench then overrode the
+design's queue depth, which sign-off's design check refuses). Most of that time is
 the synthesis and global placement item (1,679 s), which runs with the
 sign-off flow's settings so that the floorplan, scan and early sign-off
 checks judge the shipped netlist. The listed bench cases took 280 s, the
