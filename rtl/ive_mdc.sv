@@ -62,6 +62,7 @@ module ive_mdc (
   input  logic [15:0]       slot_fail_now,
   input  logic [15:0]       slot_fill_ready,
   input  logic              lines_full,
+  input  logic              rsp_pending,
   input  logic [4:0]        free_count,
   input  logic [3:0]        free_first,
   input  logic [3:0]        free_second,
@@ -492,6 +493,9 @@ module ive_mdc (
   logic        fill_ready;
   logic        fill_free;
   logic        fill_line_set;
+  logic        fill_want_q;
+  logic        fill_risk;
+  logic        fill_wait_set;
   logic [1:0]  victim;
   logic        s1_update;
   logic [1:0]  fill_way_bits;
@@ -517,8 +521,11 @@ module ive_mdc (
   assign line_cover  = (group_valid && group_key == lq_addr[37:3] && !(l1_valid && l1_macro))
                        || (l1_valid && l1_macro && l1_line[37:3] == lq_addr[37:3]);
 
-  // A covered line of the set being filled waits out the fill cycle
-  assign line_macro_ok = !line_region && !line_cover && !inv_go && !walk_go;
+  // A covered line of the set being filled waits out the fill cycle. While
+  // a fill into a full set is at risk, no new macro lookup of that set
+  // starts, so that lookups cannot hold the fill back.
+  assign fill_wait_set = fill_want_q && !fill_free && fill_line_set && fill_risk;
+  assign line_macro_ok = !line_region && !line_cover && !inv_go && !walk_go && !fill_wait_set;
   assign line_macro    = line_ok && line_macro_ok && !fill_go;
   assign line_go       = line_ok && (line_region || (line_cover && !fill_line_set)
                                      || ((line_cover || line_macro_ok) && !fill_go));
@@ -531,10 +538,12 @@ module ive_mdc (
 
   // A fill that replaces a valid line waits for the lookups of its set, so
   // that lines in flight keep their ways and the victim chosen a cycle
-  // earlier stays the least recent. A fill into a free way waits only for
-  // an invalidate of its set, because a stream of lines of its own set
-  // would hold it until a later response pushes its line out. A lookup that
-  // read the set before such a fill joins the held line.
+  // earlier stays the least recent. It stops waiting for lines at the head
+  // of the queue once both held lines wait for fills while a request is
+  // outstanding, because the next response would push the older line out.
+  // A fill into a free way waits only for an invalidate of its set, for the
+  // same reason. A lookup that read the set before such a fill joins the
+  // held line.
   assign s1_update     = s1_owner != OWNER_NONE;
   assign fill_free     = !(&fill_valid_bits_q);
   assign fill_line_set = lq_addr[10:3] == fill_set_q;
@@ -545,7 +554,7 @@ module ive_mdc (
                                  && !(s1_update && s1_set == fill_set_q)));
 
   // The late line_ok meets the flop terms in the last gate
-  assign fill_ok       = fill_ready && !(line_ok && fill_line_set && !fill_free);
+  assign fill_ok       = fill_ready && !(line_ok && fill_line_set && !fill_free && !fill_risk);
 
   // A fill goes ahead of the walk and new lines, because the next response
   // can push its held line out of the response stage.
@@ -624,6 +633,7 @@ module ive_mdc (
 
   assign line_id_ready[0] = line0_valid && slot_fill_ready[line0_id];
   assign line_id_ready[1] = line1_valid && slot_fill_ready[line1_id];
+  assign fill_risk        = &line_id_ready && rsp_pending;
 
   assign cand1           = line_id_ready[1] && !(fill_go && fill_slot_q == line1_id);
   assign cand0           = line_id_ready[0] && !(fill_go && fill_slot_q == line0_id);
@@ -640,8 +650,10 @@ module ive_mdc (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_valid_q <= 1'b0;
+      fill_want_q  <= 1'b0;
     end else begin
       fill_valid_q <= (cand1 || cand0) && !cand_hazard && !block;
+      fill_want_q  <= (cand1 || cand0) && !block;
     end
   end
 
