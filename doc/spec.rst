@@ -215,6 +215,12 @@ writes no second copy. A fill into a free way waits only for an invalidate of
 its set, and a line of that set that the last MAC line register would serve
 waits for the fill cycle. A fill that replaces a valid line also waits for the
 lookups of its set, so that lines in flight keep the ways that they found.
+Once both held lines wait for fills while a request is outstanding, the next
+response would push the older one out, so its fill stops waiting for lines at
+the head of the queue and no new macro lookup of its set starts. Lookups of
+the set already issued still hold it for up to two cycles, and a response in
+those cycles pushes the line out unwritten. It is then fetched again by the
+next lookup that needs it.
 
 3.3 Walks and joins
 -------------------
