@@ -1,6 +1,9 @@
 # ============================================================================
-# global_route_post.tcl : clock arrivals on global route parasitics
+# global_route_post.tcl : keep-out gates and clock arrivals
 # ============================================================================
+
+source [file dirname [info script]]/keepout_gates.tcl
+estimate_parasitics -global_routing
 
 # The tree is tuned on placement parasitics, which read long clock nets at
 # about half the delay of the route. Arrivals on these parasitics follow the

@@ -41,14 +41,6 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "Non-default rules taken off $cleared clock nets"
 
-# The tree is built and tuned with clock wires estimated on M5 (cts_pre.tcl).
-# Left to the signal layers, the global route of run rel-3 put 37% of the
-# clock guides' length on M2 and M3, whose fitted resistance is 1.8 times
-# M5's, and the long nets of the gated trees came out later than the tree
-# had them. Clock nets route on M4 to M7, the kit's lowest clock layer up.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock M4-$::env(MAX_ROUTING_LAYER)
-
 # ----------------------------------------------------------------------------
 # Nets along the south edge
 # ----------------------------------------------------------------------------
@@ -59,7 +51,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # skid buffer's inputs among them) gave most of the 3,042 overflows after
 # five passes, inside the keep-out. Each gets a buffer north of the
 # keep-out, which drives the pins on the far side from the driver. The
-# buffers are spread along the keep-out's north side, a micron apart.
+# buffers are spread along the keep-out's north side, a micron apart, in
+# rows from 4 um north of it, out of the band whose horizontal tracks carry
+# the nets round the keep-out (keepout_gates.tcl).
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set die    [$block getDieArea]
@@ -111,7 +105,7 @@ foreach detour $detours {
     $iterm connect $output
   }
   set x [expr {$keepout_x0 + (1 + $index % $per_row) * $micron}]
-  set y [expr {$keepout_y1 + (2 + $index / $per_row) * $micron}]
+  set y [expr {$keepout_y1 + (4 + $index / $per_row) * $micron}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   incr index

@@ -70,7 +70,7 @@ cts.tools         = $(ORFS_TOOLS)
 grt.threads       = $(NUM_CORES)
 grt.run           = $(ORFS) NUM_CORES=$(grt.threads) do-grt
 grt.results       = $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc
-grt.inputs        = flow/layer_rc.tcl flow/global_route_pre.tcl flow/global_route_post.tcl
+grt.inputs        = flow/layer_rc.tcl flow/global_route_pre.tcl flow/global_route_post.tcl flow/keepout_gates.tcl
 grt.tools         = $(ORFS_TOOLS)
 
 # The detailed router of either route stage peaks at 45 GB of the machine's
