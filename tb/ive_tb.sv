@@ -4430,6 +4430,164 @@ module ive_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // MAC line fill into a full set
+  // --------------------------------------------------------------------------
+
+  function automatic int requests_of(addr_t x);
+    return request_count.exists(x) ? request_count[x] : 0;
+  endfunction
+
+  // Single lines of a group, each offered once the last has gone quiet,
+  // until one makes no request
+  task automatic read_until_cached(addr_t group, output int reads, output bit cached);
+    int requests_before;
+    reads  = 0;
+    cached = 1'b0;
+    while (!cached && reads < 8) begin
+      requests_before = requests_total;
+      push_line(group + addr_t'(reads % 8));
+      wait_quiet();
+      reads++;
+      cached = requests_total == requests_before;
+    end
+  endtask
+
+  // The MAC and level-0 lines of groups 19e0h and 11e0h share one set, and
+  // their upper levels lie in other sets. Reads of the first group fill both
+  // ways, the MAC line first, because it is requested before the walk's
+  // upper levels and the level-0 line is written only once they pass. The
+  // MAC line is thus the least recent, and reads that hit both ways leave
+  // it so. Lines of the second group offered in 46 cycles miss both ways,
+  // so its MAC line must be written on arrival over the first group's MAC
+  // line and be requested once (IVE interface specification, sections 3.4
+  // and 5).
+  //
+  // Once the second group's level-0 line passes, it replaces the other way,
+  // so a read of the first group must then fetch both of its lines, and the
+  // way that the MAC line took no longer shows. The second pass therefore
+  // gives that level-0 line a wrong MAC, so that it is never written, and a
+  // later read of the first group must fetch its MAC line and hit its
+  // level-0 line.
+  task automatic fill_full_set_trial(int latency, bit failing_level0, output bit passed);
+    addr_t groups [2];
+    addr_t resident_mac;
+    addr_t resident_level0;
+    addr_t incoming_mac;
+    addr_t incoming_level0;
+    addr_t x;
+    int    set_index;
+    int    reads;
+    int    count;
+    int    expected;
+    bit    cached;
+    string label;
+
+    passed = 1'b0;
+    core_reset();
+    configure(4);
+    groups          = '{38'h19e0, 38'h11e0};
+    resident_mac    = memory.mac_line(groups[0]);
+    resident_level0 = memory.counter_line(0, groups[0]);
+    incoming_mac    = memory.mac_line(groups[1]);
+    incoming_level0 = memory.counter_line(0, groups[1]);
+    set_index       = int'(incoming_mac[7:0]);
+    label = $sformatf("fill full set, latency %0d", latency);
+    if (failing_level0)
+      label = {label, ", failing level-0 line"};
+
+    // Geometry
+    foreach (groups[g])
+      for (int k = -1; k < memory.depth(); k++) begin
+        x = (k < 0) ? memory.mac_line(groups[g]) : memory.counter_line(k, groups[g]);
+        if ((k < 1) != (int'(x[7:0]) == set_index)) begin
+          fail($sformatf("%s: line %010x of group %010x %s set %02x", label, x, groups[g],
+                         k < 1 ? "is not in" : "falls in", set_index));
+          return;
+        end
+      end
+
+    latency_min = latency;
+    latency_max = latency;
+    if (failing_level0)
+      memory.set_mac(incoming_level0, memory.line_mac(incoming_level0) ^ 64'h1);
+
+    // First group cached
+    read_until_cached(groups[0], reads, cached);
+    if (!cached) begin
+      fail($sformatf("%s: reads of group %010x still make requests after %0d reads", label, groups[0], reads));
+      return;
+    end
+
+    // Second group offered in 46 cycles
+    request_count.delete();
+    for (int j = 0; j < 46; j++)
+      push_line(groups[1] + addr_t'(j % 8));
+    wait_quiet();
+    count = requests_of(incoming_mac);
+    if (count != 1) begin
+      fail($sformatf("%s: MAC line %010x requested %0d times while 46 lines of group %010x were offered, with set %02x held by group %010x, expected once",
+                     label, incoming_mac, count, groups[1], set_index, groups[0]));
+      return;
+    end
+
+    // Second group cached, its MAC line still in place
+    if (!failing_level0) begin
+      read_until_cached(groups[1], reads, cached);
+      count = requests_of(incoming_mac);
+      if (count != 1) begin
+        fail($sformatf("%s: MAC line %010x requested %0d times by the end of %0d further reads of group %010x, expected once",
+                       label, incoming_mac, count, reads, groups[1]));
+        return;
+      end
+      if (!cached) begin
+        fail($sformatf("%s: reads of group %010x still make requests after %0d further reads", label, groups[1],
+                       reads));
+        return;
+      end
+    end
+
+    // First group read again
+    request_count.delete();
+    push_line(groups[0] + 5);
+    wait_quiet();
+    count = requests_of(resident_mac);
+    if (count != 1) begin
+      fail($sformatf("%s: MAC line %010x, the least recent of set %02x when MAC line %010x was filled, requested %0d times by a later read of its group, expected once",
+                     label, resident_mac, set_index, incoming_mac, count));
+      return;
+    end
+    count    = requests_of(resident_level0);
+    expected = failing_level0 ? 0 : 1;
+    if (count != expected) begin
+      fail($sformatf("%s: level-0 line %010x requested %0d times by a later read of its group, expected %0d, since %s",
+                     label, resident_level0, count, expected,
+                     failing_level0 ? $sformatf("only MAC line %010x entered set %02x", incoming_mac, set_index)
+                                    : $sformatf("both ways of set %02x went to group %010x", set_index, groups[1])));
+      return;
+    end
+    $display("%s: MAC line %010x requested once, then %010x and %010x %0d and %0d times by a read of their group",
+             label, incoming_mac, resident_mac, resident_level0, requests_of(resident_mac), count);
+
+    memory.restore(incoming_level0);
+    latency_min = 20;
+    latency_max = 20;
+    passed      = 1'b1;
+  endtask
+
+  task automatic test_fill_full_set();
+    bit passed;
+
+    reset_all();
+    for (int latency = 1; latency <= 30; latency++)
+      for (int pass = 0; pass < 2; pass++) begin
+        fill_full_set_trial(latency, pass == 1, passed);
+        if (!passed)
+          return;
+      end
+    $display("fill full set: latencies 1 to 30 passed, with the second group's level-0 line passing and failing");
+  endtask
+
+  // --------------------------------------------------------------------------
   // TAP update edge
   // --------------------------------------------------------------------------
 
@@ -4784,6 +4942,7 @@ module ive_tb;
       "md_starvation":      test_md_starvation();
       "rsp_duplicate":      test_rsp_duplicate();
       "mac_refetch":        test_mac_refetch();
+      "fill_full_set":      test_fill_full_set();
       "tap_update_edge":    test_tap_update_edge();
       "mbist_status_reset": test_mbist_status_reset();
       "regs_read_reset":    test_regs_read_reset();
