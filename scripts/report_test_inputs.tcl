@@ -1,5 +1,5 @@
 # ============================================================================
-# report_test_inputs.tcl : scan_en and reset pin slack on a placement
+# report_test_inputs.tcl : scan_en and reset pin slack on a placement or global route
 # ============================================================================
 
 set mode   $::env(SDC_MODE)
@@ -26,16 +26,34 @@ foreach corner {ss ff} {
     read_liberty -corner $corner $view
   }
 }
+# REPORT_VIEW grt times a database after the global route instead, with
+# propagated clocks and the route's parasitics on the flow's fitted layer
+# RC (flow/layer_rc.tcl).
+set view [expr {[info exists ::env(REPORT_VIEW)] ? $::env(REPORT_VIEW) : "placement"}]
 read_db $placed
 read_sdc constraints/$mode.sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$view eq "grt"} {
+  if {![grt::have_routes]} {
+    puts "FAIL $mode: $placed holds no global route"
+    exit 1
+  }
+  source flow/layer_rc.tcl
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+} elseif {$view eq "placement"} {
+  estimate_parasitics -placement
+} else {
+  puts "FAIL $mode: REPORT_VIEW is $view, not placement or grt"
+  exit 1
+}
 
 # ----------------------------------------------------------------------------
 # Slack from each pin
 # ----------------------------------------------------------------------------
 
-# The clocks are ideal on a placement, so every figure leaves out the tree.
+# The clocks are ideal on a placement, so every figure there leaves out the
+# tree; on a global route they are propagated.
 proc worst {from min_max corner} {
   set ends [find_timing_paths -from [get_ports $from] -path_delay $min_max -corner $corner \
               -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]

@@ -120,6 +120,12 @@ on 1196720) those of the bench, coverage and mutants.
   3,707 cycles against the bound of 17,640, where it was 225,924), `rsp_duplicate`, `mac_refetch`, `tap_update_edge`,
   `mbist_status_reset` and `regs_read_reset`. `fill_same_set` passes too,
   and design review row W-1 is gone.
+* A seventh, `fill_full_set` (and `fill_full_set_q48` at QUEUE_DEPTH 48):
+  a MAC line returned into a set that another group holds in full, under a
+  stream of its own group's lines, at scheduler latencies 1 to 30. On the
+  RTL before 72a5175 it fails at latency 4 (the MAC line requested twice);
+  on 72a5175 it passes at both depths, and so do the other bench cases
+  and `make function` (30 of 30 mutants, 20 of 20 in control).
 * `scan_en` is timed in sign-off's `scan_enable` mode, the ECO check and
   the hand-off SDCs, against one budget of 4 ns (IVE integration notes,
   section 2.2), and the reset pins' hold cut applies in func and mbist
@@ -155,12 +161,6 @@ on 1196720) those of the bench, coverage and mutants.
   at the keep-out's north-west corner; it was not converging there. The
   next global route needs that corner cleared first (runs/rel-3.rst,
   section 5).
-* flow/global_route_pre.tcl says that clock nets route on M4 to M7; the
-  block records those layers, but the clock guides on M2 and M3 stayed at
-  12,275 and 12,927 um, as without the setting (runs/rel-3.rst, section
-  5), so the comment is not true of the result. It is corrected with the
-  next change to that stage's inputs, since any change to them redoes the
-  global and detailed routes.
 * The ECO's route at the key-fuse keep-out (design review M-2): on rel-2's
   block the ECO's global route took nets with pins on both sides of the
   keep-out, gated clock nets of the queue among them, through it, and no
@@ -171,10 +171,12 @@ on 1196720) those of the bench, coverage and mutants.
   F-6).
 * The hold repair's 1,021 buffers in rel-2's second ECO against 99 in the
   first (design review M-5), not traced.
-* Timing of the RTL mends: synthesized, placed and globally routed in
-  rel-3, not yet signed off. A fill that replaces a valid line still waits for the lookups of
-  its set, so its line can still be pushed out of the response stage
-  before its fill under other traffic than that of the listed cases.
+* A MAC line fill into a full set still waits for lookups of its set that
+  were issued before both held lines came to wait for fills, up to two
+  cycles (IVE design specification, section 3.2). A response in those
+  cycles pushes the older held line out unwritten, and the line is fetched
+  again. No bench run has shown it, and no bench case aims at that window;
+  closing it needs a fill that goes ahead of issued lookups of its set.
 * Weak points of the new bench cases: `md_starvation` runs at queue
   depths 24 and 48 (`md_starvation_q48`, a bench built with QUEUE_DEPTH 48:
   before the request order mend a 195,577-cycle wait with 1,030 later lines
@@ -240,6 +242,7 @@ a report, a review or a failing test, and is listed here with it.
 | d6b494b | the instruction register, START and GROUPS update on the falling edge of `tck` | bench case `tap_update_edge` failed: with `tck` stopped after the falling edge in Update-DR, MBIST never started, against IEEE 1149.1 |
 | 8b818a3 | MBIST DONE keeps its value across a core reset and completes a handshake with the TAP | bench case `mbist_status_reset` failed: a core reset before Capture-DR read DONE 1, PASS 1 and an empty log after a failing test |
 | e2ff86e | the register read data is loaded once a request | bench case `regs_read_reset` failed: a core reset during a read's completion rewrote the read data within a `clk` period of the `reg_clk` edge that samples it |
+| 72a5175 | a fill into a full set stops waiting for lines of its set at the head of the queue, and no new macro lookup of the set starts, while both held lines wait for fills and a request is outstanding | bench case `fill_full_set` failed: a MAC line returned into a set held in full by another group was dropped under a stream of its own group's lines and requested twice (first at scheduler latency 4), against the IVE interface specification, section 3.4 |
 
 ## 6. Tools
 
