@@ -30,6 +30,11 @@ foreach corner {ss ff} {
 # propagated clocks and the route's parasitics on the flow's fitted layer
 # RC (flow/layer_rc.tcl).
 set view [expr {[info exists ::env(REPORT_VIEW)] ? $::env(REPORT_VIEW) : "placement"}]
+# With the tree built, the port budgets of the SDC refer to the clock's
+# mean arrival at the registers (signoff's sdc.tcl), as in sign-off.
+if {$view eq "grt"} {
+  set ::clock_tree_built 1
+}
 read_db $placed
 read_sdc constraints/$mode.sdc
 source $platform/setRC.tcl
