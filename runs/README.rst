@@ -46,6 +46,8 @@ rel-1e   2026-12-28  2b3aabf  ECO route, stopped       +14.4     0.00      +5.0 
 cts-3    2026-12-28  cfd6540  clock tree, killed       n/a       n/a       n/a            n/a       n/a     n/a
 rel-2    2026-12-28  cfd6540  ECO route, stopped       +22.7     0.00      +5.0           76        3       n/a
 place-3  2026-12-30  5947060  placement                +19.6     0.00      not timed      n/a       n/a     n/a
+rel-3    2026-12-30  b0546b6  detailed route, stopped  +6.7      n/a       -2.2           487       342     n/a
+rel-4    2026-12-31  e04c8a7  global route, failed     +19.1     n/a       +4.4           164       n/a     n/a
 =======  ==========  =======  =======================  ========  ========  =============  ========  ======  ==========
 
 Area is the synthesized cell area with the macros (place-2), or the standard
@@ -88,6 +90,10 @@ before the ECO read setup -156.9 ps at SS in the final report and in
 sign-off run rel2-base.
 Runs flow-7a to flow-7f build the RTL of 07627a5 with the flow files of
 their commits.
+The figures of rel-3 and rel-4 are those of their last tree after its
+repair (rel-3's third tree), with the router's total overflow after
+fifteen passes of the global route; rel-3's DRC figure is the detailed
+router's count after pass 15, where it was stopped.
 Run place-3 is the synthesis and placement of CI (`make ci-flow`) on the
 constraints before f86609f, and its setup is that of scripts/report_timing.tcl
 on the placement parasitics with the flow constraints of f86609f.
@@ -142,3 +148,8 @@ something is in this folder:
   and the netlist tests and hand-off views of flow-5b
 * place-3.rst: the timing of ``scan_en`` in the new ``scan_enable`` mode
   and the hold from the reset pins in shift and capture, on a placement
+* rel-3.rst: the layout of the mended RTL, its three trees, its global
+  routes and its detailed route, stopped at the key-fuse keep-out's
+  north-west corner
+* rel-4.rst: the layout of the full-set fill mend with the keep-out gates
+  of the global route, and the bench case of the mend

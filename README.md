@@ -24,23 +24,25 @@ longer available. The ECO scripts that it ran stand at 090b3a1 (branch
 rel-2-eco, recorded in this history), and the ECO stage of `make signoff`
 is the same flow for the next layout.
 
-The RTL now carries six mends, each with a bench case that failed before
+The RTL now carries seven mends, each with a bench case that failed before
 it and passes after it: pending metadata requests issued in turn,
 a duplicate response in the next cycle taken as stray, MAC line fills into
-a free way no longer held back by lookups of the set, the TAP's update on
-the falling edge of `tck`, MBIST DONE kept across a core reset, and the
-register read data loaded once a request. Sign-off has a fifth mode,
-`scan_enable`, which times `scan_en`, and the reset pins keep their hold
-check in the test modes. These need a new layout, run rel-3
-(runs/rel-3.rst). Its third tree and global route (b0546b6) leave setup
--15.0 ps at SS on 4 endpoints, 16 clk port registers beyond 62.5 ps at
-SS, the latest `u_fwd.west_tag[0]` at +245.7 ps on a tree wire that the
-ECO's port register step (fc70a00) moves to a nearby leaf net, and 487
-global route overflows, most at the key-fuse keep-out's north-west corner.
-Its detailed route, started with those overflows, jammed at that corner
-and was stopped in its 15th pass with 342 violations (runs/rel-3.rst,
-section 5); the ECO and sign-off have not run. The next step is a global
-route free of overflow at the keep-out's corner, then `make signoff`.
+a free way no longer held back by lookups of the set, MAC line fills into
+a full set no longer held back by lookups of their own group (72a5175), the
+TAP's update on the falling edge of `tck`, MBIST DONE kept across a core
+reset, and the register read data loaded once a request. Sign-off has a
+fifth mode, `scan_enable`, which times `scan_en`, and the reset pins keep
+their hold check in the test modes. None of this is yet in a signed-off
+layout. Run rel-3 (b0546b6, runs/rel-3.rst) stopped in its detailed route
+with 342 violations at the key-fuse keep-out's north-west corner, where its
+global route had left 269 of 487 overflows and run nets through the
+keep-out. Run rel-4 (runs/rel-4.rst) lays out the RTL of 72a5175 with the
+global route of e04c8a7, which splits nets that the router takes through
+the keep-out at buffers outside its north corners. Its tree leaves no clk
+port register beyond 62.5 ps at SS; its global route stage failed in that
+hook, which is mended and has run in a trial on the unrepaired route, and
+it must run again before the detailed route, the ECO and sign-off
+(section 3).
 
 ## 1. Targets and results
 
@@ -49,28 +51,30 @@ that made it and the commit that the run built. Runs rel1-base and
 rel1-named2 (on a copy with the tuning nets renamed) judged the routed block
 of rel-1 before the ECO, and run rel2-base (slack only) that of rel-2. The netlist tests and hand-off views ran on the
 renamed copy of that routed block (runs rel1-ntest and rel1-handoff), not
-yet on a final block after an ECO. Run rel-3, the layout of the mended RTL,
-has figures up to its global route, and CI rehearsal ci-r1 (`bash .ci/run`
-on 1196720) those of the bench, coverage and mutants.
+yet on a final block after an ECO. Runs rel-3 and rel-4, the layouts of
+the mended RTL, have figures up to their global routes (rel-4's from the
+stage's log, since the stage failed in its last hook), and CI rehearsals
+ci-r1 (`bash .ci/run` on 1196720) and ci-r7 (on 8f7a65b) those of the
+bench, coverage and mutants.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Core clock at SS | 800 MHz (1.25 ns) | routed, before the ECO: -156.9 ps, 154 endpoints (rel-1: -88.9 ps); after the second ECO's repair, before its route: +30.0 ps on the estimate with the fitted layer RC (first ECO: +22.7 ps) | rel2-base; rel-2 | cfd6540; a6044ba |
 | Hold at FF | no violation | routed, before the ECO: -115.4 ps on scan hops, 635 endpoints (rel-1: -124.6 ps from the `line_in_` pins); after the second ECO's repair, before its route: +5.0 ps on the estimate, with 1,021 hold buffers (design review M-5) | rel2-base; rel-2 | cfd6540; a6044ba |
-| Port register skew | within 62.5 ps of the mean | routed, before the ECO: 165.4 ps at SS (rel1-base, sign-off); after the tree fix, routed, before the ECO: 123.4 ps at SS and 85.6 ps at FF at `u_vq.g_fields[0].mac_q[24]`, the last register of scan chain 11, by sign-off (rel2-base-clocks; 99.0 ps at TT; 6 of 3,329 over at SS) and the ECO check alike (the flow's clock report, which left out the scan ports, read -34.1 to +57.0 ps); the second ECO's port register step moved the nine registers beyond 47.5 ps to within 44.6 ps, on the routed parasitics before the new wires; rel-3's third tree, placement parasitics: -27.8 to +67.2 ps at SS, 4 of 3,330 beyond 62.5 ps (`u_fetch.g_addr[12].addr_q[8]`), -18.7 to +36.7 ps at FF; its global route: -39.7 to +245.7 ps at SS, 16 beyond (`u_fwd.west_tag[0]`) | rel1-base; rel2-base-clocks; rel-2; rel-3 | 87dd044; cfd6540; a6044ba; b0546b6 |
+| Port register skew | within 62.5 ps of the mean | routed, before the ECO: 165.4 ps at SS (rel1-base, sign-off); after the tree fix, routed, before the ECO: 123.4 ps at SS and 85.6 ps at FF at `u_vq.g_fields[0].mac_q[24]`, the last register of scan chain 11, by sign-off (rel2-base-clocks; 99.0 ps at TT; 6 of 3,329 over at SS) and the ECO check alike (the flow's clock report, which left out the scan ports, read -34.1 to +57.0 ps); the second ECO's port register step moved the nine registers beyond 47.5 ps to within 44.6 ps, on the routed parasitics before the new wires; rel-3's third tree, placement parasitics: -27.8 to +67.2 ps at SS, 4 of 3,330 beyond 62.5 ps (`u_fetch.g_addr[12].addr_q[8]`), -18.7 to +36.7 ps at FF; its global route: -39.7 to +245.7 ps at SS, 16 beyond (`u_fwd.west_tag[0]`); rel-4's tree, placement parasitics: -36.6 to +47.3 ps at SS, none beyond, -23.7 to +26.9 ps at FF | rel1-base; rel2-base-clocks; rel-2; rel-3; rel-4 | 87dd044; cfd6540; a6044ba; b0546b6; e04c8a7 |
 | Modes closed at SS and FF | func, shift, capture, mbist, scan_enable | routed, before the ECO: 15 of 96 slack items fail (setup at SS in func, capture and mbist; hold at every corner in all four modes; the scan_enable mode and the reset pins' hold in shift and capture came later) | rel2-base | cfd6540 |
-| `scan_en` in the scan_enable mode | 4 ns (40% of the 10 ns tester cycle) outside the block; met at SS and FF | placement estimate, ideal clocks: setup +4,719.1 ps at SS and +5,232.9 ps at FF, hold +39.6 ps at SS and +15.3 ps at FF; latest SE arrival 5,185.2 ps at SS (1,185.2 ps inside the block) and 4,693.6 ps at FF, at `u_fwd.east_data[712]` | place-3 | f86609f |
-| Hold from the reset pins in shift and capture | no violation at SS and FF | placement estimate, ideal clocks, before hold repair: misses at the synchronizers' first-stage clears, `rst_n` -6.4 ps at SS and -10.5 ps at FF, `reg_rst_n` -4.1 and -9.4 ps, `trst_n` -2.4 ps at FF (+9.8 ps at SS); every other endpoint at least +14.7 ps | place-3 | f86609f |
+| `scan_en` in the scan_enable mode | 4 ns (40% of the 10 ns tester cycle) outside the block; met at SS and FF | rel-4's trial global route, before the stage's repairs: setup +4,392.7 ps at SS and +4,933.6 ps at FF, hold +57.2 ps at SS and +9.2 ps at FF, latest SE arrival 5,802.3 ps at SS; placement estimate, ideal clocks: setup +4,719.1 ps at SS and +5,232.9 ps at FF, hold +39.6 ps at SS and +15.3 ps at FF; latest SE arrival 5,185.2 ps at SS (1,185.2 ps inside the block) and 4,693.6 ps at FF, at `u_fwd.east_data[712]` | rel-4 (trial); place-3 | 213b1d5; f86609f |
+| Hold from the reset pins in shift and capture | no violation at SS and FF | rel-4's trial global route, before the stage's repairs: misses, `reg_rst_n` -8.6 ps at SS and -30.1 ps at FF at `u_rst_sync_reg.meta` (RESETN), `rst_n` -2.4 ps at FF in shift; placement estimate, ideal clocks, before hold repair: misses at the synchronizers' first-stage clears, `rst_n` -6.4 ps at SS and -10.5 ps at FF, `reg_rst_n` -4.1 and -9.4 ps, `trst_n` -2.4 ps at FF (+9.8 ps at SS); every other endpoint at least +14.7 ps | rel-4 (trial); place-3 | 213b1d5; f86609f |
 | Forwarding rate | 51.2 GB/s | 51.2 GB/s | bench run `workload` in ci-r1 | 1196720 |
 | Forward latency | at most 4 cycles | 2 cycles | bench | 748dacf |
 | Queue depth, round trip | 24 to 48; 32 cycles at 32 entries | 24; 24 cycles at 24 entries | bench run `miss` | 748dacf |
-| Instances | about 100,000 (corrected plan); ceiling 144,000 | 100,935 after synthesis (rel-1: 100,030) | rel-3 | bfb490e |
+| Instances | about 100,000 (corrected plan); ceiling 144,000 | 101,338 after synthesis (rel-3: 100,935) | rel-4 | 72a5175 |
 | Outline | die at most 48,050 um2, fixed | 249.91 x 192.24 um (48,043 um2) | rel-1 | 87dd044 |
 | Keep-out | south edge, W/4 by H/5 at W/3; no cells or signal wires | no cells (flow-5b); 3 global route overflows in it (rel-1) | check_placed on flow-5b; rel-1 | eb614e6; 87dd044 |
 | Pin edges | W, E, N; no south pins | 1,251 W, 705 E, 162 N, 0 S | check_placed | eb614e6 |
-| Scan | 16 chains within one flop, lockups at clock changes, no long hops | 16 chains, longest hop 21.98 um (limit 25.65 um) | check_scan in ci-r1 | 1196720 |
+| Scan | 16 chains within one flop, lockups at clock changes, no long hops | 16 chains of 846 and 847 flops, 12 lockup latches; longest hop 27.92 um against the limit of 25.65 um (miss, in signoff/pending; ci-r1 on the RTL before 72a5175: 21.98 um) | check_scan in ci-r6 | 270fdde |
 | Clock slew at TT | at most 60 ps at register clock pins | routed, before the ECO: passes | rel1-base | 87dd044 |
-| Routing | no overflow on M1 to M7, no router violation | global route: 69 overflows; detailed route: no violation after 27 passes (rel-2's route: none after 29); the ECO's route: 17 left at the limit in the second ECO's attempt 1, at the keep-out's north-west corner | rel-1; rel-2 | 87dd044; cfd6540, a6044ba |
+| Routing | no overflow on M1 to M7, no router violation | rel-4's global route: 164 overflows after 15 passes, before the stage's repairs (rel-3: 487); rel-1's global route: 69 overflows; detailed route: no violation after 27 passes (rel-2's route: none after 29); the ECO's route: 17 left at the limit in the second ECO's attempt 1, at the keep-out's north-west corner | rel-4; rel-1; rel-2 | e04c8a7; 87dd044; cfd6540, a6044ba |
 | IR drop | 2.4% at the workload (3% at 1.25 times it) | 1.35% (9.42 mV) at 66.6 mW | rel1-named2 | 87dd044 |
 | DRC and LVS | clean | no DRC marker in 100 of 500 windows; no short or open traced (the kit has no device extraction) | rel1-base | 87dd044 |
 | RTL coverage | 90% lines and branches | 99.82% lines (1,113 of 1,115), 99.59% branches (484 of 486) | `make function` in ci-r1 | 1196720 |
@@ -143,24 +147,23 @@ on 1196720) those of the bench, coverage and mutants.
 
 ## 3. Open
 
-* Run rel-3, the layout of the mended RTL: the detailed route, the final report, the ECO, the timing views,
-  the sign-off run, the netlist tests, the hand-off views and IR drop.
-  Release 1.0 waits for it. Its third tree (b0546b6, placement
-  parasitics) leaves 4 of 3,330 clk port registers beyond 62.5 ps at SS
-  (+67.2 ps at `u_fetch.g_addr[12].addr_q[8]`), and its hold repair
-  inserts 3,784 buffers, three times rel-2's 1,215, mostly on scan hops
-  into the fetch table's address registers and at the `md_rsp_` port
-  registers; the cause is not traced (runs/rel-3.rst, section 3). Its
-  global route ends at setup -15.0 ps at SS (4 endpoints) with 487
-  overflows, 269 of them at the key-fuse keep-out's north-west corner, and
-  16 port registers beyond 62.5 ps at SS, `u_fwd.west_tag[0]` at +245.7
-  ps on a 130 um leaf wire of the tree builder's that the ECO's port
-  register step is to move (section 5). The detailed route was started
-  with those overflows, against the flow's rule, and was stopped after
-  10,778 s in its 15th pass with 342 violations, 333 of the 379 of pass 10
-  at the keep-out's north-west corner; it was not converging there. The
-  next global route needs that corner cleared first (runs/rel-3.rst,
-  section 5).
+* Run rel-4, the layout of the RTL of 72a5175 (runs/rel-4.rst): its
+  tree (placement parasitics) puts every clk port register within -36.6
+  to +47.3 ps of the mean at SS, with 2,993 hold buffers (rel-2: 1,215;
+  the cause of the rise is not traced). Its global route stage failed
+  after 8,075 s in the keep-out gate hook, whose variables ORFS's
+  procedure hid from its own procedures (mended); the stage's database was
+  not written. Before the hook, the global route left 164 overflows after
+  15 passes (rel-3: 487), and the setup repair ended at -90.4 ps at SS on
+  119 endpoints (`u_mdc.l2_field[53]`, from -606.5 ps; rel-3: -15.0 ps).
+  A trial of the mended hook on the unrepaired route split 7 nets that
+  ran through the keep-out and left 3, detour nets whose pins lie 4 um
+  north of it, which the router takes through its north-west corner. The
+  global route stage, the detailed route, the final report, the ECO, the
+  timing views, the sign-off run, the netlist tests, the hand-off views
+  and IR drop are still to run. Release 1.0 waits for them. Run rel-3's
+  detailed route (b0546b6) was stopped in its 15th pass with 342
+  violations at that corner (runs/rel-3.rst, section 5).
 * The ECO's route at the key-fuse keep-out (design review M-2): on rel-2's
   block the ECO's global route took nets with pins on both sides of the
   keep-out, gated clock nets of the queue among them, through it, and no
@@ -189,16 +192,28 @@ on 1196720) those of the bench, coverage and mutants.
 * Hold from the reset pins in shift and capture misses by up to 10.5 ps
   at FF on the placement of run place-3 (removal at the synchronizers'
   clears, ideal clocks, before the tree stage's hold repair); no routed
-  figure yet.
+  figure yet. On rel-4's trial global route (before the stage's repairs,
+  runs/rel-4.rst, section 6) `reg_rst_n` misses hold by 8.6 ps at SS and
+  30.1 ps at FF at `u_rst_sync_reg.meta` in shift, capture and
+  scan_enable, and `rst_n` by 2.4 ps at FF in shift; `trst_n` is met.
 * Routed slack of rel-2 and slew and port register skew of rel-1, before
-  the ECO, in signoff/pending with their figures; they stand until rel-3
-  is signed off.
+  the ECO, in signoff/pending with their figures; they stand until rel-4
+  is routed and signed off, since no later layout has been routed.
 * The detailed router peaks at 43 to 46 GB of the machine's 47 GB, so the
   route stages run alone.
 * Setup lost from the tree to the global route (rel-1): +30.0 ps after the
   tree, -289.7 ps before the stage's repair, -35.0 ps after it.
 * The fill bus to the data macros (design review T-4) and the lookup
   result's path to the queue's compare are still in the RTL.
+* The scan chains of CI's placement of the RTL of 72a5175 have one hop of
+  27.92 um against the limit of 25.65 um, in the register port's `reg_clk`
+  flops, whose walk goes out to three flops about 21 um north of the rest
+  and back (check_scan in ci-r6; rel-4's placement has the same order).
+  The stitch's 2-opt keeps the number of clock changes, and neither a
+  wider reversal rule nor moves of short runs that keep that number
+  shortened the hop on rel-4's placement, so flow/scan_stitch.tcl is
+  unchanged; it needs a walk that ends a domain's part next to the part
+  that follows.
 * Every item in signoff/pending. Own checks listed there run through
   `scripts/run_listed`, which passes a failing one only while its row stands.
 
@@ -210,7 +225,11 @@ minutes, against the 20 minutes that CI aims at: the rehearsal ci-r1 of
 placement on eight threads, with 8.8 GB in build/; ci-r3 on b0546b6
 passed in 1,713 s beside rel-3's third tree, and ci-r5 on b250616 in
 1,481 s alone (ci-r4 on fbe7952 failed: the bench then overrode the
-design's queue depth, which sign-off's design check refuses). Most of that time is
+design's queue depth, which sign-off's design check refuses). On the RTL
+of 72a5175, ci-r6 on 270fdde failed in 3,183 s on check_scan alone (a hop
+of 27.92 um, section 3), and ci-r7 on 8f7a65b, which lists that miss in
+signoff/pending, passed in 3,157 s, both beside rel-4's flow on eight
+threads (synthesis and placement in CI: 2,786 s). Most of that time is
 the synthesis and global placement item (1,679 s), which runs with the
 sign-off flow's settings so that the floorplan, scan and early sign-off
 checks judge the shipped netlist. The listed bench cases took 280 s, the
