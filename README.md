@@ -28,7 +28,8 @@ The RTL now carries seven mends, each with a bench case that failed before
 it and passes after it: pending metadata requests issued in turn,
 a duplicate response in the next cycle taken as stray, MAC line fills into
 a free way no longer held back by lookups of the set, MAC line fills into
-a full set no longer held back by lookups of their own group (72a5175), the
+a full set no longer held back by lookups of their own group (72a5175; a
+two-cycle window is left, section 3), the
 TAP's update on the falling edge of `tck`, MBIST DONE kept across a core
 reset, and the register read data loaded once a request. Sign-off has a
 fifth mode, `scan_enable`, which times `scan_en`, and the reset pins keep
@@ -229,7 +230,8 @@ design's queue depth, which sign-off's design check refuses). On the RTL
 of 72a5175, ci-r6 on 270fdde failed in 3,183 s on check_scan alone (a hop
 of 27.92 um, section 3), and ci-r7 on 8f7a65b, which lists that miss in
 signoff/pending, passed in 3,157 s, both beside rel-4's flow on eight
-threads (synthesis and placement in CI: 2,786 s). Most of that time is
+threads (synthesis and placement in CI: 2,786 s); ci-r8 on 559576a passed
+in 3,062 s. Most of that time is
 the synthesis and global placement item (1,679 s), which runs with the
 sign-off flow's settings so that the floorplan, scan and early sign-off
 checks judge the shipped netlist. The listed bench cases took 280 s, the
