@@ -111,6 +111,9 @@ bench-cases:
 	$(BESIDE) scripts/run_listed fill_full_set scripts/bench_case +test=fill_full_set +seed=20
 	BENCH_CASE_WORK=build/bench_case_ff48 BENCH_CASE_QUEUE_DEPTH=48 \
 	  $(BESIDE) scripts/run_listed fill_full_set_q48 scripts/bench_case +test=fill_full_set +seed=20
+	$(BESIDE) scripts/run_listed fill_arrival_lookup scripts/bench_case +test=fill_arrival_lookup +seed=21
+	BENCH_CASE_WORK=build/bench_case_fa48 BENCH_CASE_QUEUE_DEPTH=48 \
+	  $(BESIDE) scripts/run_listed fill_arrival_lookup_q48 scripts/bench_case +test=fill_arrival_lookup +seed=21
 	$(BESIDE) scripts/run_listed tap_update_edge scripts/bench_case +test=tap_update_edge +seed=17 \
 	  +sram_stuck=u_data_w1_2:c3:77:1 +sram_couple=u_tag_w1:12:e7:9:0:1
 	$(BESIDE) scripts/run_listed mbist_status_reset scripts/bench_case +test=mbist_status_reset +seed=18 \

@@ -4588,6 +4588,255 @@ module ive_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // MAC line arrival under lookups of its set
+  // --------------------------------------------------------------------------
+
+  // Group 7518h holds both ways of set a3, which group 2518h shares with its
+  // MAC and level-0 lines. One read of 2518h and one of group 42f8h walk
+  // with every response held back, then lines of the two groups follow in
+  // turn, one a cycle from cycle r + start, where r is the cycle of the
+  // level-0 line request of 2518h. The MAC line of 2518h and the MAC and
+  // level-0 lines of 42f8h return in consecutive cycles, offset cycles
+  // after the MAC line request of 42f8h, and the rest of both walks 1 to 12
+  // cycles after them. A MAC line is written when it arrives, and only the
+  // level-0 line of 2518h follows it into set a3, so both MAC lines must be
+  // requested once.
+  task automatic fill_arrival_trial(int offset, int start, output int requests [2]);
+    addr_t  resident;
+    addr_t  groups [2];
+    addr_t  walk [$];
+    addr_t  x;
+    addr_t  y;
+    int     set_index;
+    int     reads;
+    int     offered;
+    int     found;
+    int     pick;
+    int     spread [$];
+    bit     cached;
+    longint requested [10];
+    longint returned [10];
+    longint planned [10];
+    longint first_request;
+    longint arrival;
+    longint stream_stop;
+    longint last_due;
+    longint deadline;
+    string  label;
+    string  offsets;
+    string  taken;
+    string  cycles [2];
+
+    requests = '{-1, -1};
+    core_reset();
+    configure(4);
+    resident = 38'h7518;
+    groups   = '{38'h2518, 38'h42f8};
+    foreach (groups[g])
+      for (int k = -1; k < memory.depth(); k++)
+        walk.push_back(k < 0 ? memory.mac_line(groups[g]) : memory.counter_line(k, groups[g]));
+    set_index = int'(walk[0][7:0]);
+    label = $sformatf("fill arrival, offset %0d, stream from r + %0d", offset, start);
+
+    // Geometry
+    x = memory.mac_line(resident);
+    y = memory.counter_line(0, resident);
+    if (int'(x[7:0]) != set_index || int'(y[7:0]) != set_index) begin
+      fail($sformatf("%s: MAC line %010x or level-0 line %010x of group %010x is not in set %02x", label, x, y,
+                     resident, set_index));
+      return;
+    end
+    foreach (walk[i])
+      if ((i < 2) != (int'(walk[i][7:0]) == set_index)) begin
+        fail($sformatf("%s: line %010x of group %010x %s set %02x", label, walk[i], groups[i / 5],
+                       i < 2 ? "is not in" : "falls in", set_index));
+        return;
+      end
+    if (walk[5][7:0] != walk[6][7:0]) begin
+      fail($sformatf("%s: MAC line %010x and level-0 line %010x do not share a set", label, walk[5], walk[6]));
+      return;
+    end
+
+    // Group 7518h in both ways of set a3
+    latency_min = 20;
+    latency_max = 20;
+    read_until_cached(resident, reads, cached);
+    if (!cached) begin
+      fail($sformatf("%s: reads of group %010x still make requests after %0d reads", label, resident, reads));
+      return;
+    end
+
+    // Watch on, every response held back
+    set_watch_index = set_index;
+    set_watch_macs  = walk;
+    foreach (set_watch_slot[s])
+      set_watch_slot[s] = -1;
+    set_accepts.delete();
+    set_requests.delete();
+    set_request_mac.delete();
+    set_responses.delete();
+    set_response_mac.delete();
+    set_watch_on = 1'b1;
+    request_count.delete();
+    latency_min = 100000;
+    latency_max = 100000;
+    foreach (requested[i]) begin
+      requested[i] = -1;
+      returned[i]  = -1;
+      planned[i]   = -1;
+    end
+    first_request = -1;
+    arrival       = -1;
+    stream_stop   = -1;
+    last_due      = -1;
+    offered       = 0;
+    push_line(groups[0] + 3);
+    push_line(groups[1] + 3);
+    deadline = cycle + 400;
+
+    // Sampled between edges, where the monitor has noted the edge before
+    while (cycle < deadline && !(arrival >= 0 && cycle > last_due && cycle > stream_stop)) begin
+      @(negedge clk);
+      foreach (set_requests[i])
+        if (requested[set_request_mac[i]] < 0)
+          requested[set_request_mac[i]] = set_requests[i];
+      foreach (set_responses[i])
+        if (returned[set_response_mac[i]] < 0)
+          returned[set_response_mac[i]] = set_responses[i];
+      if (first_request < 0 && requested[1] >= 0)
+        first_request = requested[1];
+
+      // A line pushed here is taken two edges on
+      if (first_request >= 0 && cycle >= first_request + start - 2 && (stream_stop < 0 || cycle <= stream_stop)) begin
+        push_line(groups[offered % 2] + addr_t'((offered / 2 + 4) % 8));
+        offered++;
+      end
+
+      // The plan is made one cycle ahead, on the level-0 line request of group
+      // 42f8h, since a due cycle set between edges takes effect two edges on.
+      // Its MAC line request follows in the next cycle, checked below.
+      if (arrival < 0 && requested[6] >= 0) begin
+        arrival    = requested[6] + 1 + offset;
+        planned[0] = arrival;
+        planned[5] = arrival + 1;
+        planned[6] = arrival + 2;
+        spread.delete();
+        for (int c = 1; c <= 12; c++)
+          spread.push_back(c);
+        foreach (planned[i])
+          if (planned[i] < 0) begin
+            pick       = $urandom_range(spread.size() - 1);
+            planned[i] = arrival + 4 + spread[pick];
+            spread.delete(pick);
+          end
+        last_due    = arrival + 16;
+        stream_stop = arrival + 6;
+      end
+
+      // Held slots take their planned cycle, and a line fetched again returns after 20 cycles
+      if (arrival >= 0)
+        foreach (slot_busy[s])
+          if (slot_busy[s] && slot_due[s] > cycle + 50000) begin
+            found = -1;
+            foreach (walk[i])
+              if (walk[i] == slot_addr[s])
+                found = i;
+            if (found >= 0 && returned[found] < 0)
+              slot_due[s] = (planned[found] > cycle) ? planned[found] : cycle + 1;
+            else
+              slot_due[s] = cycle + 20;
+            if (slot_due[s] > last_due)
+              last_due = slot_due[s];
+          end
+    end
+
+    latency_min = 20;
+    latency_max = 20;
+    foreach (slot_busy[s])
+      if (slot_busy[s] && slot_due[s] > cycle + 50000)
+        slot_due[s] = cycle + 20;
+    if (arrival < 0) begin
+      fail($sformatf("%s: no request of level-0 line %010x within 400 cycles of the reads of groups %010x and %010x",
+                     label, walk[6], groups[0], groups[1]));
+      wait_quiet();
+      set_watch_on = 1'b0;
+      return;
+    end
+    wait_quiet();
+
+    // Later reads of both groups
+    push_line(groups[0] + 6);
+    push_line(groups[1] + 6);
+    wait_quiet();
+    set_watch_on = 1'b0;
+
+    // Placement
+    offsets = "";
+    foreach (requested[i])
+      offsets = {offsets, $sformatf(" %0d", requested[i] - first_request)};
+    taken = "";
+    foreach (set_accepts[i])
+      if (set_accepts[i] >= first_request + start && set_accepts[i] <= stream_stop + 2)
+        taken = {taken, $sformatf(" %0d", set_accepts[i] - first_request)};
+    if (requested[5] != requested[6] + 1)
+      fail($sformatf("%s: MAC line %010x requested in cycle r + %0d, not in the cycle after level-0 line %010x (r + %0d), so the responses were placed against the wrong cycle",
+                     label, walk[5], requested[5] - first_request, walk[6], requested[6] - first_request));
+    if (returned[0] != arrival || returned[5] != arrival + 1 || returned[6] != arrival + 2)
+      fail($sformatf("%s: MAC line %010x, MAC line %010x and level-0 line %010x returned in cycles %0d, %0d and %0d, not in cycles %0d to %0d as placed",
+                     label, walk[0], walk[5], walk[6], returned[0], returned[5], returned[6], arrival,
+                     arrival + 2));
+    if (set_taken(arrival - 2, arrival) == 0)
+      fail($sformatf("%s: no line of group %010x taken in cycles r + %0d to r + %0d (taken in r +%s), so the stream missed the response of MAC line %010x",
+                     label, groups[0], arrival - 2 - first_request, arrival - first_request, taken, walk[0]));
+
+    // One request of each MAC line
+    foreach (groups[g]) begin
+      requests[g] = requests_of(walk[5 * g]);
+      cycles[g]   = "";
+      foreach (set_requests[i])
+        if (set_request_mac[i] == 5 * g)
+          cycles[g] = {cycles[g], $sformatf(" %0d", set_requests[i] - first_request)};
+    end
+    $display("%s: requests in r +%s (MAC, level 0 to 3 of each group, r = %0d), the three responses from r + %0d, lines of group %010x taken in r +%s; requests of MAC line %010x: %0d, of MAC line %010x: %0d",
+             label, offsets, first_request, arrival - first_request, groups[0], taken, walk[0], requests[0],
+             walk[5], requests[1]);
+    foreach (groups[g])
+      if (requests[g] != 1)
+        fail($sformatf("MAC line %010x of group %010x requested %0d times (cycles r +%s), expected once: it returned in cycle r + %0d, %s, with lines of groups %010x and %010x offered in turn from r + %0d",
+                       walk[5 * g], groups[g], requests[g], cycles[g], returned[5 * g] - first_request,
+                       g == 0 ? $sformatf("into set %02x held in full by group %010x, ahead of MAC line %010x and level-0 line %010x in the next two cycles",
+                                          set_index, resident, walk[5], walk[6])
+                              : $sformatf("into set %02x with a free way, between MAC line %010x and level-0 line %010x",
+                                          int'(walk[5][7:0]), walk[0], walk[6]),
+                       groups[0], groups[1], start));
+  endtask
+
+  // The stream starts in r + 14 or r + 15, so that the lines of group 2518h
+  // fall on even cycles from r in one trial of an offset and on odd ones in
+  // the other.
+  task automatic test_fill_arrival_lookup();
+    int    requests [2];
+    int    repeated [2];
+    string trials [2];
+
+    reset_all();
+    repeated = '{0, 0};
+    trials   = '{"", ""};
+    for (int offset = 1; offset <= 8; offset++)
+      for (int start = 14; start <= 15; start++) begin
+        fill_arrival_trial(offset, start, requests);
+        foreach (requests[g])
+          if (requests[g] != 1) begin
+            repeated[g]++;
+            trials[g] = {trials[g], $sformatf(" %0d/%0d", offset, start)};
+          end
+      end
+    $display("fill arrival: MAC line 01000004a3 of group 2518 requested other than once in %0d of 16 trials (offset/start:%s), MAC line 010000085f of group 42f8 in %0d (offset/start:%s)",
+             repeated[0], trials[0], repeated[1], trials[1]);
+    check_counters();
+  endtask
+
+  // --------------------------------------------------------------------------
   // TAP update edge
   // --------------------------------------------------------------------------
 
@@ -4943,6 +5192,7 @@ module ive_tb;
       "rsp_duplicate":      test_rsp_duplicate();
       "mac_refetch":        test_mac_refetch();
       "fill_full_set":      test_fill_full_set();
+      "fill_arrival_lookup": test_fill_arrival_lookup();
       "tap_update_edge":    test_tap_update_edge();
       "mbist_status_reset": test_mbist_status_reset();
       "regs_read_reset":    test_regs_read_reset();

@@ -284,7 +284,7 @@ committed. The documents are in doc/ and the run records in runs/.
 | `make signoff` | the flow from a clean checkout to GDS, the ECO, the timing views, `signoff run signoff/ive.toml` and the project's checks of the final layout and netlist; each stage is stamped with the hash of its inputs, so the command goes on from the first stage that is missing or out of date (`make stage-times` prints each stage's time) |
 | `make handoff` | GDS, LEF abstract, late and early Liberty models at SS and FF (read with `read_liberty -max` and `-min`), scan-inserted netlist with its chain description, SPEF at SS and FF and the SDC of each mode in build/handoff, each read back by a tool that uses it |
 | `make netlist-tests` | TAP, MBIST (clean and with a stuck bit in a data and a tag macro), scan shift and one capture on the final netlist |
-| `make bench-cases` | `fill_burst`, `fill_traffic`, `fill_same_set`, `md_starvation`, `rsp_duplicate`, `mac_refetch`, `fill_full_set`, `fill_full_set_q48`, `tap_update_edge`, `mbist_status_reset` and `regs_read_reset`, each through `scripts/run_listed` |
+| `make bench-cases` | `fill_burst`, `fill_traffic`, `fill_same_set`, `md_starvation`, `rsp_duplicate`, `mac_refetch`, `fill_full_set`, `fill_full_set_q48`, `fill_arrival_lookup`, `fill_arrival_lookup_q48`, `tap_update_edge`, `mbist_status_reset` and `regs_read_reset`, each through `scripts/run_listed` |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | one flow stage in build/flow; the global route stage's log reports the clock at the port registers on its own parasitics; the router stages run on `ROUTE_CORES` (12) threads and must run alone on this machine |
 | `make eco` | the ECO on the routed block: a copy in which no net shares an instance's name, with its parasitics extracted again (`make eco-names`), a check of each mode at both corners, then the repair and the route of the changed nets, or a plain copy when nothing is to be repaired; its global route takes `ECO_GRT_ITERATIONS` (100) overflow passes; the ECO's router stops at `ECO_ROUTE_END_ITERATION` (30) passes, and a pass limit with violations left sends the nets of those violations, and every net within `ECO_ROUTE_WINDOW` (2 um) of one, to a further attempt from the routed block (`ECO_ROUTE_ATTEMPTS`, 4) |
 | `scripts/stage_table build/flow/stage_times.tsv` | the stages of a build with the session, seconds, threads and peak memory of the run that made each current result, and the total, as a table for a run record |
