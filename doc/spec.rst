@@ -211,12 +211,17 @@ the parent's fetched line, or the root). MAC lines are taken as fetched and
 are written into the cache on arrival. A counter line is written into the cache
 only when its slot resolves as passed while the line is still held in the
 response stage, and is otherwise dropped. A fill that finds the line present
-writes no second copy. While a held line is ready for its fill, no macro
-lookup or walk step of its set starts, so a fill waits only for an
-invalidate of its set, and a line of that set that the last MAC line
-register would serve waits for the fill cycle. The victim is chosen in the
-cycle before the write, and it follows the LRU update of a lookup of the set
-whose tags are compared in that cycle.
+writes no second copy. A fill into a free way waits only for an invalidate of
+its set, and a line of that set that the last MAC line register would serve
+waits for the fill cycle. A fill that replaces a valid line also waits for the
+lookups of its set, so that lines in flight keep the ways that they found.
+Once both held lines wait for fills while a request is outstanding, the next
+response would push the older one out. Its fill then waits for no lookup, and
+no new macro lookup of its set starts. The victim is chosen in the cycle
+before the write, from the LRU bit as a lookup of the set whose tags are
+compared in that cycle leaves it, so a lookup whose tags are compared in
+the write cycle itself is served from what it read and does not move the
+victim. The filled way becomes the most recent.
 
 3.3 Walks and joins
 -------------------

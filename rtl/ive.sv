@@ -542,6 +542,7 @@ module ive #(
     .slot_fail_now        (slot_fail_now),
     .slot_fill_ready      (slot_fill_ready),
     .lines_full           (lines_full),
+    .rsp_pending          (|slot_waiting),
     .free_count           (free_count),
     .free_first           (free_first),
     .free_second          (free_second),

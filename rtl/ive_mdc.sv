@@ -62,6 +62,7 @@ module ive_mdc (
   input  logic [15:0]       slot_fail_now,
   input  logic [15:0]       slot_fill_ready,
   input  logic              lines_full,
+  input  logic              rsp_pending,
   input  logic [4:0]        free_count,
   input  logic [3:0]        free_first,
   input  logic [3:0]        free_second,
@@ -489,12 +490,13 @@ module ive_mdc (
   logic        line_go;
   logic        fill_ok;
   logic        fill_go;
+  logic        fill_ready;
+  logic        fill_free;
   logic        fill_line_set;
-  logic        held_line_set;
-  logic        held_walk_set;
-  logic [1:0]       line_id_ready;
-  logic [1:0][7:0]  line_set;
-  logic [1:0]       ways_used;
+  logic        fill_want_q;
+  logic        fill_risk;
+  logic        fill_wait_set;
+  logic [1:0]  ways_used;
   logic [1:0]  victim;
   logic        s1_update;
   logic [1:0]  fill_way_bits;
@@ -506,15 +508,7 @@ module ive_mdc (
   // No lookup starts between the acceptance of an invalidate and its update
   // of the valid bits, so the group register cannot serve a stale line.
   assign inv_go  = inv_pending && !inv_sent && !block;
-  // No macro lookup or walk step starts in the set of a held line that is
-  // ready for its fill. The fill then never waits for a lookup, because the
-  // next response could push the held line out unwritten.
-  assign held_line_set = (line_id_ready[0] && line_set[0] == lq_addr[10:3])
-                         || (line_id_ready[1] && line_set[1] == lq_addr[10:3]);
-  assign held_walk_set = (line_id_ready[0] && line_set[0] == walk_addr[7:0])
-                         || (line_id_ready[1] && line_set[1] == walk_addr[7:0]);
-
-  assign walk_go = walk_active && !walk_busy && free_count != 5'd0 && !block && !held_walk_set;
+  assign walk_go = walk_active && !walk_busy && free_count != 5'd0 && !block;
   assign line_ok = lq_valid && !lq_hold && !block && !line_retry && !inv_pending;
 
   // Lines outside the protected region fault without a lookup
@@ -528,8 +522,11 @@ module ive_mdc (
   assign line_cover  = (group_valid && group_key == lq_addr[37:3] && !(l1_valid && l1_macro))
                        || (l1_valid && l1_macro && l1_line[37:3] == lq_addr[37:3]);
 
-  // A covered line of the set being filled waits out the fill cycle
-  assign line_macro_ok = !line_region && !line_cover && !inv_go && !walk_go && !held_line_set;
+  // A covered line of the set being filled waits out the fill cycle. While
+  // a fill into a full set is at risk, no new macro lookup of that set
+  // starts, so that lookups cannot hold the fill back.
+  assign fill_wait_set = fill_want_q && !fill_free && fill_line_set && fill_risk;
+  assign line_macro_ok = !line_region && !line_cover && !inv_go && !walk_go && !fill_wait_set;
   assign line_macro    = line_ok && line_macro_ok && !fill_go;
   assign line_go       = line_ok && (line_region || (line_cover && !fill_line_set)
                                      || ((line_cover || line_macro_ok) && !fill_go));
@@ -540,12 +537,24 @@ module ive_mdc (
 
   assign s1_issue_walk = walk_go && !inv_go && !fill_go;
 
-  // A fill waits only for an invalidate of its set. No lookup of its set can
-  // be in the tag compare, since none started while its line was ready.
+  // A fill that replaces a valid line waits for the lookups of its set, so
+  // that lines in flight keep the ways that they found. Once both held
+  // lines wait for fills while a request is outstanding, the next response
+  // would push the older line out, so the fill waits for no lookup at all.
+  // A fill into a free way waits only for an invalidate of its set, for the
+  // same reason. A lookup that read the set before such a fill joins the
+  // held line.
   assign s1_update     = s1_owner != OWNER_NONE;
+  assign fill_free     = !(&fill_valid_bits_q);
   assign fill_line_set = lq_addr[10:3] == fill_set_q;
-  assign fill_ok       = fill_valid_q && slot_fill_ready[fill_slot_q] && !block
-                         && !(s1_owner == OWNER_INV && s1_set == fill_set_q);
+  assign fill_ready    = fill_valid_q && slot_fill_ready[fill_slot_q] && !block
+                         && !(s1_owner == OWNER_INV && s1_set == fill_set_q)
+                         && (fill_free || fill_risk
+                             || (!(l1_valid && l1_macro && l1_line[10:3] == fill_set_q)
+                                 && !(s1_update && s1_set == fill_set_q)));
+
+  // The late line_ok meets the flop terms in the last gate
+  assign fill_ok       = fill_ready && !(line_ok && fill_line_set && !fill_free && !fill_risk);
 
   // A fill goes ahead of the walk and new lines, because the next response
   // can push its held line out of the response stage.
@@ -584,7 +593,9 @@ module ive_mdc (
   // set in the tag compare, are forwarded into the choice rather than
   // dropping the candidate, because a gap of one cycle in a burst of
   // responses loses a held line. Only an invalidate of the set drops it.
+  logic [1:0]       line_id_ready;
   logic [1:0][3:0]  line_id;
+  logic [1:0][7:0]  line_set;
   logic [1:0][1:0]  line_valid_bits;
   logic [1:0][1:0]  line_victim;
   logic [1:0]       line_s1_lookup;
@@ -625,6 +636,7 @@ module ive_mdc (
 
   assign line_id_ready[0] = line0_valid && slot_fill_ready[line0_id];
   assign line_id_ready[1] = line1_valid && slot_fill_ready[line1_id];
+  assign fill_risk        = &line_id_ready && rsp_pending;
 
   assign cand1           = line_id_ready[1] && !(fill_go && fill_slot_q == line1_id);
   assign cand0           = line_id_ready[0] && !(fill_go && fill_slot_q == line0_id);
@@ -641,8 +653,10 @@ module ive_mdc (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_valid_q <= 1'b0;
+      fill_want_q  <= 1'b0;
     end else begin
       fill_valid_q <= (cand1 || cand0) && !cand_hazard && !block;
+      fill_want_q  <= (cand1 || cand0) && !block;
     end
   end
 
