@@ -28,8 +28,8 @@ The RTL now carries seven mends, each with a bench case that failed before
 it and passes after it: pending metadata requests issued in turn,
 a duplicate response in the next cycle taken as stray, MAC line fills into
 a free way no longer held back by lookups of the set, MAC line fills into
-a full set no longer held back by lookups of their own group (72a5175; a
-two-cycle window is left, section 3), the
+a full set held back by no lookup once the next response could push the
+line out (72a5175 and 8115392), the
 TAP's update on the falling edge of `tck`, MBIST DONE kept across a core
 reset, and the register read data loaded once a request. Sign-off has a
 fifth mode, `scan_enable`, which times `scan_en`, and the reset pins keep
@@ -131,6 +131,18 @@ bench, coverage and mutants.
   RTL before 72a5175 it fails at latency 4 (the MAC line requested twice);
   on 72a5175 it passes at both depths, and so do the other bench cases
   and `make function` (30 of 30 mutants, 20 of 20 in control).
+* `fill_arrival_lookup` (and `fill_arrival_lookup_q48`): a MAC line
+  returned into a full set in a cycle in which a line of its own group is
+  looked up, with a MAC line and a level-0 line of another group in the
+  next two cycles, over 16 trials. On the RTL of 72a5175 the MAC line is
+  requested twice in 12 of the 16 trials at both depths. 8115392 forwards
+  the lookup's LRU update to the fill candidate instead of dropping it,
+  and a fill whose line the next response could push out waits for no
+  lookup (IVE design specification, section 3.2). The case then passes in
+  16 of 16 trials, and so do the storm run and every other bench case.
+  A first attempt, 75dbc4a, kept every lookup of a ready held line's set
+  back; the storm run's check of a MAC line held behind a stream of hits
+  in its own set failed on it at seed 10, and 8115392 replaces it.
 * `scan_en` is timed in sign-off's `scan_enable` mode, the ECO check and
   the hand-off SDCs, against one budget of 4 ns (IVE integration notes,
   section 2.2), and the reset pins' hold cut applies in func and mbist
@@ -175,12 +187,6 @@ bench, coverage and mutants.
   F-6).
 * The hold repair's 1,021 buffers in rel-2's second ECO against 99 in the
   first (design review M-5), not traced.
-* A MAC line fill into a full set still waits for lookups of its set that
-  were issued before both held lines came to wait for fills, up to two
-  cycles (IVE design specification, section 3.2). A response in those
-  cycles pushes the older held line out unwritten, and the line is fetched
-  again. No bench run has shown it, and no bench case aims at that window;
-  closing it needs a fill that goes ahead of issued lookups of its set.
 * Weak points of the new bench cases: `md_starvation` runs at queue
   depths 24 and 48 (`md_starvation_q48`, a bench built with QUEUE_DEPTH 48:
   before the request order mend a 195,577-cycle wait with 1,030 later lines
@@ -264,6 +270,7 @@ a report, a review or a failing test, and is listed here with it.
 | 8b818a3 | MBIST DONE keeps its value across a core reset and completes a handshake with the TAP | bench case `mbist_status_reset` failed: a core reset before Capture-DR read DONE 1, PASS 1 and an empty log after a failing test |
 | e2ff86e | the register read data is loaded once a request | bench case `regs_read_reset` failed: a core reset during a read's completion rewrote the read data within a `clk` period of the `reg_clk` edge that samples it |
 | 72a5175 | a fill into a full set stops waiting for lines of its set at the head of the queue, and no new macro lookup of the set starts, while both held lines wait for fills and a request is outstanding | bench case `fill_full_set` failed: a MAC line returned into a set held in full by another group was dropped under a stream of its own group's lines and requested twice (first at scheduler latency 4), against the IVE interface specification, section 3.4 |
+| 8115392 | a fill waits for no lookup while both held lines wait for fills and a request is outstanding, and the fill candidate takes the LRU update of a lookup of its set in the tag compare instead of being dropped | bench case `fill_arrival_lookup` failed: a MAC line returned into a full set in the cycle of a lookup of its set, followed by two responses, was pushed out of the response stage unwritten and requested twice in 12 of 16 trials, against the IVE interface specification, section 3.4 |
 
 ## 6. Tools
 
