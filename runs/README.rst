@@ -48,6 +48,7 @@ rel-2    2026-12-28  cfd6540  ECO route, stopped       +22.7     0.00      +5.0 
 place-3  2026-12-30  5947060  placement                +19.6     0.00      not timed      n/a       n/a     n/a
 rel-3    2026-12-30  b0546b6  detailed route, stopped  +6.7      n/a       -2.2           487       342     n/a
 rel-4    2026-12-31  e04c8a7  global route, failed     +19.1     n/a       +4.4           164       n/a     n/a
+rel-5    2026-12-31  8115392  global route             -143.0    -9.96     +3.5           202       n/a     n/a
 =======  ==========  =======  =======================  ========  ========  =============  ========  ======  ==========
 
 Area is the synthesized cell area with the macros (place-2), or the standard
@@ -92,7 +93,8 @@ Runs flow-7a to flow-7f build the RTL of 07627a5 with the flow files of
 their commits.
 The figures of rel-3 and rel-4 are those of their last tree after its
 repair (rel-3's third tree), with the router's total overflow after
-fifteen passes of the global route; rel-3's DRC figure is the detailed
+fifteen passes of the global route; rel-5's setup is that of its global
+route stage's repair, and its hold that of its tree; rel-3's DRC figure is the detailed
 router's count after pass 15, where it was stopped.
 Run place-3 is the synthesis and placement of CI (`make ci-flow`) on the
 constraints before f86609f, and its setup is that of scripts/report_timing.tcl
@@ -153,3 +155,6 @@ something is in this folder:
   north-west corner
 * rel-4.rst: the layout of the full-set fill mend with the keep-out gates
   of the global route, and the bench case of the mend
+* rel-5.rst: the layout of the fill mend of 8115392, to its global route,
+  with the bench case of the mend, the scan stitch trials and the trial
+  of a region adjustment at the keep-out's corner

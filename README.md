@@ -37,13 +37,13 @@ their hold check in the test modes. None of this is yet in a signed-off
 layout. Run rel-3 (b0546b6, runs/rel-3.rst) stopped in its detailed route
 with 342 violations at the key-fuse keep-out's north-west corner, where its
 global route had left 269 of 487 overflows and run nets through the
-keep-out. Run rel-4 (runs/rel-4.rst) lays out the RTL of 72a5175 with the
-global route of e04c8a7, which splits nets that the router takes through
-the keep-out at buffers outside its north corners. Its tree leaves no clk
-port register beyond 62.5 ps at SS; its global route stage failed in that
-hook, which is mended and has run in a trial on the unrepaired route, and
-it must run again before the detailed route, the ECO and sign-off
-(section 3).
+keep-out. Run rel-4 (runs/rel-4.rst) laid out the RTL of 72a5175 and its
+global route stage failed in the keep-out gate hook, since mended. Run
+rel-5 (runs/rel-5.rst) lays out the RTL of 8115392 with the flow of
+213b1d5: its global route stage ran (8,426 s) and left no net through the
+keep-out, with setup at -143.0 ps at SS after the stage's repair and 41
+clk port registers beyond 62.5 ps on its parasitics. The detailed route,
+the ECO and sign-off are to run on it next (section 3).
 
 ## 1. Targets and results
 
@@ -62,25 +62,25 @@ bench, coverage and mutants.
 |---|---|---|---|---|
 | Core clock at SS | 800 MHz (1.25 ns) | routed, before the ECO: -156.9 ps, 154 endpoints (rel-1: -88.9 ps); after the second ECO's repair, before its route: +30.0 ps on the estimate with the fitted layer RC (first ECO: +22.7 ps) | rel2-base; rel-2 | cfd6540; a6044ba |
 | Hold at FF | no violation | routed, before the ECO: -115.4 ps on scan hops, 635 endpoints (rel-1: -124.6 ps from the `line_in_` pins); after the second ECO's repair, before its route: +5.0 ps on the estimate, with 1,021 hold buffers (design review M-5) | rel2-base; rel-2 | cfd6540; a6044ba |
-| Port register skew | within 62.5 ps of the mean | routed, before the ECO: 165.4 ps at SS (rel1-base, sign-off); after the tree fix, routed, before the ECO: 123.4 ps at SS and 85.6 ps at FF at `u_vq.g_fields[0].mac_q[24]`, the last register of scan chain 11, by sign-off (rel2-base-clocks; 99.0 ps at TT; 6 of 3,329 over at SS) and the ECO check alike (the flow's clock report, which left out the scan ports, read -34.1 to +57.0 ps); the second ECO's port register step moved the nine registers beyond 47.5 ps to within 44.6 ps, on the routed parasitics before the new wires; rel-3's third tree, placement parasitics: -27.8 to +67.2 ps at SS, 4 of 3,330 beyond 62.5 ps (`u_fetch.g_addr[12].addr_q[8]`), -18.7 to +36.7 ps at FF; its global route: -39.7 to +245.7 ps at SS, 16 beyond (`u_fwd.west_tag[0]`); rel-4's tree, placement parasitics: -36.6 to +47.3 ps at SS, none beyond, -23.7 to +26.9 ps at FF | rel1-base; rel2-base-clocks; rel-2; rel-3; rel-4 | 87dd044; cfd6540; a6044ba; b0546b6; e04c8a7 |
+| Port register skew | within 62.5 ps of the mean | routed, before the ECO: 165.4 ps at SS (rel1-base, sign-off); after the tree fix, routed, before the ECO: 123.4 ps at SS and 85.6 ps at FF at `u_vq.g_fields[0].mac_q[24]`, the last register of scan chain 11, by sign-off (rel2-base-clocks; 99.0 ps at TT; 6 of 3,329 over at SS) and the ECO check alike (the flow's clock report, which left out the scan ports, read -34.1 to +57.0 ps); the second ECO's port register step moved the nine registers beyond 47.5 ps to within 44.6 ps, on the routed parasitics before the new wires; rel-3's third tree, placement parasitics: -27.8 to +67.2 ps at SS, 4 of 3,330 beyond 62.5 ps (`u_fetch.g_addr[12].addr_q[8]`), -18.7 to +36.7 ps at FF; its global route: -39.7 to +245.7 ps at SS, 16 beyond (`u_fwd.west_tag[0]`); rel-4's tree, placement parasitics: -36.6 to +47.3 ps at SS, none beyond, -23.7 to +26.9 ps at FF; rel-5's tree, placement parasitics: -34.1 to +65.3 ps at SS, 2 beyond (`u_fetch.g_addr[4].addr_q[6]`), -21.3 to +50.7 ps at FF | rel1-base; rel2-base-clocks; rel-2; rel-3; rel-4; rel-5 | 87dd044; cfd6540; a6044ba; b0546b6; e04c8a7; 8115392 |
 | Modes closed at SS and FF | func, shift, capture, mbist, scan_enable | routed, before the ECO: 15 of 96 slack items fail (setup at SS in func, capture and mbist; hold at every corner in all four modes; the scan_enable mode and the reset pins' hold in shift and capture came later) | rel2-base | cfd6540 |
 | `scan_en` in the scan_enable mode | 4 ns (40% of the 10 ns tester cycle) outside the block; met at SS and FF | rel-4's trial global route, before the stage's repairs: setup +4,392.7 ps at SS and +4,933.6 ps at FF, hold +57.2 ps at SS and +9.2 ps at FF, latest SE arrival 5,802.3 ps at SS; placement estimate, ideal clocks: setup +4,719.1 ps at SS and +5,232.9 ps at FF, hold +39.6 ps at SS and +15.3 ps at FF; latest SE arrival 5,185.2 ps at SS (1,185.2 ps inside the block) and 4,693.6 ps at FF, at `u_fwd.east_data[712]` | rel-4 (trial); place-3 | 213b1d5; f86609f |
 | Hold from the reset pins in shift and capture | no violation at SS and FF | rel-4's trial global route, before the stage's repairs: misses, `reg_rst_n` -8.6 ps at SS and -30.1 ps at FF at `u_rst_sync_reg.meta` (RESETN), `rst_n` -2.4 ps at FF in shift; placement estimate, ideal clocks, before hold repair: misses at the synchronizers' first-stage clears, `rst_n` -6.4 ps at SS and -10.5 ps at FF, `reg_rst_n` -4.1 and -9.4 ps, `trst_n` -2.4 ps at FF (+9.8 ps at SS); every other endpoint at least +14.7 ps | rel-4 (trial); place-3 | 213b1d5; f86609f |
 | Forwarding rate | 51.2 GB/s | 51.2 GB/s | bench run `workload` in ci-r1 | 1196720 |
 | Forward latency | at most 4 cycles | 2 cycles | bench | 748dacf |
 | Queue depth, round trip | 24 to 48; 32 cycles at 32 entries | 24; 24 cycles at 24 entries | bench run `miss` | 748dacf |
-| Instances | about 100,000 (corrected plan); ceiling 144,000 | 101,338 after synthesis (rel-3: 100,935) | rel-4 | 72a5175 |
+| Instances | about 100,000 (corrected plan); ceiling 144,000 | 101,453 after synthesis (rel-4: 101,338) | rel-5 | 8115392 |
 | Outline | die at most 48,050 um2, fixed | 249.91 x 192.24 um (48,043 um2) | rel-1 | 87dd044 |
 | Keep-out | south edge, W/4 by H/5 at W/3; no cells or signal wires | no cells (flow-5b); 3 global route overflows in it (rel-1) | check_placed on flow-5b; rel-1 | eb614e6; 87dd044 |
 | Pin edges | W, E, N; no south pins | 1,251 W, 705 E, 162 N, 0 S | check_placed | eb614e6 |
-| Scan | 16 chains within one flop, lockups at clock changes, no long hops | 16 chains of 846 and 847 flops, 12 lockup latches; longest hop 27.92 um against the limit of 25.65 um (miss, in signoff/pending; ci-r1 on the RTL before 72a5175: 21.98 um) | check_scan in ci-r6 | 270fdde |
+| Scan | 16 chains within one flop, lockups at clock changes, no long hops | 16 chains of 846 and 847 flops, 6 lockup latches; longest hop 69.44 um against the limit of 25.65 um, four hops over it (miss, in signoff/pending; ci-r6 on the RTL of 72a5175: 27.92 um; ci-r1 before it: 21.98 um) | check_scan in ci-r9 and on rel-5's placement | 45c4a8a; 8115392 |
 | Clock slew at TT | at most 60 ps at register clock pins | routed, before the ECO: passes | rel1-base | 87dd044 |
-| Routing | no overflow on M1 to M7, no router violation | rel-4's global route: 164 overflows after 15 passes, before the stage's repairs (rel-3: 487); rel-1's global route: 69 overflows; detailed route: no violation after 27 passes (rel-2's route: none after 29); the ECO's route: 17 left at the limit in the second ECO's attempt 1, at the keep-out's north-west corner | rel-4; rel-1; rel-2 | e04c8a7; 87dd044; cfd6540, a6044ba |
+| Routing | no overflow on M1 to M7, no router violation | rel-5's global route: 202 overflows after 15 passes, before the stage's repairs, and no net through the keep-out after its hook; rel-4's: 164 (rel-3: 487); rel-1's global route: 69 overflows; detailed route: no violation after 27 passes (rel-2's route: none after 29); the ECO's route: 17 left at the limit in the second ECO's attempt 1, at the keep-out's north-west corner | rel-5; rel-4; rel-1; rel-2 | 8115392; e04c8a7; 87dd044; cfd6540, a6044ba |
 | IR drop | 2.4% at the workload (3% at 1.25 times it) | 1.35% (9.42 mV) at 66.6 mW | rel1-named2 | 87dd044 |
 | DRC and LVS | clean | no DRC marker in 100 of 500 windows; no short or open traced (the kit has no device extraction) | rel1-base | 87dd044 |
-| RTL coverage | 90% lines and branches | 99.82% lines (1,113 of 1,115), 99.59% branches (484 of 486) | `make function` in ci-r1 | 1196720 |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 20 of 20 | `make function` in ci-r2 | 87ab741 |
-| Hand-chosen mutants | caught | 24 of 24 | `make rtl-mutants` in ci-r1 | 1196720 |
+| RTL coverage | 90% lines and branches | 99.82% lines (1,119 of 1,121), 99.59% branches (486 of 488) | `make function` in ci-r9 | 45c4a8a |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 30 of 30, 19 of 20 (survivor 94, section 3) | `make function` in ci-r9 | 45c4a8a |
+| Hand-chosen mutants | caught | 24 of 24 | `make rtl-mutants` in ci-r9 | 45c4a8a |
 | TAP and MBIST on the final netlist | reset, IDCODE, BYPASS, MBIST per group with the failing address | all pass, the TMS reset from an all-ones power-up too (routed block before the ECO) | rel1-ntest | 2b3aabf |
 | Hand-off views | each built and read back, hold arcs at both corners | all built and read back; early and late Liberty give every port's setup and hold within 0.01 ps of the flat netlist at SS and FF; 11 of 11 damaged views caught (routed block before the ECO) | rel1-handoff | c75f3e2 |
 
@@ -160,23 +160,27 @@ bench, coverage and mutants.
 
 ## 3. Open
 
-* Run rel-4, the layout of the RTL of 72a5175 (runs/rel-4.rst): its
-  tree (placement parasitics) puts every clk port register within -36.6
-  to +47.3 ps of the mean at SS, with 2,993 hold buffers (rel-2: 1,215;
-  the cause of the rise is not traced). Its global route stage failed
-  after 8,075 s in the keep-out gate hook, whose variables ORFS's
-  procedure hid from its own procedures (mended); the stage's database was
-  not written. Before the hook, the global route left 164 overflows after
-  15 passes (rel-3: 487), and the setup repair ended at -90.4 ps at SS on
-  119 endpoints (`u_mdc.l2_field[53]`, from -606.5 ps; rel-3: -15.0 ps).
-  A trial of the mended hook on the unrepaired route split 7 nets that
-  ran through the keep-out and left 3, detour nets whose pins lie 4 um
-  north of it, which the router takes through its north-west corner. The
-  global route stage, the detailed route, the final report, the ECO, the
-  timing views, the sign-off run, the netlist tests, the hand-off views
-  and IR drop are still to run. Release 1.0 waits for them. Run rel-3's
-  detailed route (b0546b6) was stopped in its 15th pass with 342
-  violations at that corner (runs/rel-3.rst, section 5).
+* Run rel-5, the layout of the RTL of 8115392 (runs/rel-5.rst): its global route stage
+  (8,426 s) left 202 overflows after 15 passes (rel-4: 164) and, after the
+  keep-out gate hook split six nets, none through the keep-out. Its setup
+  repair ended at -143.0 ps at SS on 154 endpoints (`u_mdc.l2_field[12]`,
+  from -478.6 ps), worse than rel-4's -90.4 ps; the fill candidate's victim
+  register (`u_mdc.fill_victim_q`), which the forwarded LRU update of
+  8115392 reaches from the tag compare, was among its worst endpoints
+  early in the repair. On the stage's parasitics 41 clk port registers lie
+  beyond 62.5 ps at SS, up to +141.5 ps at `u_mdc.inv_addr_q[0]` (two
+  after the tree); the rise is not traced.
+  The detailed route, the final report, the ECO, the timing views, the
+  sign-off run, the netlist tests, the hand-off views and IR drop are still
+  to run on it. Release 1.0 waits for them. Its tree puts two clk port
+  registers beyond 62.5 ps at SS (up to +65.3 ps, placement parasitics),
+  with 2,566 hold buffers. Rel-4's stage failed in the keep-out gate hook
+  (runs/rel-4.rst), and rel-3's detailed route was stopped in its 15th
+  pass with 342 violations at the keep-out's north-west corner
+  (runs/rel-3.rst, section 5).
+* A region adjustment at the keep-out's north-west corner (a smaller M4
+  and M6 reserve there), tried on rel-4's tree, raised the global route's
+  overflow from 164 to 585 and was not kept (runs/rel-5.rst, section 6).
 * The ECO's route at the key-fuse keep-out (design review M-2): on rel-2's
   block the ECO's global route took nets with pins on both sides of the
   keep-out, gated clock nets of the queue among them, through it, and no
@@ -204,7 +208,7 @@ bench, coverage and mutants.
   30.1 ps at FF at `u_rst_sync_reg.meta` in shift, capture and
   scan_enable, and `rst_n` by 2.4 ps at FF in shift; `trst_n` is met.
 * Routed slack of rel-2 and slew and port register skew of rel-1, before
-  the ECO, in signoff/pending with their figures; they stand until rel-4
+  the ECO, in signoff/pending with their figures; they stand until rel-5
   is routed and signed off, since no later layout has been routed.
 * The detailed router peaks at 43 to 46 GB of the machine's 47 GB, so the
   route stages run alone.
@@ -212,15 +216,26 @@ bench, coverage and mutants.
   tree, -289.7 ps before the stage's repair, -35.0 ps after it.
 * The fill bus to the data macros (design review T-4) and the lookup
   result's path to the queue's compare are still in the RTL.
-* The scan chains of CI's placement of the RTL of 72a5175 have one hop of
-  27.92 um against the limit of 25.65 um, in the register port's `reg_clk`
-  flops, whose walk goes out to three flops about 21 um north of the rest
-  and back (check_scan in ci-r6; rel-4's placement has the same order).
-  The stitch's 2-opt keeps the number of clock changes, and neither a
-  wider reversal rule nor moves of short runs that keep that number
-  shortened the hop on rel-4's placement, so flow/scan_stitch.tcl is
-  unchanged; it needs a walk that ends a domain's part next to the part
-  that follows.
+* The scan chains of rel-5's placement (and CI's, ci-r9) have four hops
+  over the limit of 25.65 um, the longest 69.44 um across the key-fuse
+  keep-out in chain 8, and three of 44 to 52 um in the register port's
+  `reg_clk` cluster, whose flops lie spread over 63 um (ci-r6 on the RTL
+  of 72a5175: 27.92 um). The spanning-tree walk records the flops of a
+  channel one subcell wide only on its way back, so it jumps along the
+  channel, and it splices groups in at the point nearest when each is
+  taken in. Three changes tried on rel-5's placement (branch
+  scan-walk-trials, 4a56ffb: a nearest-flop walk for the clusters, splices
+  nearest first, folds of returning runs) shortened the cluster's hops to
+  44.28 um and left the 69 um hop, after two tried on rel-4's, and
+  flow/scan_stitch.tcl is unchanged for rel-5, since
+  a change there changes placement and every stage after it.
+* Control mutant 94 of ci-r9 (`s1_set == line_set[h]` stuck at 1 in
+  `u_mdc.line_s1_hazard`, a fill candidate dropped for an invalidate of
+  any set) survives. Worked out from the RTL, it can only reorder the
+  first lookup after an invalidate and a fill of that lookup's full set,
+  which needs two held lines written right after the invalidate is taken;
+  no bench run reaches that, and no case aims at it yet
+  (tests/cases/mutants_record.rst, section 9).
 * Every item in signoff/pending. Own checks listed there run through
   `scripts/run_listed`, which passes a failing one only while its row stands.
 
@@ -237,7 +252,8 @@ of 72a5175, ci-r6 on 270fdde failed in 3,183 s on check_scan alone (a hop
 of 27.92 um, section 3), and ci-r7 on 8f7a65b, which lists that miss in
 signoff/pending, passed in 3,157 s, both beside rel-4's flow on eight
 threads (synthesis and placement in CI: 2,786 s); ci-r8 on 559576a passed
-in 3,062 s. Most of that time is
+in 3,062 s. On the RTL of 8115392, ci-r9 on 45c4a8a passed in 3,349 s
+beside rel-5's placement, tree and global route. Most of that time is
 the synthesis and global placement item (1,679 s), which runs with the
 sign-off flow's settings so that the floorplan, scan and early sign-off
 checks judge the shipped netlist. The listed bench cases took 280 s, the
