@@ -174,6 +174,26 @@ routing (no net through the keep-out), but not yet in its setup slack or
 its port register skew, which the ECO's repair and port register step are
 to take on the routed block.
 
+scripts/report_test_inputs.tcl (``REPORT_VIEW=grt``) on 5_1_grt.odb in
+the shift, capture and scan_enable modes, global route estimates:
+
+==========================  =========  =========  ===============================
+Check                       SS         FF         Worst endpoint
+==========================  =========  =========  ===============================
+scan_en setup, scan_enable  +4,402.5   +5,019.0   u_ptrack.poison_clear[33]/SE
+scan_en hold, scan_enable   -7.1       -8.7       u_mdc.inv_addr_q[0]/SE
+rst_n hold, shift           +41.9      -0.9       g_rst_stage[7].u_rst_stage.stage_n/D
+rst_n hold, capture         +133.5     +78.5      same
+reg_rst_n hold, each mode   +64.8      +26.2      u_rst_sync_reg.rst_sync_n/RESETN
+trst_n hold, each mode      +85.1      +40.8      u_rst_sync_tap.meta/RESETN
+==========================  =========  =========  ===============================
+
+The figures are in ps. The scan_en hold miss lands on the latest clk port
+register of the clock report above. The script also reported FAIL in the
+shift and capture modes, because it was asked for ``scan_en`` there, where
+the mode holds it constant and no path is timed; those lines are not
+figures.
+
 6. Trial of a region adjustment at the north-west corner
 ========================================================
 

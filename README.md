@@ -64,8 +64,8 @@ bench, coverage and mutants.
 | Hold at FF | no violation | routed, before the ECO: -115.4 ps on scan hops, 635 endpoints (rel-1: -124.6 ps from the `line_in_` pins); after the second ECO's repair, before its route: +5.0 ps on the estimate, with 1,021 hold buffers (design review M-5) | rel2-base; rel-2 | cfd6540; a6044ba |
 | Port register skew | within 62.5 ps of the mean | routed, before the ECO: 165.4 ps at SS (rel1-base, sign-off); after the tree fix, routed, before the ECO: 123.4 ps at SS and 85.6 ps at FF at `u_vq.g_fields[0].mac_q[24]`, the last register of scan chain 11, by sign-off (rel2-base-clocks; 99.0 ps at TT; 6 of 3,329 over at SS) and the ECO check alike (the flow's clock report, which left out the scan ports, read -34.1 to +57.0 ps); the second ECO's port register step moved the nine registers beyond 47.5 ps to within 44.6 ps, on the routed parasitics before the new wires; rel-3's third tree, placement parasitics: -27.8 to +67.2 ps at SS, 4 of 3,330 beyond 62.5 ps (`u_fetch.g_addr[12].addr_q[8]`), -18.7 to +36.7 ps at FF; its global route: -39.7 to +245.7 ps at SS, 16 beyond (`u_fwd.west_tag[0]`); rel-4's tree, placement parasitics: -36.6 to +47.3 ps at SS, none beyond, -23.7 to +26.9 ps at FF; rel-5's tree, placement parasitics: -34.1 to +65.3 ps at SS, 2 beyond (`u_fetch.g_addr[4].addr_q[6]`), -21.3 to +50.7 ps at FF | rel1-base; rel2-base-clocks; rel-2; rel-3; rel-4; rel-5 | 87dd044; cfd6540; a6044ba; b0546b6; e04c8a7; 8115392 |
 | Modes closed at SS and FF | func, shift, capture, mbist, scan_enable | routed, before the ECO: 15 of 96 slack items fail (setup at SS in func, capture and mbist; hold at every corner in all four modes; the scan_enable mode and the reset pins' hold in shift and capture came later) | rel2-base | cfd6540 |
-| `scan_en` in the scan_enable mode | 4 ns (40% of the 10 ns tester cycle) outside the block; met at SS and FF | rel-4's trial global route, before the stage's repairs: setup +4,392.7 ps at SS and +4,933.6 ps at FF, hold +57.2 ps at SS and +9.2 ps at FF, latest SE arrival 5,802.3 ps at SS; placement estimate, ideal clocks: setup +4,719.1 ps at SS and +5,232.9 ps at FF, hold +39.6 ps at SS and +15.3 ps at FF; latest SE arrival 5,185.2 ps at SS (1,185.2 ps inside the block) and 4,693.6 ps at FF, at `u_fwd.east_data[712]` | rel-4 (trial); place-3 | 213b1d5; f86609f |
-| Hold from the reset pins in shift and capture | no violation at SS and FF | rel-4's trial global route, before the stage's repairs: misses, `reg_rst_n` -8.6 ps at SS and -30.1 ps at FF at `u_rst_sync_reg.meta` (RESETN), `rst_n` -2.4 ps at FF in shift; placement estimate, ideal clocks, before hold repair: misses at the synchronizers' first-stage clears, `rst_n` -6.4 ps at SS and -10.5 ps at FF, `reg_rst_n` -4.1 and -9.4 ps, `trst_n` -2.4 ps at FF (+9.8 ps at SS); every other endpoint at least +14.7 ps | rel-4 (trial); place-3 | 213b1d5; f86609f |
+| `scan_en` in the scan_enable mode | 4 ns (40% of the 10 ns tester cycle) outside the block; met at SS and FF | rel-5's global route stage, after its repairs: setup +4,402.5 ps at SS and +5,019.0 ps at FF, hold -7.1 ps at SS and -8.7 ps at FF at `u_mdc.inv_addr_q[0]` (miss; that register's clock is 141.5 ps late on those parasitics); rel-4's trial global route, before the stage's repairs: hold +57.2 ps at SS and +9.2 ps at FF | rel-5; rel-4 (trial) | 8115392; 213b1d5 |
+| Hold from the reset pins in shift and capture | no violation at SS and FF | rel-5's global route stage, after its repairs: `rst_n` -0.9 ps at FF in shift at `g_rst_stage[7].u_rst_stage.stage_n` (miss), +78.5 ps at FF in capture; `reg_rst_n` +26.2 ps and `trst_n` +40.8 ps at FF; rel-4's trial global route, before the stage's repairs: `reg_rst_n` -30.1 ps at FF | rel-5; rel-4 (trial) | 8115392; 213b1d5 |
 | Forwarding rate | 51.2 GB/s | 51.2 GB/s | bench run `workload` in ci-r1 | 1196720 |
 | Forward latency | at most 4 cycles | 2 cycles | bench | 748dacf |
 | Queue depth, round trip | 24 to 48; 32 cycles at 32 entries | 24; 24 cycles at 24 entries | bench run `miss` | 748dacf |
@@ -203,10 +203,13 @@ bench, coverage and mutants.
 * Hold from the reset pins in shift and capture misses by up to 10.5 ps
   at FF on the placement of run place-3 (removal at the synchronizers'
   clears, ideal clocks, before the tree stage's hold repair); no routed
-  figure yet. On rel-4's trial global route (before the stage's repairs,
-  runs/rel-4.rst, section 6) `reg_rst_n` misses hold by 8.6 ps at SS and
-  30.1 ps at FF at `u_rst_sync_reg.meta` in shift, capture and
-  scan_enable, and `rst_n` by 2.4 ps at FF in shift; `trst_n` is met.
+  figure yet. On rel-5's global route stage, after its repairs (global
+  route estimates, scripts/report_test_inputs.tcl), `rst_n` misses hold by
+  0.9 ps at FF in shift at `g_rst_stage[7].u_rst_stage.stage_n`, and
+  `scan_en` misses hold in the scan_enable mode by 7.1 ps at SS and 8.7 ps
+  at FF at `u_mdc.inv_addr_q[0]`, the latest clk port register on those
+  parasitics; `reg_rst_n` and `trst_n` are met (rel-4's trial: `reg_rst_n`
+  missed by 30.1 ps at FF).
 * Routed slack of rel-2 and slew and port register skew of rel-1, before
   the ECO, in signoff/pending with their figures; they stand until rel-5
   is routed and signed off, since no later layout has been routed.
